@@ -1,0 +1,257 @@
+Hebden-DAS interface
+====================
+
+This document specifies what is seen at the ports and registers of
+``hebden_das`` and of its partition ``das_partition``, fully enough to verify
+the block from. The function behind them is in the document "Hebden-DAS
+specification".
+
+Top-level ports
+---------------
+
+All functional ports sit on the south edge. Every port is registered at the
+pin, except the clocks, the resets and the scan ports.
+
+==================  =====  =====  ========  ==================================
+port                dir    width  clock     function
+==================  =====  =====  ========  ==================================
+core_clk            in     1      -         core clock, 0.709 ns
+core_rst_n          in     1      async     core reset, active low
+snap_valid          in     1      core_clk  a snapshot cycle (six positions)
+snap_sop            in     1      core_clk  first cycle of a snapshot
+snap_data           in     480    core_clk  lane p in [80p+79:80p]
+rd_valid            out    1      core_clk  readout beat valid
+rd_sop              out    1      core_clk  first beat of a record
+rd_data             out    256    core_clk  readout beat
+rd_ready            in     1      core_clk  receiver takes the beat
+pol_flag            out    1      core_clk  polarization transient
+reg_clk             in     1      -         register clock, 5 ns
+reg_rst_n           in     1      async     register reset, active low
+reg_req             in     1      reg_clk   request level
+reg_we              in     1      reg_clk   write (1) or read (0)
+reg_addr            in     16     reg_clk   byte address, [1:0] ignored
+reg_wdata           in     32     reg_clk   write data
+reg_ack             out    1      reg_clk   acknowledge level
+reg_rdata           out    32     reg_clk   read data, valid with reg_ack
+scan_en             in     1      -         scan shift enable
+test_mode           in     1      -         test mode (reset bypass, ICGs)
+scan_in             in     57     -         scan chain inputs
+scan_out            out    57     -         scan chain outputs
+==================  =====  =====  ========  ==================================
+
+Scan chains 8p to 8p+7 are partition p's; chains 48 to 55 are the top's
+``core_clk`` chains and chain 56 its ``reg_clk`` chain.
+
+Snapshot
+~~~~~~~~
+
+A cycle with ``snap_valid`` high carries six positions. ``snap_sop`` is read
+only with ``snap_valid`` and starts a snapshot. There is no backpressure.
+Snapshots during a core reset, while CTRL.enable is clear, or before the first
+``snap_sop`` after either are dropped. The 64th position of a lane ends its
+snapshot for that lane; further positions before the next ``snap_sop`` are
+dropped.
+
+Readout
+~~~~~~~
+
+A beat transfers on a rising edge with ``rd_valid`` and ``rd_ready`` high.
+While ``rd_valid`` is high and ``rd_ready`` low, ``rd_valid``, ``rd_sop`` and
+``rd_data`` hold. ``rd_valid`` stays low during a core reset and for at least
+one cycle after it. ``rd_ready`` may change in any cycle. A record cut short by
+a reset or a skip ends at the next ``rd_sop``.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake in the ``reg_clk`` domain:
+
+1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They hold until ``reg_ack`` is high.
+2. The block performs the access and raises ``reg_ack``. On a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master lowers ``reg_req``; the block then lowers ``reg_ack``.
+
+Every address is acknowledged. Unmapped addresses read 0 and ignore writes.
+A request during a core reset is acknowledged only after the core leaves
+reset. A request is not acknowledged while ``reg_rst_n`` is low, and
+``reg_ack`` is low then.
+
+Polarization flag
+~~~~~~~~~~~~~~~~~
+
+``pol_flag`` is high from 13 cycles (at most 15) after the input register
+samples a position that raises an event until FLAG_WIDTH cycles after the last
+event. It is low during a core reset.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses. Fields not listed read 0.
+Writes to read-only registers are ignored. W1C bits clear when written with 1.
+
+=======  ==============  ======  ==========  ===================================
+address  name            access  reset       fields
+=======  ==============  ======  ==========  ===================================
+0x0000   ID              RO      0x484401xx  [31:16] 0x4844, [15:8] version 1,
+                                             [7:0] BANDS
+0x0004   CTRL            RW      0           [0] enable, [1] hist_en,
+                                             [2] rank_en, [3] energy_en
+0x0008   STATUS          mixed   0           [0] flag_sticky (W1C),
+                                             [1] bist_busy (RO),
+                                             [2] bist_done (RO),
+                                             [3] bist_fail_any (RO),
+                                             [4] bist_refused (W1C),
+                                             [5] enable_refused (W1C)
+0x000C   FLAG_WIDTH      RW      16          [7:0] stretch in cycles
+0x0010   FLAG_POS        RO      0           [31] valid, [8:0] global position
+                                             of the first event since the
+                                             sticky bit was cleared
+0x0014   BIST_CMD        WO      -           [0] start
+0x0018   BIST_FAIL0      RO      0           fail bits 31:0
+0x001C   BIST_FAIL1      RO      0           fail bits 63:32
+0x0020   BIST_FAIL2      RO      0           fail bits 95:64
+0x0024   BIST_FAIL3      RO      0           [23:0] fail bits 119:96
+0x0028   HIST_OVERRUNS   RC      0           [15:0] saturating count
+0x002C   ENERGY_DROPS    RC      0           [15:0] saturating count
+0x0030   RANK_DROPS      RC      0           [15:0] saturating count
+0x0034   SNAP_COUNT      RO      0           [15:0] snapshots accepted
+0x0040   RANK0-RANK15    RO      0           [27:0] ranking entry i at
+                                             0x0040 + 4i
+0x0100   PCFG            RW      per table   partition configuration at
+                                             0x0100 + 4a, broadcast to all
+                                             partitions
+=======  ==============  ======  ==========  ===================================
+
+RC counters clear when written (any data). Fail bit 20p+m is macro m of
+partition p (numbering in the specification's Memories section).
+
+Partition configuration (PCFG, index a):
+
+====  ==============  ===========================================  ============
+a     name            fields                                       reset
+====  ==============  ===========================================  ============
+0x00  PWR_FLOOR       [15:0] log code Q8.8                         0x0400
+0x01  INNER_FLOOR     [15:0] log code Q8.8                         0x0400
+0x02  POL_THRESHOLD   [15:0] log code Q8.8                         0x0100
+0x03  SHIFTS          [3:0] ACT_SHIFT, [7:4] BASE_SHIFT            0x43
+0x04  BAND_EN         [BANDS-1:0] band enables                     all ones
+0x05  CTRL mirror     [1:0] enable, hist_en (RO, follows CTRL)     0
+0x10  COEF0-COEF11    [15:0] two's complement Q2.14 at 0x10 + k,   see below
+                      k < BANDS
+====  ==============  ===========================================  ============
+
+COEF[k] resets to ``round(32768 cos(2 pi (k+1) / 64))``: 32610, 32138, 31357,
+30274, 28899, 27246, 25330, 23170, 20788, 18205, 15447, 12540.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ====================================
+case                                        outcome
+==========================================  ====================================
+register write during traffic               Takes effect in every partition
+                                            within 8 cycles of the acknowledge;
+                                            positions in flight may see either
+                                            value (order free).
+CTRL.enable set while BIST runs             Refused: enable stays clear and
+                                            STATUS.enable_refused is set.
+BIST start while enabled, or with a         Refused: STATUS.bist_refused is
+pending or unfinished history record        set, BIST does not run.
+BIST start while BIST runs                  Ignored; the running test goes on.
+STATUS.flag_sticky cleared in the cycle     The event wins: the bit stays set
+of a new event                              and FLAG_POS holds the new event.
+RC counter cleared in the cycle it counts   The clear wins; the count is lost.
+``rd_ready`` low long enough for the        The stream skips to the newest
+oldest unsent snapshot to fall 56 behind    complete snapshot and counts an
+                                            overrun; a record in progress that
+                                            falls 60 behind is cut short.
+a second energy record while one waits      The new record is dropped and
+in its partition                            counted in ENERGY_DROPS.
+a ranking record while one waits            The new record is dropped (RANK
+                                            registers still update) and counted
+                                            in RANK_DROPS.
+snapshot of 63 cycles, missing              No false event. Missing positions
+``snap_sop``, gaps in ``snap_valid``        prime in the next snapshot; local
+                                            indices restart at every
+                                            ``snap_sop``.
+snapshot of 65 cycles                       The extra position is dropped.
+==========================================  ====================================
+
+Resets
+------
+
+======================  ======================================================
+reset                   effect
+======================  ======================================================
+``core_rst_n`` alone    Every core register returns to its reset value,
+                        CTRL.enable included, so snapshots are dropped until
+                        software enables again. Partition arrival maps and
+                        counts clear, a running BIST stops with
+                        undefined memories, a readout record in progress ends
+                        and ``rd_valid`` is low. A register request that is
+                        outstanding waits and is performed after the reset.
+``reg_rst_n`` alone     The register port returns to idle and ``reg_ack``
+                        falls. An access in flight may or may not have been
+                        performed (order free). Core state is untouched.
+both                    As both of the above.
+======================  ======================================================
+
+No port accepts a transfer while the logic behind it is in reset: snapshots
+are dropped, ``rd_valid`` is low, and ``reg_ack`` is not raised. The first
+cycle after a reset ends may carry a transfer. ``core_rst_n`` must be held low
+for at least 16 ``core_clk`` cycles and ``reg_rst_n`` for at least 4
+``reg_clk`` cycles, with both clocks running; this clears every pipeline,
+synchronizer and handshake that each reset owns.
+
+Partition ports
+---------------
+
+All partition ports are registered inside the partition. South-edge ports
+carry the latency-critical snapshot and event paths; north-edge ports the
+rest. ``NF = BANDS + 10``.
+
+==============  =====  =====  =====  ============================================
+port            edge   dir    width  function
+==============  =====  =====  =====  ============================================
+core_clk        S      in     1      core clock
+core_rst_n      S      in     1      core reset, synchronized at the top
+pos_valid       S      in     1      a position next cycle
+pos_sop         S      in     1      that position starts a snapshot
+pos_data        S      in     80     position word, one cycle after pos_valid
+evt_valid       S      out    1      a transient event
+evt_index       S      out    6      its local index
+act_valid       N      out    1      activity of an accepted position
+act_sop         N      out    1      first activity of a snapshot
+act_index       N      out    6      local index
+act_value       N      out    16     new activity
+ro_cmd_valid    N      in     1      start a readout command
+ro_cmd_energy   N      in     1      1: send the pending energy record;
+                                     0: send the history of ro_cmd_slot
+ro_cmd_slot     N      in     6      snapshot slot (S mod 64)
+ro_flush        N      in     1      abandon the command and empty the FIFO
+ro_valid        N      out    1      readout word valid
+ro_ready        N      in     1      top takes the word
+ro_data         N      out    64     readout word
+ro_last         N      out    1      last word of the command
+en_pending      N      out    1      an energy record waits
+en_drop         N      out    1      an energy record was dropped (pulse)
+hist_done       N      out    1      a snapshot's history is complete (pulse)
+hist_snap       N      out    16     its count S
+cfg_valid       N      in     1      configuration write
+cfg_addr        N      in     8      PCFG index
+cfg_wdata       N      in     32     data
+bist_start      N      in     1      start memory BIST (pulse)
+bist_done       N      out    1      BIST finished (level until next start)
+bist_fail       N      out    NF     fail bit per macro
+scan_en         N      in     1      scan shift enable
+test_mode       N      in     1      test mode
+scan_in         N      in     8      scan chain inputs
+scan_out        N      out    8      scan chain outputs
+==============  =====  =====  =====  ============================================
+
+An energy command returns four words: word 0 is ``{S[15:0], 27'b0,
+e[4:0], 10'b0, index[5:0]}`` and words 1 to 3 hold the energies of bands 0
+to 11, four 16-bit energies a word from bit 0 up. A history command returns
+the 32 words of slot's snapshot in order of w. ``ro_last`` marks the final
+word of each.

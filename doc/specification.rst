@@ -1,0 +1,497 @@
+Hebden-DAS specification
+========================
+
+Hebden-DAS extracts fiber-sensing data from the tap snapshots of one line
+port's adaptive equalizer. Every snapshot holds 384 tap positions, and each
+position is a 2x2 Jones matrix of 10-bit complex coefficients. For every
+position the block measures the phase step and the polarization change since
+the previous snapshot, filters the phase steps into vibration-band energies,
+keeps the steps of the last 64 snapshots, ranks the 16 most active positions
+and raises a polarization-transient flag for line protection.
+
+The block is built in ASAP7 as six copies of one hardened partition
+(``das_partition``, instances ``u_part0`` to ``u_part5`` from west to east)
+under the top level ``hebden_das``. The core clock runs at 1.41 GHz
+(0.709 ns). Ports and registers are specified in the document "Hebden-DAS
+interface". This document fixes the function, the number formats, the
+pipeline, the memories, the clocking and the floorplan.
+
+Data flow
+---------
+
+A snapshot takes 64 cycles of ``snap_valid`` with six positions a cycle.
+Cycle c of a snapshot carries positions 6c to 6c+5, and lane p
+(``snap_data[80p+79:80p]``) carries position 6c+p. Lane p goes to
+``u_part<p>``, so each partition receives exactly one position a cycle and
+owns positions p, p+6, ..., p+378. The local index c (0 to 63) is the
+partition's memory address. The global position of local index c in lane p
+is 6c+p.
+
+The top registers all 481 snapshot bits at the pins, adds one register stage
+near each partition and delivers the lane as ``pos_valid``, ``pos_sop`` and
+``pos_data``. Control arrives one cycle ahead of the data, so that the
+partition can read the previous matrix from its memory in time to meet the
+current one.
+
+For every position the partition
+
+1. reads the previous matrix and the running statistics,
+2. forms the complex inner product of the previous and current matrices and
+   both powers,
+3. takes the phase step by CORDIC and the polarization change in the log
+   domain,
+4. compares the polarization change against the running baseline and raises
+   an event,
+5. updates the activity and the baseline and writes them back with the
+   current matrix,
+6. updates one Goertzel filter per band and, once per snapshot, computes the
+   energies of the one position whose block ends,
+7. writes the position's step into the history banks.
+
+The top ranks the 16 most active positions, stretches the events into
+``pol_flag`` and merges history, energy and ranking records into the 256-bit
+readout stream.
+
+Number formats
+--------------
+
+Position word
+~~~~~~~~~~~~~
+
+============  ==============  ================================================
+bits          field           format
+============  ==============  ================================================
+[19:0]        xx              [9:0] real, [19:10] imaginary, two's complement
+[39:20]       xy              as xx
+[59:40]       yx              as xx
+[79:60]       yy              as xx
+============  ==============  ================================================
+
+Inner product and powers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With p the previous and q the current coefficient of each of the four entries
+e, and r and i their real and imaginary parts:
+
+* ``Re = sum_e (p.r * q.r + p.i * q.i)``
+* ``Im = sum_e (p.r * q.i - p.i * q.r)``
+* ``Pc = sum_e (q.r^2 + q.i^2)`` and ``Pp = sum_e (p.r^2 + p.i^2)``
+
+Every product is at most 2^18 in magnitude, so Re and Im fit 23-bit two's
+complement and both powers fit 22 bits unsigned. All sums are exact.
+
+Log code
+~~~~~~~~
+
+Every logarithm is an unsigned log code L(x) with 8 fraction bits (Q8.8) of a
+non-negative integer x:
+
+* L(0) = 0.
+* Otherwise, with n the position of the leading one of x and f the six bits
+  that follow it (bits n-1 to n-6, with zeros below bit 0),
+  ``L(x) = 256 n + T[f]``.
+
+T holds ``round(256 log2(1 + f/64))`` for f = 0 to 63:
+
+.. code-block:: text
+
+   0, 6, 11, 17, 22, 28, 33, 38
+   44, 49, 54, 59, 63, 68, 73, 78
+   82, 87, 92, 96, 100, 105, 109, 113
+   118, 122, 126, 130, 134, 138, 142, 146
+   150, 154, 157, 161, 165, 169, 172, 176
+   179, 183, 186, 190, 193, 197, 200, 203
+   207, 210, 213, 216, 220, 223, 226, 229
+   232, 235, 238, 241, 244, 247, 250, 253
+
+L(x) never exceeds 256 log2(x) by more than 0.5 and lies at most
+256 log2(1 + 1/64) + 0.5 = 6.2 codes (0.024 in log2) below it. Because
+L(0) = L(1) = 0, a zero power reads as the smallest code.
+
+Magnitude of the inner product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L2, the log code of ``Re^2 + Im^2``, is formed from the codes of the two
+magnitudes, so that no squarer of the 23-bit sums sits on the flag path. With
+``a = L(|Re|)``, ``b = L(|Im|)``, ``m = max(a, b)`` and ``k = min((m - min(a,
+b)) >> 4, 63)``, ``L2 = 2 m + C[k]``. C holds
+``round(256 log2(1 + 2^(-k/8)))``:
+
+.. code-block:: text
+
+   256, 240, 225, 211, 198, 185, 172, 161
+   150, 139, 130, 120, 112, 104, 96, 89
+   82, 76, 70, 65, 60, 55, 51, 47
+   44, 40, 37, 34, 31, 29, 26, 24
+   22, 21, 19, 17, 16, 15, 13, 12
+   11, 10, 10, 9, 8, 7, 7, 6
+   6, 5, 5, 4, 4, 4, 3, 3
+   3, 3, 2, 2, 2, 2, 2, 2
+
+The index step adds up to 256 (1 - 2^(-1/8)) / 2 = 11 codes of error to the
+two of the magnitude codes, so L2 lies within about 26 codes (0.1 in log2) of
+``256 log2(Re^2 + Im^2)``. Note that ``Re = Im = 0`` gives L2 = 256.
+
+Polarization change
+~~~~~~~~~~~~~~~~~~~
+
+``d = L(Pc) + L(Pp) - L2`` is computed signed (15 bits and sign). The exact
+value is never negative, but the table approximation is, by up to the error
+bounds above (an unchanged matrix with xx = yy = 300 gives -0.125 in log2).
+The clamped change ``dc`` (16 bits unsigned) is
+
+* 0 when ``L(Pc) < PWR_FLOOR`` or ``L(Pp) < PWR_FLOOR``;
+* otherwise 65535 when ``L2 < INNER_FLOOR``: the powers are good but the
+  matrices are nearly orthogonal, which is the strongest transient (a half-wave
+  change between 45-degree states gives Re = Im = 0);
+* otherwise ``max(d, 0)``.
+
+The floors are registers of the partition configuration.
+
+Phase step
+~~~~~~~~~~
+
+The phase step is the angle of (Re, Im) in 16-bit two's complement, where
+65536 is one turn. It is 0 whenever either floor condition above holds,
+because CORDIC of a zero vector returns about 100 degrees. Otherwise it is
+computed exactly as follows, on 26-bit two's complement x, y and 16-bit z
+(all arithmetic shifts round toward minus infinity, z wraps modulo 2^16):
+
+1. If Re < 0: x = -Re, y = -Im, z = 32768. Otherwise x = Re, y = Im, z = 0.
+2. For i = 0 to 15: if y >= 0 then x, y, z = x + (y >>> i), y - (x >>> i),
+   z + A[i]; otherwise x, y, z = x - (y >>> i), y + (x >>> i), z - A[i].
+3. The phase step is z.
+
+A holds ``round(65536 atan(2^-i) / (2 pi))``: 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The hardware performs two
+iterations a pipeline stage.
+
+The step word of a position is ``{phase[15:0], dc[15:0]}`` (32 bits).
+
+Running statistics
+~~~~~~~~~~~~~~~~~~
+
+Each position keeps a 16-bit activity a, a 16-bit polarization baseline b and
+a block flag (see Goertzel bank), written back with the current matrix. With
+``|ph|`` the magnitude of the phase step (32768 for -32768):
+
+* ``a' = a + ((|ph| - a) >>> ACT_SHIFT)``
+* ``b' = b + ((dc - b) >>> BASE_SHIFT)``
+
+Both are computed in 17-bit two's complement. A position raises an event when
+``dc > b + POL_THRESHOLD`` (17-bit unsigned compare against the old b).
+
+Previous snapshot and priming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps two 64-bit arrival maps in flip-flops, one for the
+current and one for the previous snapshot. At each accepted ``pos_sop`` the
+current map moves to the previous map and the current map is cleared. Every
+accepted position sets its bit in the current map. A reset and every write
+that sets CTRL.enable clear both maps.
+
+A position whose bit in the previous map is clear only primes. It writes the
+current matrix with a = 0, b = 0 and the block flag clear, gives a phase
+step of 0 and dc = 0, raises no event and updates no filter. It sends
+activity 0 and writes its step word to history. A position whose bit is set
+is compare-valid and runs all of the steps above.
+
+Positions are accepted only while CTRL.enable is set and only from the first
+``pos_sop`` after the enable or a reset. ``pos_sop`` restarts the local
+index at 0 and each further ``pos_valid`` advances it; positions past 63 are
+dropped. A snapshot cut short leaves the later positions' map bits clear, so
+they prime in the next snapshot. A snapshot that is too long loses its extra
+positions only.
+
+Goertzel bank
+~~~~~~~~~~~~~
+
+The sizing parameter ``BANDS`` (package ``das_pkg``, 10, range 2 to 12) sets
+the number of bands. Band k has a 16-bit coefficient ``COEF[k] = 2 cos(w_k)``
+in Q2.14 (two's complement) shared by all positions, and each position keeps
+two 32-bit two's complement states s1 and s2 in the band's memory.
+
+Blocks are 64 snapshots long and staggered. Each partition counts accepted
+snapshots in a 16-bit count S, which is 0 for the first snapshot after an
+enable or a reset. Position i (local index) ends its block in the snapshot
+whose ``(S + i) mod 64 = 63``, and starts one in the snapshot whose
+``(S + i) mod 64 = 0``. Each snapshot therefore completes exactly one position
+of each partition, and consecutive completions are 63 to 65 cycles apart in
+back-to-back snapshots.
+
+For a compare-valid position with phase step x, in every band whose
+``BAND_EN`` bit is set:
+
+* the old states are (0, 0) at the start of a block, else as read;
+* ``s = x + ((COEF[k] * s1) >>> 14) - s2``, modulo 2^32;
+* the new states are (s, s1).
+
+The block flag is set at the start of a block by a compare-valid position,
+kept by each further compare-valid position, and cleared by priming. A
+position that ends its block with the flag set (including the ending
+snapshot's own update) emits one energy record, from the new states (s, s1)
+of every band. A disabled band keeps its states and reports energy 0.
+
+Energy
+~~~~~~
+
+The shared energy unit takes the states of the completing position and works
+band by band in BANDS cycles, so that one unit serves the partition:
+
+1. The shared exponent e is the smallest value from 0 to 16 at which every
+   enabled band's ``s >>> e`` and ``s1 >>> e`` lie in -32768 to 32767.
+2. For each band, ``u = s >>> e``, ``v = s1 >>> e`` and
+   ``E = u*u + v*v - ((COEF[k] * u) >>> 14) * v`` (35-bit two's complement).
+3. E is clamped to 0 to 2^32 - 1 and the band's 16-bit energy is ``E[31:16]``.
+
+The band energy in units of the input squared is about
+``energy * 2^(16 + 2e)``.
+
+History
+~~~~~~~
+
+When CTRL.hist_en is set, the step words of local positions 2w and 2w+1 form
+the 64-bit word ``{step(2w+1), step(2w)}``, written to history bank
+``S[5:3]`` at address ``{S[2:0], w}`` when position 2w+1 is written. Eight
+banks of 256 words therefore hold the last 64 snapshots, and snapshot S is
+overwritten by snapshot S+64. A pair that misses a position writes the word
+with the missing half as zero. The write of pair 31 completes the snapshot
+and pulses ``hist_done`` with ``hist_snap = S``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the top's input register samples a position.
+
+=====  ======================================================================
+cycle  step
+=====  ======================================================================
+1      distribution register near the partition (control)
+2-3    partition input, local index, memory read; data one cycle behind
+4-5    16 products and 16 squares, then their sums
+6-7    log codes of Pc, Pp, abs(Re), abs(Im)
+8      L2 and d
+9      floors, clamp, compare, event register (``evt_valid``)
+10     top collection register
+11     ``pol_flag`` register
+=====  ======================================================================
+
+The exact stage counts inside the partition follow the RTL. The flag latency,
+from the sampling edge of the position to the first edge at which
+``pol_flag`` is high, is at most 15 cycles at RTL freeze (13 planned) and at
+most 18 by the requirements. The phase step leaves the CORDIC eight stages
+after the sums; the band memories are read one cycle before it, so their
+states are not carried down the pipeline. Read to write-back of every memory
+takes fewer than 30 cycles, far below the 64 cycles after which the same
+position returns, so no bypass is needed. A pipeline of 64 stages or more
+from read to write-back is not allowed.
+
+Memories
+--------
+
+Each partition has BANDS + 10 macros (20 at BANDS = 10), all behind wrappers
+with a test multiplexer for memory BIST.
+
+==============  ===================  =========================================
+macro           kit cell             contents
+==============  ===================  =========================================
+stats 0         fakeregfile_64x64    [63:0] of the statistics word
+stats 1         fakeregfile_64x64    [127:64] of the statistics word
+band k          fakeregfile_64x64    {s1[31:0], s2[31:0]} of band k
+history 0-7     fakeram_256x64       packed step words, 8 snapshots a bank
+==============  ===================  =========================================
+
+The statistics word is ``{flags[15:0], b[15:0], a[15:0], matrix[79:0]}``,
+with the block flag in flags[0] and the other flag bits zero.
+
+Every valid cycle reads and writes 12 x 64 = 768 bits of regfile. The history
+banks are single port: a write has priority, and readout reads use the free
+cycles. Memory BIST numbers the macros m = 0 (stats 0), 1 (stats 1), 2 to
+BANDS+1 (bands 0 to BANDS-1) and BANDS+2 to BANDS+9 (history 0 to 7).
+
+Readout records
+---------------
+
+The readout stream carries 256-bit beats on ``rd_valid`` and ``rd_ready``.
+Every record starts with a 64-bit header in bits [63:0] of its first beat,
+and ``rd_sop`` marks that beat.
+
+Header
+~~~~~~
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+[63:60]    type: 1 history, 2 energy, 3 ranking
+[59:57]    lane (energy), else 0
+[56:48]    length in beats, header beat included
+[47:32]    snapshot count S of the snapshot that the record describes
+[31:23]    global position (energy), else 0
+[22:18]    shared exponent e (energy), else 0
+[17:0]     zero
+=========  ==================================================================
+
+Record types
+~~~~~~~~~~~~
+
+=========  ======  ==========================================================
+record     beats   payload
+=========  ======  ==========================================================
+history    49      One snapshot of all six lanes. Beat 0 holds the header
+                   only. Beat j (1 to 48) holds four words of lane
+                   (j-1) mod 6, the words 4((j-1) div 6) to 4((j-1) div 6)+3
+                   in bits [63:0] to [255:192].
+energy     1       Band k's energy in bits [64+16k+15:64+16k]; unused bits 0.
+ranking    2       The 512 bits {beat 1, beat 0}: entry i in bits
+                   [64+28i+27:64+28i], i = 0 to 15, highest activity first.
+=========  ======  ==========================================================
+
+A ranking entry is ``{valid, position[8:0], 2'b00, activity[15:0]}``.
+
+Each lane supplies two history words every three beats, so a history record
+needs no buffering beyond the lanes' own. Per snapshot (64 cycles) the
+stream carries at most 49 history beats, 6 energy beats and 2 ranking beats,
+57 of 64.
+
+Arbitration and overrun
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is sent whole, and the next one is chosen only at a record boundary,
+in this order: a pending ranking record, then pending energy records in
+round-robin order of lanes starting after the last lane served, then the
+oldest unsent complete snapshot's history. Each partition holds one energy
+record and the top one ranking record; a record that finds its buffer full is
+dropped and counted (ENERGY_DROPS, RANK_DROPS).
+
+History is sent in order of S. Snapshots that never completed (cut short)
+are passed over. When the newest complete snapshot is 56 or more ahead of
+the next one to send, the stream skips to the newest and counts one overrun
+(HIST_OVERRUNS). When the snapshot being sent falls 60 behind the newest
+complete one, the record is cut short, which the receiver sees as an
+``rd_sop`` before the record's length, and the skip follows. The top alone
+decides a skip: it flushes all six lanes and starts them on one snapshot.
+
+Ranking
+~~~~~~~
+
+Each partition sends ``{act_index, act_value}`` for every accepted position,
+with ``act_sop`` on the first of a snapshot. The top keeps a sorted list of
+the 16 highest activities of each lane; the list closes after index 63 or at
+the next ``act_sop``. Within 16 cycles of closing, the six lists are merged
+into the global top 16, published in the RANK registers and, with
+CTRL.rank_en, as a ranking record. Equal activities rank the lower global
+position first. Fewer than 16 positions leave the later entries invalid
+(all zero).
+
+Polarization flag
+~~~~~~~~~~~~~~~~~
+
+The top ORs the six partitions' events. ``pol_flag`` is high from the cycle
+after the collection register holds an event until FLAG_WIDTH cycles after the
+last event (at least one cycle). The first event after the sticky status is
+cleared records its global position (lowest lane first within a cycle). A
+clear that meets a new event in the same cycle leaves the status set with the
+new position. The flag path never waits for the readout or the register port.
+
+Configuration
+-------------
+
+A register write is acknowledged when the top's register file holds it.
+Partition configuration is broadcast over a pipelined write bus (``cfg_``)
+and reaches every partition within 8 cycles of the acknowledge. Positions in
+flight during that window may use the old or the new value; the order is
+free.
+
+Memory BIST
+-----------
+
+A write of BIST_CMD.start begins March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; down r0) on all macros of all partitions at once, at
+speed, through the wrappers' test multiplexers. Each macro has one fail bit;
+the run ends when the 256-word banks finish. BIST starts only while
+CTRL.enable is clear and the readout holds no pending or unfinished history
+record; any other start is refused and sets STATUS.bist_refused. A write that
+sets CTRL.enable while BIST runs is refused (enable stays clear) and sets
+STATUS.enable_refused. BIST leaves the memories' contents undefined; the
+first snapshot after BIST, reset or enable only primes, and each position's
+first energy record waits for its first full block.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (0.709 ns) and ``reg_clk`` (5 ns) are asynchronous. The only
+crossings are the register handshake (request level, acknowledge level, with
+address, data and read data held stable while they are qualified) and the two
+resets. Each reset is asserted asynchronously into its own two-stage
+synchronizer, released synchronously, and bypassed while ``test_mode`` is
+high. Everywhere else resets are synchronous, because no ASAP7 scan flop has
+an asynchronous reset. Datapath registers have no reset; valid bits and
+control do.
+
+Full scan covers every flop but the synchronizers. Each partition has 8
+chains wired straight to top pins; the top has 8 ``core_clk`` chains and one
+``reg_clk`` chain, so no chain mixes clocks. Scan shift runs at 100 MHz. Every
+clock gate is an ICG wrapper whose test enable is ``test_mode``. Clock gating
+covers each pipeline stage's valid, the band lanes, the energy unit, BIST,
+history and readout.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.5 to 1, fixed at RTL freeze, with every
+functional port on the south edge. The six partitions stand in one row, west
+to east in lane order. A south channel (at most 12 um) holds the snapshot
+input, distribution, flag and register port under their pins; a north channel
+(at most 12 um) holds ranking, readout merge, configuration bus and BIST
+control; vertical channels between partitions (8 um) carry configuration
+north and the merged readout south.
+
+The snapshot pins follow the equalizer's order, which interleaves the six
+lanes bit by bit: south pin k of the snapshot group, counted from west, is
+lane k mod 6, bit k div 6, that is ``snap_data[80 (k mod 6) + k div 6]``.
+``pol_flag`` sits in the middle of the snapshot group, the readout pins
+beside it, and the register and test pins toward the ends. A committed script
+writes the order of every south pin.
+
+Only M2, M4 and M6 run east to west, so the channels' horizontal tracks are
+scarce: 12 um gives about 700 raw tracks, about 530 usable. The middle of the
+south channel carries about 270 wires.
+
+Inside a partition the input and event logic lie at the south end and the
+readout, activity, configuration and BIST logic at the north end. The
+regfiles form two inner columns of six with pins facing the central datapath;
+the history banks form two outer columns of four against the west and east
+edges, pins facing inward (west macros mirrored). Macros have pins on one
+vertical edge (M4) and obstructions on M1 to M4, so the partition routes over
+them on M5 and M6.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+At about 51,000 cells a partition, a quarter of them scan flops (0.36 um2)
+and the rest near 0.085 um2, the cells take about 8,000 um2 before the tree
+and repair and 9,200 after. The macros take 8 x 702 + 12 x 234 = 8,427 um2.
+At 63% utilization the partition is about 28,000 um2, near 107 x 261 um. Six
+partitions, two channels of 12 um, five vertical channels of 8 um and margins
+of 4 um give a die of about 692 x 285 um (2.43 to 1); the partition's aspect
+is tuned at RTL freeze to bring it to 2.5.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS, 0.63 V, 100 C a stage has 709 ps less 21 ps uncertainty, 5% derate,
+clock-to-output and setup, about 570 ps. Macros have typical views only and
+carry a 10% derate, and their clock-to-output is about 240 ps, so every macro
+output is registered before any logic. Each partition port is registered
+inside, with 40% of the period for the path outside on each side. The top's
+distribution and readout paths across up to 350 um of channel have one
+register stage each.
+
+Power
+~~~~~
+
+The static drop limit of 3% per rail at 1.25 times power-virus power (2.4% at
+virus power) is shared as 1.2% in the top grid and 1.2% inside a partition.
+At clock buffers and gates the limit of 2% at 1.25 times (1.6% at virus power)
+is shared as 1.2% at the top and 0.4% inside a partition. Each macro counts
+once at 1.8 mW (regfile) or 2.5 mW (history bank) at full access rate.
