@@ -136,7 +136,7 @@ a     name            fields                                       reset
 0x02  POL_THRESHOLD   [15:0] log code Q8.8                         0x0100
 0x03  SHIFTS          [3:0] ACT_SHIFT, [7:4] BASE_SHIFT            0x43
 0x04  BAND_EN         [BANDS-1:0] band enables                     all ones
-0x05  CTRL mirror     [1:0] enable, hist_en (RO, follows CTRL)     0
+0x05  CTRL mirror     [3:0] as CTRL (RO, follows CTRL)             0
 0x10  COEF0-COEF11    [15:0] two's complement Q2.14 at 0x10 + k,   see below
                       k < BANDS
 ====  ==============  ===========================================  ============
