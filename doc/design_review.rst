@@ -1,0 +1,231 @@
+Hebden-DAS design review
+========================
+
+The plan of Hebden-DAS was reviewed before any design work by engineers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it, recomputed its area, pin, timing, clock and
+power budgets, and reported only the faults that they could show with a
+failing case. Rows 1 to 11 come from that review and rows 12 to 17 from a
+second reading of the plan, and the sections named in the table are those of
+the Hebden-DAS specification unless the Hebden-DAS interface is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 20 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A history record carried one lane of a bank, four words a beat, but a
+       lane delivers one word a cycle. One record took 257 cycles and the six
+       lanes took 1,542 cycles in every 512-cycle bank period, so about two
+       banks in three were overwritten with ``rd_ready`` high. Holding the
+       difference would have needed about 74 kbit in the top.
+     - critical
+     - A history record carries all six lanes, and beat j holds four words of
+       lane (j-1) mod 6, so each lane supplies two words every three beats
+       (section Record types).
+     - ``+test=workload`` and ``+test=virus`` check that every history word
+       arrives, in order, with ``rd_ready`` high.
+     - open
+   * - 2
+     - The planned readout load of 87% counted payload only. With a header
+       beat in every record the stream needed 510 of 512 beats (99.6%), so any
+       idle cycle or pause of ``rd_ready`` let the backlog grow without bound.
+     - high
+     - The header is a 64-bit word in the first beat of its record, which
+       brings the load to 57 of 64 beats a snapshot (section Record types).
+     - ``+test=workload`` measures the beats per snapshot, and
+       ``+test=pauses`` checks that the backlog drains after pauses of
+       ``rd_ready``.
+     - open
+   * - 3
+     - The plan held the polarization change d to be never negative, but the
+       log tables make it negative for about half of all unchanged matrices
+       (xx = yy = 300 gives -0.125 in log2). Kept unsigned, d wraps to full
+       scale and raises ``pol_flag`` on a still fiber. A zero matrix also gives
+       a CORDIC angle of 99.88 degrees in every snapshot, which fills the
+       ranking with dead taps.
+     - high
+     - d is computed signed and clamped at zero, L(0) is the smallest code,
+       and a power below PWR_FLOOR forces the phase step and d to zero. The
+       error bounds of both tables are stated (sections Log code,
+       Polarization change and Phase step).
+     - ``+test=quiet`` sends unchanged and zero matrices and expects no event,
+       a zero step and results equal to the reference model.
+     - open
+   * - 4
+     - The flag path had no stage for abs(inner)^2 (two 23-bit squarers and an
+       adder) and none for the register of the previous matrix. It came to 15
+       cycles, the cap at RTL freeze, before any timing fix. Taking the
+       magnitude from the CORDIC instead gave 20, above the required 18.
+     - medium
+     - L2 is formed in the log domain from the codes of abs(Re) and abs(Im),
+       control reaches the partition a cycle ahead of the data, and
+       ``pol_flag`` sits in the middle of the south edge. The path takes 13
+       cycles, with at most 15 allowed at RTL freeze (section Pipeline).
+     - ``+test=flag`` reports the largest flag latency, which must not exceed
+       15 cycles.
+     - open
+   * - 5
+     - The band states were read at the partition input, twelve stages before
+       the phase step exists. Carrying 640 bits through 12 stages cost 7,680
+       flops a partition, about 35% more cell area and a larger outline.
+     - medium
+     - The band memories are read one cycle before the phase step leaves the
+       CORDIC (section Pipeline).
+     - Cell and flop counts of the first synthesis (runs/).
+     - open
+   * - 6
+     - The read address came from a free-running counter that ``pos_sop``
+       could not correct in time. A snapshot of 63 or 65 cycles, or a reset or
+       enable that ended in mid-snapshot, compared every position with an
+       unrelated tap (d about 2 in log2), raised ``pol_flag`` and could shift
+       every index until the next reset.
+     - high
+     - The local index is cleared by the registered ``pos_sop`` and advanced
+       by ``pos_valid``, a cycle ahead of the data. Positions past 63, and all
+       positions before the first ``pos_sop`` after a reset or an enable, are
+       dropped. A position missing from the previous snapshot only primes
+       (section Previous snapshot and priming).
+     - ``+test=snaperr`` sends snapshots of 63 and 65 cycles, a missing
+       ``snap_sop``, gaps in ``snap_valid`` and a reset and an enable in
+       mid-snapshot, and expects no false event and correct indices
+       afterwards.
+     - open
+   * - 7
+     - Records were framed in band only. After a core reset in mid-record the
+       receiver counted the old record's length into the new one and read
+       payload as headers from then on.
+     - medium
+     - ``rd_sop`` marks the first beat of every record, and a record cut short
+       by a reset or a skip ends at the next ``rd_sop`` (Hebden-DAS interface,
+       section Readout).
+     - ``+test=resets`` asserts ``core_rst_n`` in mid-record, and the
+       testbench's receiver must resynchronize on ``rd_sop``.
+     - open
+   * - 8
+     - BIST could start over pending history records, which then went out
+       under valid headers with March data, or meet readout reads on a
+       single-port bank. An enable written during BIST either lost the priming
+       writes or made BIST fail good macros.
+     - medium
+     - BIST starts only while CTRL.enable is clear and the readout holds no
+       pending or unfinished history record. Any other start, and any enable
+       written while BIST runs, is refused and reported in STATUS (section
+       Memory BIST).
+     - ``+test=bist`` checks that refused starts and enables are reported,
+       that every macro passes, and that a planted memory fault is reported.
+     - open
+   * - 9
+     - The kit's memory views charge 1.345 pJ on every edge of both clock pins
+       (about 7.7 mW a regfile at 1.41 GHz), and the plan added the required
+       macro figures on top. That gave about 166 mW of macros a partition and
+       twice the planned current per bump.
+     - high
+     - Each macro is counted once at the required figure, from a build-time
+       copy of its view with the power groups removed and the timing
+       unchanged (section Power). The estimate is then about 90 mW a partition
+       and 20 mA per VDD bump.
+     - The partition's sign-off power report, which must show 41.6 mW of
+       macros (12 x 1.8 mW and 8 x 2.5 mW).
+     - open
+   * - 10
+     - The clock-cell limit (1.6% at virus power) was not shared between the
+       levels. With the top's grid at 1.6%, any drop at a clock buffer inside
+       a partition broke the limit while both levels passed their own checks.
+     - high
+     - The top takes 1.2% at any point, partition pins included. A partition
+       takes 1.2% at any cell and 0.4% at its clock cells (section Power).
+     - The project's clock-cell drop script, run per level and for both levels
+       added at 1.25 times virus power.
+     - open
+   * - 11
+     - The south channel is 12 um wide and has horizontal tracks only on M2,
+       M4 and M6, about 700 raw and 530 usable. The plan sent about 566 to 670
+       wires across its middle (snapshot, readout, configuration, BIST,
+       events, ranking and scan).
+     - critical
+     - A north channel of at most 12 um holds the ranking, readout merge,
+       configuration bus and BIST control beside north pins of the partition,
+       and the merged readout comes down a vertical channel. The middle of the
+       south channel carries about 270 wires, and the die grows to about
+       692 x 285 um (sections Floorplan and Sizes and margins).
+     - The top's global route record in runs/ (no overflow) and the floorplan
+       check of channel widths and pin sides.
+     - open
+   * - 12
+     - A half-wave polarization change, from xx = yy = 256 to xx = 256 and
+       yy = -256, gives Re = Im = 0 while both powers are good. The plan's
+       floor on abs(inner)^2 zeroed d in this case and so hid the strongest
+       transient.
+     - high
+     - Only the power floor zeroes d and the phase step. A low L2 with good
+       powers zeroes the phase step and sets dc to 65535 (section
+       Polarization change).
+     - ``+test=quiet``
+     - open
+   * - 13
+     - With blocks ending where S mod 64 = i, position 63 finishes in cycle
+       4095 and position 0 in cycle 4096, counted from the first snapshot,
+       while the energy unit needs BANDS cycles for each. One energy record in
+       every 64 snapshots was lost or mixed with the next.
+     - high
+     - Position i ends its block where (S + i) mod 64 = 63, so completions in
+       back-to-back snapshots are at least 63 cycles apart (section Goertzel
+       bank).
+     - ``+test=energy``
+     - open
+   * - 14
+     - Energy and ranking records had nowhere to wait while a 385-beat bank
+       record was sent. About 36 energy and 6 ranking records arrive in that
+       time, about 9,900 bits.
+     - high
+     - History is sent as one record per snapshot (49 beats). Records are
+       chosen at record boundaries, each partition buffers one energy record
+       and the top one ranking record, and a record that finds its buffer full
+       is dropped and counted (section Arbitration and overrun).
+     - ``+test=workload`` and ``+test=virus`` expect no drops with
+       ``rd_ready`` high.
+     - open
+   * - 15
+     - A flag bit in the statistics word cannot show that a position was
+       missing from a snapshot cut short. A snapshot that ends after 40 cycles
+       leaves positions 40 to 63 holding older matrices, so the next snapshot
+       compares them across two snapshots and can raise a false flag.
+     - high
+     - Each partition keeps two 64-bit arrival maps in flops. They are
+       exchanged at every accepted ``pos_sop`` and cleared by a reset and by
+       every enable (section Previous snapshot and priming).
+     - ``+test=snaperr``
+     - open
+   * - 16
+     - With ``rd_ready`` held low for 56 snapshots, long enough for a bank to
+       be overwritten, each lane decided its own skip. Lanes that judged the
+       overrun a snapshot apart resumed on different banks, and one record
+       joined words of two snapshots.
+     - medium
+     - The top alone decides a skip. It flushes all six lanes and starts them
+       on one snapshot through the partition ports ``ro_cmd_valid``,
+       ``ro_cmd_slot`` and ``ro_flush`` (section Arbitration and overrun, and
+       the Hebden-DAS interface, section Partition ports).
+     - ``+test=pauses``
+     - open
+   * - 17
+     - The ``pol_flag`` output budget leaves 709 - 21 - 390 = 298 ps after the
+       edge at the ``core_clk`` pin, clock latency included. With about 450 ps
+       of insertion delay to the latest leaf and 120 ps of skew, the flag
+       register is clocked at 330 ps or later and fails. The 482 snapshot
+       inputs, whose minimum input delay is 0, also need hold delay to match
+       the latency.
+     - high
+     - Proposed, and open until the clock trees are built. Latency limits
+       from the ``core_clk`` pin (about 210 ps at port registers and 330 ps at
+       any leaf) are set before a partition is hardened, shared between the
+       partition's tree and the top's, and checked with a trial tree.
+     - The top's clock tree run and sign-off timing, neither run yet.
+     - open
