@@ -96,11 +96,10 @@ the reference for the equalizer's facing pins.
 Power
 -----
 
-The block is fed only from bumps placed over its whole area at 50 um pitch,
-alternating VDD and VSS. These bumps are the only feed points.
-M8 and M9 carry power only. The top routes
-signals on M1 to M7 and the partitions on M1 to M6, so no chip signal can be
-routed over the block.
+The block is fed from bumps placed over its whole area at 50 um pitch,
+alternating VDD and VSS, and these bumps are its only feed points. M8 and M9
+carry power only. The top routes signals on M1 to M7 and the partitions on M1
+to M6, so no chip signal can be routed over the block.
 
 The static drop is analysed at the typical corner (0.7 V) on the power-virus
 run of the testbench, in which every tap bit toggles each snapshot, all bands
