@@ -27,7 +27,7 @@ owns positions p, p+6, ..., p+378. The local index c (0 to 63) is the
 partition's memory address. The global position of local index c in lane p
 is 6c+p.
 
-The top registers all 481 snapshot bits at the pins, adds one register stage
+The top registers all 482 snapshot bits at the pins, adds one register stage
 near each partition and delivers the lane as ``pos_valid``, ``pos_sop`` and
 ``pos_data``. Control arrives one cycle ahead of the data, so that the
 partition can read the previous matrix from its memory in time to meet the
@@ -216,8 +216,8 @@ snapshots in a 16-bit count S, which is 0 for the first snapshot after an
 enable or a reset. Position i (local index) ends its block in the snapshot
 whose ``(S + i) mod 64 = 63``, and starts one in the snapshot whose
 ``(S + i) mod 64 = 0``. Each snapshot therefore completes exactly one position
-of each partition, and consecutive completions are 63 to 65 cycles apart in
-back-to-back snapshots.
+of each partition, and in back-to-back snapshots consecutive completions are
+63 cycles apart (127 where S mod 64 wraps).
 
 For a compare-valid position with phase step x, in every band whose
 ``BAND_EN`` bit is set:
