@@ -1,0 +1,74 @@
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] words [64];
+  logic [63:0] stuck_mask;
+  logic [63:0] stuck_word;
+
+  function automatic bit path_contains(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // stuck-at fault by plusarg
+  initial begin : plant_fault
+    string part;
+    int bit_index;
+    int value;
+    stuck_mask = '0;
+    stuck_word = '0;
+    if ($value$plusargs("mem_stuck=%s", part) && path_contains($sformatf("%m"), part)) begin
+      bit_index = 0;
+      value = 0;
+      void'($value$plusargs("mem_stuck_bit=%d", bit_index));
+      void'($value$plusargs("mem_stuck_value=%d", value));
+      stuck_mask[bit_index] = 1'b1;
+      stuck_word[bit_index] = value != 0;
+      $display("%m: bit %0d stuck at %0d", bit_index, value != 0);
+    end
+  end
+
+  // contents undefined at start
+  initial begin : fill_words
+    for (int index = 0; index < 64; index++) begin
+`ifdef VERILATOR
+      words[index] = {$urandom(), $urandom()};
+`else
+      words[index] = 'x;
+`endif
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of a word that is written at the same edge gives X in the written
+  // bits, because the kit states no order for the two ports.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= (((words[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in)) & ~stuck_mask) | stuck_word;
+      end
+      else begin
+        rdata_out <= (words[raddr_in] & ~stuck_mask) | stuck_word;
+      end
+    end
+  end
+
+endmodule
