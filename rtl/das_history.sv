@@ -1,0 +1,154 @@
+module das_history (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           test_mode,
+  input  logic           wr_valid,
+  input  logic [2:0]     wr_bank,
+  input  logic [7:0]     wr_addr,
+  input  logic [63:0]    wr_data,
+  input  logic           rd_req,
+  input  logic [2:0]     rd_bank,
+  input  logic [7:0]     rd_addr,
+  output logic           rd_grant,
+  output logic           rd_valid,
+  output logic [63:0]    rd_data,
+  input  logic           bist_mode,
+  input  logic           bist_en,
+  input  logic           bist_we,
+  input  logic [7:0]     bist_addr,
+  input  logic [63:0]    bist_wdata,
+  output logic [8*64-1:0] bist_rdata
+);
+
+  localparam int BANKS = 8;
+
+  logic        write_valid;
+  logic [2:0]  write_bank;
+  logic [7:0]  write_address;
+  logic [63:0] write_data;
+  logic        write_data_clk;
+
+  logic        read_issue;
+  logic [2:0]  read_bank;
+  logic [7:0]  read_address;
+
+  logic        return_valid;
+  logic [2:0]  return_bank;
+  logic        bist_return;
+  logic        select_valid;
+  logic [2:0]  select_bank;
+  logic        output_clk;
+
+  logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] bank_capture;
+  logic [BANKS-1:0] capture_clk;
+  logic [63:0]      bank_rdata [BANKS];
+  logic [63:0]      captured [BANKS];
+
+  // a write always wins
+  assign rd_grant = rd_req && !bist_mode && !(wr_valid && wr_bank == rd_bank);
+
+  // request registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      read_issue <= 1'b0;
+    end
+    else begin
+      write_valid <= wr_valid;
+      read_issue <= rd_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank <= wr_bank;
+    write_address <= wr_addr;
+    read_bank <= rd_bank;
+    read_address <= rd_addr;
+  end
+
+  das_clock_gate u_write_data_gate (
+    .clk        (clk),
+    .enable     (wr_valid),
+    .test_enable(test_mode),
+    .gated_clk  (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= wr_data;
+  end
+
+  // banks
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_write[bank] = write_valid && write_bank == 3'(bank);
+    assign bank_read[bank] = read_issue && read_bank == 3'(bank);
+
+    das_histbank u_bank (
+      .clk       (clk),
+      .ce        (bank_write[bank] || bank_read[bank]),
+      .we        (bank_write[bank]),
+      .addr      (bank_write[bank] ? write_address : read_address),
+      .wdata     (write_data),
+      .rdata     (bank_rdata[bank]),
+      .bist_mode (bist_mode),
+      .bist_en   (bist_en),
+      .bist_we   (bist_we),
+      .bist_addr (bist_addr),
+      .bist_wdata(bist_wdata)
+    );
+
+    // Every macro output is registered before any logic. BIST reads land in
+    // the same registers, so bist_rdata is one cycle behind the macro.
+    assign bank_capture[bank] = (return_valid && return_bank == 3'(bank)) || bist_return;
+
+    das_clock_gate u_capture_gate (
+      .clk        (clk),
+      .enable     (bank_capture[bank]),
+      .test_enable(test_mode),
+      .gated_clk  (capture_clk[bank])
+    );
+
+    logic [63:0] capture;
+
+    always_ff @(posedge capture_clk[bank]) begin
+      capture <= bank_rdata[bank];
+    end
+
+    assign captured[bank] = capture;
+    assign bist_rdata[64*bank +: 64] = capture;
+  end
+
+  // read return, rd_valid four cycles after the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      bist_return <= 1'b0;
+      select_valid <= 1'b0;
+      rd_valid <= 1'b0;
+    end
+    else begin
+      return_valid <= read_issue;
+      bist_return <= bist_mode && bist_en && !bist_we;
+      select_valid <= return_valid;
+      rd_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_bank <= read_bank;
+    select_bank <= return_bank;
+  end
+
+  das_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (select_valid),
+    .test_enable(test_mode),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rd_data <= captured[select_bank];
+  end
+
+endmodule
