@@ -25,6 +25,8 @@ module das_readout (
   input  logic [63:0]  hist_rd_data
 );
 
+  // Reads get every second cycle at worst. Sixteen words then feed a consumer
+  // of four words in six cycles that starts 26 cycles after the command.
   localparam int DEPTH = 16;
   localparam int WORDS = 32;
 
