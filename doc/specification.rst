@@ -252,9 +252,10 @@ History
 
 When CTRL.hist_en is set, the step words of local positions 2w and 2w+1 form
 the 64-bit word ``{step(2w+1), step(2w)}``, written to history bank
-``S[5:3]`` at address ``{S[2:0], w}`` when position 2w+1 is written. Eight
+``S[2:0]`` at address ``{S[5:3], w}`` when position 2w+1 is written. Eight
 banks of 256 words therefore hold the last 64 snapshots, and snapshot S is
-overwritten by snapshot S+64. A pair that misses a position writes the word
+overwritten by snapshot S+64. Consecutive snapshots lie in different banks,
+so the readout of one snapshot never waits for the writes of the next. A pair that misses a position writes the word
 with the missing half as zero. The write of pair 31 completes the snapshot
 and pulses ``hist_done`` with ``hist_snap = S``.
 
@@ -299,6 +300,7 @@ stats 0         fakeregfile_64x64    [63:0] of the statistics word
 stats 1         fakeregfile_64x64    [127:64] of the statistics word
 band k          fakeregfile_64x64    {s1[31:0], s2[31:0]} of band k
 history 0-7     fakeram_256x64       packed step words, 8 snapshots a bank
+                                     (bank S[2:0])
 ==============  ===================  =========================================
 
 The statistics word is ``{flags[15:0], b[15:0], a[15:0], matrix[79:0]}``,

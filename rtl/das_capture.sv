@@ -77,10 +77,10 @@ module das_capture (
     held_pair <= index[5:1];
   end
 
-  // history word, bank S[5:3], address {S[2:0], w}
+  // history word, bank S[2:0], address {S[5:3], w}
   always_ff @(posedge write_clk) begin
-    wr_bank <= snapshot[5:3];
-    wr_addr <= {snapshot[2:0], pair};
+    wr_bank <= snapshot[2:0];
+    wr_addr <= {snapshot[5:3], pair};
     wr_data <= odd ? {phase, change, held_step} : {32'd0, held_step};
     hist_snap <= snapshot;
   end

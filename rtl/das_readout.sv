@@ -213,8 +213,8 @@ module das_readout (
     end
   end
 
-  assign hist_rd_bank = history_slot[5:3];
-  assign hist_rd_addr = {history_slot[2:0], history_word[4:0]};
+  assign hist_rd_bank = history_slot[2:0];
+  assign hist_rd_addr = {history_slot[5:3], history_word[4:0]};
 
   // word fifo
   assign push = history_push || energy_push;
