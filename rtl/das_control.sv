@@ -14,13 +14,13 @@ module das_control (
   output logic [14:1]      sop,
   output logic [14:1]      first,
   output logic [14:1]      prime,
-  output logic [14:2]      block_start,
+  output logic [13:2]      block_start,
   output logic [14:2]      block_end
 );
 
   logic [15:2] valid_chain;
   logic [5:0]  block_position;
-  logic [14:1] start_chain;
+  logic [13:1] start_chain;
   logic [14:1] end_chain;
 
   always_ff @(posedge clk) begin
@@ -41,7 +41,7 @@ module das_control (
   assign block_position = input_slot + input_index;
   assign start_chain[1] = block_position == 6'd0;
   assign end_chain[1] = block_position == 6'd63;
-  assign block_start = start_chain[14:2];
+  assign block_start = start_chain[13:2];
   assign block_end = end_chain[14:2];
 
   for (genvar stage = 2; stage <= 15; stage++) begin : stage_tags
@@ -64,22 +64,29 @@ module das_control (
       logic stage_sop;
       logic stage_first;
       logic stage_prime;
-      logic stage_start;
       logic stage_end;
 
       always_ff @(posedge stage_clk[stage]) begin
         stage_sop <= sop[stage-1];
         stage_first <= first[stage-1];
         stage_prime <= prime[stage-1];
-        stage_start <= start_chain[stage-1];
         stage_end <= end_chain[stage-1];
       end
 
       assign sop[stage] = stage_sop;
       assign first[stage] = stage_first;
       assign prime[stage] = stage_prime;
-      assign start_chain[stage] = stage_start;
       assign end_chain[stage] = stage_end;
+    end
+
+    if (stage <= 13) begin : start_flag
+      logic stage_start;
+
+      always_ff @(posedge stage_clk[stage]) begin
+        stage_start <= start_chain[stage-1];
+      end
+
+      assign start_chain[stage] = stage_start;
     end
   end
 

@@ -49,7 +49,10 @@ module das_energy
   logic signed [23:0]   vv_high;
   logic signed [24:0]   vv_low;
   logic signed [23:0]   cu_high;
-  logic signed [24:0]   cu_low;
+  logic signed [24:8]   cu_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [24:0]   low_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0]   v_stage2;
   logic signed [31:0]   cu;
   logic signed [34:0]   square_sum;
@@ -184,20 +187,22 @@ module das_energy
     stage_last[1] <= band == BAND_BITS'(BANDS - 1);
   end
 
-  // 16x16 products as 16x8 halves
+  // 16x16 products as 16x8 halves, where the low byte of COEF * u carries nothing
+  assign low_product = c * $signed({1'b0, u[7:0]});
+
   always_ff @(posedge pipeline_clk) begin
     uu_high <= u * $signed(u[15:8]);
     uu_low <= u * $signed({1'b0, u[7:0]});
     vv_high <= v * $signed(v[15:8]);
     vv_low <= v * $signed({1'b0, v[7:0]});
     cu_high <= c * $signed(u[15:8]);
-    cu_low <= c * $signed({1'b0, u[7:0]});
+    cu_low <= low_product[24:8];
     v_stage2 <= v;
     stage_update[2] <= stage_update[1];
     stage_last[2] <= stage_last[1];
   end
 
-  assign cu = (32'(cu_high) <<< 8) + 32'(cu_low);
+  assign cu = (32'(cu_high) + 32'(cu_low)) <<< 8;
 
   always_ff @(posedge pipeline_clk) begin
     square_sum <= ((35'(uu_high) + 35'(vv_high)) <<< 8) + 35'(uu_low) + 35'(vv_low);

@@ -24,9 +24,12 @@ module das_goertzel_lane (
   logic                state_start;
   logic [31:0]         old_s1;
   logic [31:0]         old_s2;
-  logic signed [26:0]  product_low;
+  logic signed [26:11] product_low;
   logic signed [26:0]  product_middle;
-  logic signed [25:0]  product_high;
+  logic signed [23:0]  product_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [26:0]  low_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]         input_minus_s2;
   logic [31:0]         s1_delayed;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -83,16 +86,19 @@ module das_goertzel_lane (
   assign old_s1 = state[63:32];
   assign old_s2 = state_start ? 32'd0 : state[31:0];
 
+  // bits below 11 of the low product meet no other operand, so they carry nothing
+  assign low_product = $signed(coefficient) * $signed({1'b0, old_s1[10:0]});
+
   always_ff @(posedge product_clk) begin
-    product_low <= state_start ? 27'sd0 : $signed(coefficient) * $signed({1'b0, old_s1[10:0]});
+    product_low <= state_start ? 16'sd0 : low_product[26:11];
     product_middle <= state_start ? 27'sd0 : $signed(coefficient) * $signed({1'b0, old_s1[21:11]});
-    product_high <= state_start ? 26'sd0 : $signed(coefficient) * $signed(old_s1[31:22]);
+    product_high <= state_start ? 24'sd0 : $signed(coefficient) * $signed(old_s1[31:22]);
     input_minus_s2 <= 32'($signed(phase)) - old_s2;
     s1_delayed <= state_start ? 32'd0 : old_s1;
   end
 
   // s = x + ((COEF * s1) >>> 14) - s2, with x - s2 entered at bit 14
-  assign update = 46'(product_low) + (46'(product_middle) << 11) + (46'(product_high) << 22) + (46'(input_minus_s2) << 14);
+  assign update = (46'(product_low) << 11) + (46'(product_middle) << 11) + (46'(product_high) << 22) + (46'(input_minus_s2) << 14);
 
   always_ff @(posedge sum_clk) begin
     wr_data <= {update[45:14], s1_delayed};

@@ -83,7 +83,7 @@ module das_partition
   logic [14:1]         sop;
   logic [14:1]         first;
   logic [14:1]         prime;
-  logic [14:2]         block_start;
+  logic [13:2]         block_start;
   logic [14:2]         block_end;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -93,6 +93,7 @@ module das_partition
   logic [21:0]         current_power;
   logic [21:0]         previous_power;
   logic signed [22:0]  start_y;
+  logic [2:0]          start_direction;
   logic                re_negative;
   logic [12:0]         re_code;
   logic [12:0]         im_code;
@@ -245,18 +246,19 @@ module das_partition
 
   // inner product, powers and log codes
   das_products u_products (
-    .previous_clk   (stage_clk[2]),
-    .product_clk    (stage_clk[3]),
-    .partial_clk    (stage_clk[4]),
-    .sum_clk        (stage_clk[5]),
-    .previous_word  (regfile_data[79:0]),
-    .current_word   (matrix),
-    .re_magnitude   (re_magnitude),
-    .im_magnitude   (im_magnitude),
-    .current_power  (current_power),
-    .previous_power (previous_power),
-    .start_y        (start_y),
-    .re_negative    (re_negative)
+    .previous_clk    (stage_clk[2]),
+    .product_clk     (stage_clk[3]),
+    .partial_clk     (stage_clk[4]),
+    .sum_clk         (stage_clk[5]),
+    .previous_word   (regfile_data[79:0]),
+    .current_word    (matrix),
+    .re_magnitude    (re_magnitude),
+    .im_magnitude    (im_magnitude),
+    .current_power   (current_power),
+    .previous_power  (previous_power),
+    .start_y         (start_y),
+    .start_direction (start_direction),
+    .re_negative     (re_negative)
   );
 
   das_log2 u_log_re (
@@ -310,12 +312,13 @@ module das_partition
 
   // phase step
   das_cordic u_cordic (
-    .iteration_clk  (stage_clk[13:6]),
-    .start_x        (re_magnitude),
-    .start_y        (start_y),
-    .start_negative (re_negative),
-    .zero_phase     (zero_phase),
-    .phase          (phase)
+    .iteration_clk   (stage_clk[13:6]),
+    .start_x         (re_magnitude),
+    .start_y         (start_y),
+    .start_direction (start_direction),
+    .start_negative  (re_negative),
+    .zero_phase      (zero_phase),
+    .phase           (phase)
   );
 
   // activity, baseline and block flag

@@ -10,6 +10,7 @@ module das_products (
   output logic [21:0]        current_power,
   output logic [21:0]        previous_power,
   output logic signed [22:0] start_y,
+  output logic [2:0]         start_direction,
   output logic               re_negative
 );
 
@@ -31,6 +32,7 @@ module das_products (
   logic signed [22:0] im_sum;
   logic [21:0]        re_negated;
   logic signed [22:0] im_negated;
+  logic signed [22:0] rotated_im;
 
   // previous and current matrix
   always_ff @(posedge previous_clk) begin
@@ -78,10 +80,13 @@ module das_products (
   assign re_negated = 22'(~re_partial[0]) + 22'(~re_partial[1]) + 22'd2;
   assign im_negated = ~im_partial[0] + ~im_partial[1] + 23'sd2;
 
+  assign rotated_im = re_sum[22] ? im_negated : im_sum;
+
   always_ff @(posedge sum_clk) begin
     re_magnitude <= re_sum[22] ? re_negated : re_sum[21:0];
     im_magnitude <= im_sum[22] ? im_negated[21:0] : im_sum[21:0];
-    start_y <= re_sum[22] ? im_negated : im_sum;
+    start_y <= rotated_im;
+    start_direction <= {3{rotated_im[22]}};
     re_negative <= re_sum[22];
     current_power <= current_partial[0] + current_partial[1];
     previous_power <= previous_partial[0] + previous_partial[1];
