@@ -1,0 +1,524 @@
+module hebden_das
+  import das_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         snap_valid,
+  input  logic         snap_sop,
+  input  logic [479:0] snap_data,
+  output logic         rd_valid,
+  output logic         rd_sop,
+  output logic [255:0] rd_data,
+  input  logic         rd_ready,
+  output logic         pol_flag,
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // the top's own chains 48 to 56 are stitched after the floorplan
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [56:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [56:0]  scan_out
+);
+
+  // resets
+  logic                core_reset_n;
+  logic                reg_reset_n;
+
+  // partition ports, lane p in the p-th field
+  logic                pos_valid;
+  logic                pos_sop;
+  logic [479:0]        pos_data;
+  logic [5:0]          evt_valid;
+  logic [35:0]         evt_index;
+  logic [5:0]          act_valid;
+  logic [5:0]          act_sop;
+  logic [35:0]         act_index;
+  logic [95:0]         act_value;
+  logic [5:0]          ro_cmd_valid;
+  logic [5:0]          ro_cmd_energy;
+  logic [35:0]         ro_cmd_slot;
+  logic [5:0]          ro_flush;
+  logic [5:0]          ro_valid;
+  logic [5:0]          ro_ready;
+  logic [383:0]        ro_data;
+  logic [5:0]          ro_last;
+  logic [5:0]          en_pending;
+  logic [5:0]          en_drop;
+  // every partition completes a snapshot in the same cycle, u_part0 stands for all
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]          hist_done;
+  logic [95:0]         hist_snap;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]          cfg_valid;
+  logic [47:0]         cfg_addr;
+  logic [191:0]        cfg_wdata;
+  logic [5:0]          bist_start;
+  logic [5:0]          bist_done;
+  logic [6*NMACRO-1:0] bist_fail;
+
+  // register crossing
+  logic                request;
+  logic                request_write;
+  logic [15:0]         request_address;
+  logic [31:0]         request_data;
+  logic                acknowledge;
+  logic [31:0]         read_data;
+
+  // control and status
+  logic                ctrl_enable;
+  logic                ctrl_hist_en;
+  logic                ctrl_rank_en;
+  logic                ctrl_energy_en;
+  logic                enable_rise;
+  logic [7:0]          flag_width;
+  logic                sticky_clear;
+  logic                flag_sticky;
+  logic [8:0]          flag_position;
+  logic                snapshot_start;
+  logic                cfg_write_valid;
+  logic [7:0]          cfg_write_index;
+  logic [31:0]         cfg_write_data;
+  logic                bist_request;
+  logic                bist_refused;
+  logic                bist_busy;
+  logic                bist_complete;
+  logic                bist_fail_any;
+  logic [6*NMACRO-1:0] bist_fail_bits;
+  logic                history_busy;
+  logic                history_overrun;
+  logic [5:0]          energy_drop;
+
+  // ranking
+  // all lanes open and close together, lane 0 paces the merge
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]          list_opened;
+  logic [5:0]          list_closed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]          head_valid;
+  logic [35:0]         head_index;
+  logic [95:0]         head_activity;
+  logic [5:0]          rank_pop;
+  logic [447:0]        rank_entries;
+  logic                rank_pending;
+  logic [15:0]         rank_snapshot;
+  logic [447:0]        rank_record;
+  logic                rank_sent;
+  logic                rank_drop;
+
+  assign scan_out[56:48] = 9'd0;
+
+  das_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_n),
+    .sync_rst_n(core_reset_n)
+  );
+
+  das_reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .test_mode (test_mode),
+    .rst_n     (reg_rst_n),
+    .sync_rst_n(reg_reset_n)
+  );
+
+  das_snapshot_input u_snapshot (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .enable        (ctrl_enable),
+    .snap_valid    (snap_valid),
+    .snap_sop      (snap_sop),
+    .snap_data     (snap_data),
+    .pos_valid     (pos_valid),
+    .pos_sop       (pos_sop),
+    .pos_data      (pos_data),
+    .snapshot_start(snapshot_start)
+  );
+
+  das_flag u_flag (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .evt_valid    (evt_valid),
+    .evt_index    (evt_index),
+    .flag_width   (flag_width),
+    .sticky_clear (sticky_clear),
+    .pol_flag     (pol_flag),
+    .flag_sticky  (flag_sticky),
+    .flag_position(flag_position)
+  );
+
+  // ranking
+  for (genvar lane = 0; lane < 6; lane++) begin : g_rank
+    das_rank_lane u_lane (
+      .clk          (core_clk),
+      .rst_n        (core_reset_n),
+      .test_mode    (test_mode),
+      .act_valid    (act_valid[lane]),
+      .act_sop      (act_sop[lane]),
+      .act_index    (act_index[6*lane +: 6]),
+      .act_value    (act_value[16*lane +: 16]),
+      .pop          (rank_pop[lane]),
+      .opened       (list_opened[lane]),
+      .closed       (list_closed[lane]),
+      .head_valid   (head_valid[lane]),
+      .head_index   (head_index[6*lane +: 6]),
+      .head_activity(head_activity[16*lane +: 16])
+    );
+  end
+
+  das_rank_merge u_rank_merge (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
+    .enable_rise    (enable_rise),
+    .rank_enable    (ctrl_rank_en),
+    .list_opened    (list_opened[0]),
+    .list_closed    (list_closed[0]),
+    .head_valid     (head_valid),
+    .head_index     (head_index),
+    .head_activity  (head_activity),
+    .pop            (rank_pop),
+    .rank_entries   (rank_entries),
+    .record_pending (rank_pending),
+    .record_snapshot(rank_snapshot),
+    .record_entries (rank_record),
+    .record_sent    (rank_sent),
+    .rank_drop      (rank_drop)
+  );
+
+  das_readout_merge u_readout (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
+    .ro_cmd_valid   (ro_cmd_valid),
+    .ro_cmd_energy  (ro_cmd_energy),
+    .ro_cmd_slot    (ro_cmd_slot),
+    .ro_flush       (ro_flush),
+    .ro_valid       (ro_valid),
+    .ro_ready       (ro_ready),
+    .ro_data        (ro_data),
+    .ro_last        (ro_last),
+    .en_pending     (en_pending),
+    .en_drop        (en_drop),
+    .hist_done      (hist_done[0]),
+    .hist_snap      (hist_snap[15:0]),
+    .rd_valid       (rd_valid),
+    .rd_sop         (rd_sop),
+    .rd_data        (rd_data),
+    .rd_ready       (rd_ready),
+    .enable_rise    (enable_rise),
+    .hist_enable    (ctrl_hist_en),
+    .energy_enable  (ctrl_energy_en),
+    .rank_pending   (rank_pending),
+    .rank_snapshot  (rank_snapshot),
+    .rank_entries   (rank_record),
+    .rank_sent      (rank_sent),
+    .history_busy   (history_busy),
+    .history_overrun(history_overrun),
+    .energy_drop    (energy_drop)
+  );
+
+  // registers
+  das_reg_port u_reg_port (
+    .clk            (reg_clk),
+    .rst_n          (reg_reset_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .request        (request),
+    .request_write  (request_write),
+    .request_address(request_address),
+    .request_data   (request_data),
+    .acknowledge    (acknowledge),
+    .read_data      (read_data)
+  );
+
+  das_reg_file u_reg_file (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .request        (request),
+    .request_write  (request_write),
+    .request_address(request_address),
+    .request_data   (request_data),
+    .acknowledge    (acknowledge),
+    .read_data      (read_data),
+    .ctrl_enable    (ctrl_enable),
+    .ctrl_hist_en   (ctrl_hist_en),
+    .ctrl_rank_en   (ctrl_rank_en),
+    .ctrl_energy_en (ctrl_energy_en),
+    .enable_rise    (enable_rise),
+    .flag_width     (flag_width),
+    .sticky_clear   (sticky_clear),
+    .flag_sticky    (flag_sticky),
+    .flag_position  (flag_position),
+    .bist_request   (bist_request),
+    .bist_refused   (bist_refused),
+    .bist_busy      (bist_busy),
+    .bist_done      (bist_complete),
+    .bist_fail_any  (bist_fail_any),
+    .bist_fail      (bist_fail_bits),
+    .rank_entries   (rank_entries),
+    .snapshot_start (snapshot_start),
+    .history_overrun(history_overrun),
+    .energy_drop    (energy_drop),
+    .rank_drop      (rank_drop),
+    .cfg_valid      (cfg_write_valid),
+    .cfg_index      (cfg_write_index),
+    .cfg_data       (cfg_write_data)
+  );
+
+  das_cfg_bus u_cfg_bus (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .write_valid(cfg_write_valid),
+    .write_index(cfg_write_index),
+    .write_data (cfg_write_data),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata)
+  );
+
+  das_bist_control u_bist (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .request         (bist_request),
+    .extractor_enable(ctrl_enable),
+    .history_busy    (history_busy),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .busy            (bist_busy),
+    .done            (bist_complete),
+    .fail_any        (bist_fail_any),
+    .fail_bits       (bist_fail_bits),
+    .refused         (bist_refused)
+  );
+
+  // partitions, west to east
+  das_partition u_part0 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[79:0]),
+    .evt_valid    (evt_valid[0]),
+    .evt_index    (evt_index[5:0]),
+    .act_valid    (act_valid[0]),
+    .act_sop      (act_sop[0]),
+    .act_index    (act_index[5:0]),
+    .act_value    (act_value[15:0]),
+    .ro_cmd_valid (ro_cmd_valid[0]),
+    .ro_cmd_energy(ro_cmd_energy[0]),
+    .ro_cmd_slot  (ro_cmd_slot[5:0]),
+    .ro_flush     (ro_flush[0]),
+    .ro_valid     (ro_valid[0]),
+    .ro_ready     (ro_ready[0]),
+    .ro_data      (ro_data[63:0]),
+    .ro_last      (ro_last[0]),
+    .en_pending   (en_pending[0]),
+    .en_drop      (en_drop[0]),
+    .hist_done    (hist_done[0]),
+    .hist_snap    (hist_snap[15:0]),
+    .cfg_valid    (cfg_valid[0]),
+    .cfg_addr     (cfg_addr[7:0]),
+    .cfg_wdata    (cfg_wdata[31:0]),
+    .bist_start   (bist_start[0]),
+    .bist_done    (bist_done[0]),
+    .bist_fail    (bist_fail[NMACRO-1:0]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[7:0]),
+    .scan_out     (scan_out[7:0])
+  );
+
+  das_partition u_part1 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[159:80]),
+    .evt_valid    (evt_valid[1]),
+    .evt_index    (evt_index[11:6]),
+    .act_valid    (act_valid[1]),
+    .act_sop      (act_sop[1]),
+    .act_index    (act_index[11:6]),
+    .act_value    (act_value[31:16]),
+    .ro_cmd_valid (ro_cmd_valid[1]),
+    .ro_cmd_energy(ro_cmd_energy[1]),
+    .ro_cmd_slot  (ro_cmd_slot[11:6]),
+    .ro_flush     (ro_flush[1]),
+    .ro_valid     (ro_valid[1]),
+    .ro_ready     (ro_ready[1]),
+    .ro_data      (ro_data[127:64]),
+    .ro_last      (ro_last[1]),
+    .en_pending   (en_pending[1]),
+    .en_drop      (en_drop[1]),
+    .hist_done    (hist_done[1]),
+    .hist_snap    (hist_snap[31:16]),
+    .cfg_valid    (cfg_valid[1]),
+    .cfg_addr     (cfg_addr[15:8]),
+    .cfg_wdata    (cfg_wdata[63:32]),
+    .bist_start   (bist_start[1]),
+    .bist_done    (bist_done[1]),
+    .bist_fail    (bist_fail[NMACRO*1 +: NMACRO]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[15:8]),
+    .scan_out     (scan_out[15:8])
+  );
+
+  das_partition u_part2 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[239:160]),
+    .evt_valid    (evt_valid[2]),
+    .evt_index    (evt_index[17:12]),
+    .act_valid    (act_valid[2]),
+    .act_sop      (act_sop[2]),
+    .act_index    (act_index[17:12]),
+    .act_value    (act_value[47:32]),
+    .ro_cmd_valid (ro_cmd_valid[2]),
+    .ro_cmd_energy(ro_cmd_energy[2]),
+    .ro_cmd_slot  (ro_cmd_slot[17:12]),
+    .ro_flush     (ro_flush[2]),
+    .ro_valid     (ro_valid[2]),
+    .ro_ready     (ro_ready[2]),
+    .ro_data      (ro_data[191:128]),
+    .ro_last      (ro_last[2]),
+    .en_pending   (en_pending[2]),
+    .en_drop      (en_drop[2]),
+    .hist_done    (hist_done[2]),
+    .hist_snap    (hist_snap[47:32]),
+    .cfg_valid    (cfg_valid[2]),
+    .cfg_addr     (cfg_addr[23:16]),
+    .cfg_wdata    (cfg_wdata[95:64]),
+    .bist_start   (bist_start[2]),
+    .bist_done    (bist_done[2]),
+    .bist_fail    (bist_fail[NMACRO*2 +: NMACRO]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[23:16]),
+    .scan_out     (scan_out[23:16])
+  );
+
+  das_partition u_part3 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[319:240]),
+    .evt_valid    (evt_valid[3]),
+    .evt_index    (evt_index[23:18]),
+    .act_valid    (act_valid[3]),
+    .act_sop      (act_sop[3]),
+    .act_index    (act_index[23:18]),
+    .act_value    (act_value[63:48]),
+    .ro_cmd_valid (ro_cmd_valid[3]),
+    .ro_cmd_energy(ro_cmd_energy[3]),
+    .ro_cmd_slot  (ro_cmd_slot[23:18]),
+    .ro_flush     (ro_flush[3]),
+    .ro_valid     (ro_valid[3]),
+    .ro_ready     (ro_ready[3]),
+    .ro_data      (ro_data[255:192]),
+    .ro_last      (ro_last[3]),
+    .en_pending   (en_pending[3]),
+    .en_drop      (en_drop[3]),
+    .hist_done    (hist_done[3]),
+    .hist_snap    (hist_snap[63:48]),
+    .cfg_valid    (cfg_valid[3]),
+    .cfg_addr     (cfg_addr[31:24]),
+    .cfg_wdata    (cfg_wdata[127:96]),
+    .bist_start   (bist_start[3]),
+    .bist_done    (bist_done[3]),
+    .bist_fail    (bist_fail[NMACRO*3 +: NMACRO]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[31:24]),
+    .scan_out     (scan_out[31:24])
+  );
+
+  das_partition u_part4 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[399:320]),
+    .evt_valid    (evt_valid[4]),
+    .evt_index    (evt_index[29:24]),
+    .act_valid    (act_valid[4]),
+    .act_sop      (act_sop[4]),
+    .act_index    (act_index[29:24]),
+    .act_value    (act_value[79:64]),
+    .ro_cmd_valid (ro_cmd_valid[4]),
+    .ro_cmd_energy(ro_cmd_energy[4]),
+    .ro_cmd_slot  (ro_cmd_slot[29:24]),
+    .ro_flush     (ro_flush[4]),
+    .ro_valid     (ro_valid[4]),
+    .ro_ready     (ro_ready[4]),
+    .ro_data      (ro_data[319:256]),
+    .ro_last      (ro_last[4]),
+    .en_pending   (en_pending[4]),
+    .en_drop      (en_drop[4]),
+    .hist_done    (hist_done[4]),
+    .hist_snap    (hist_snap[79:64]),
+    .cfg_valid    (cfg_valid[4]),
+    .cfg_addr     (cfg_addr[39:32]),
+    .cfg_wdata    (cfg_wdata[159:128]),
+    .bist_start   (bist_start[4]),
+    .bist_done    (bist_done[4]),
+    .bist_fail    (bist_fail[NMACRO*4 +: NMACRO]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[39:32]),
+    .scan_out     (scan_out[39:32])
+  );
+
+  das_partition u_part5 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .pos_valid    (pos_valid),
+    .pos_sop      (pos_sop),
+    .pos_data     (pos_data[479:400]),
+    .evt_valid    (evt_valid[5]),
+    .evt_index    (evt_index[35:30]),
+    .act_valid    (act_valid[5]),
+    .act_sop      (act_sop[5]),
+    .act_index    (act_index[35:30]),
+    .act_value    (act_value[95:80]),
+    .ro_cmd_valid (ro_cmd_valid[5]),
+    .ro_cmd_energy(ro_cmd_energy[5]),
+    .ro_cmd_slot  (ro_cmd_slot[35:30]),
+    .ro_flush     (ro_flush[5]),
+    .ro_valid     (ro_valid[5]),
+    .ro_ready     (ro_ready[5]),
+    .ro_data      (ro_data[383:320]),
+    .ro_last      (ro_last[5]),
+    .en_pending   (en_pending[5]),
+    .en_drop      (en_drop[5]),
+    .hist_done    (hist_done[5]),
+    .hist_snap    (hist_snap[95:80]),
+    .cfg_valid    (cfg_valid[5]),
+    .cfg_addr     (cfg_addr[47:40]),
+    .cfg_wdata    (cfg_wdata[191:160]),
+    .bist_start   (bist_start[5]),
+    .bist_done    (bist_done[5]),
+    .bist_fail    (bist_fail[NMACRO*5 +: NMACRO]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[47:40]),
+    .scan_out     (scan_out[47:40])
+  );
+
+endmodule
