@@ -80,7 +80,7 @@ reset. A request is not acknowledged while ``reg_rst_n`` is low, and
 Polarization flag
 ~~~~~~~~~~~~~~~~~
 
-``pol_flag`` is high from 13 cycles (at most 15) after the input register
+``pol_flag`` is high from 12 cycles (at most 15) after the input register
 samples a position that raises an event until FLAG_WIDTH cycles after the last
 event. It is low during a core reset.
 

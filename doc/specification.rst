@@ -187,8 +187,8 @@ Previous snapshot and priming
 Each partition keeps two 64-bit arrival maps in flip-flops, one for the
 current and one for the previous snapshot. At each accepted ``pos_sop`` the
 current map moves to the previous map and the current map is cleared. Every
-accepted position sets its bit in the current map. A reset and every write
-that sets CTRL.enable clear both maps.
+accepted position sets its bit in the current map. A reset, and CTRL.enable
+going from 0 to 1, clear both maps.
 
 A position whose bit in the previous map is clear only primes. It writes the
 current matrix with a = 0, b = 0 and the block flag clear, gives a phase
@@ -263,29 +263,51 @@ Pipeline
 --------
 
 Cycle 0 is the cycle in which the top's input register samples a position.
+The top sends ``pos_valid`` and ``pos_sop`` from that register straight to
+the partitions, which register them at edge 1 (t below), and ``pos_data``
+through one register near each partition, so that the data is registered at
+edge 2.
 
 =====  ======================================================================
-cycle  step
+edge   step in the partition
 =====  ======================================================================
-1      distribution register near the partition (control)
-2-3    partition input, local index, memory read; data one cycle behind
-4-5    16 products and 16 squares, then their sums
-6-7    log codes of Pc, Pp, abs(Re), abs(Im)
-8      L2 and d
-9      floors, clamp, compare, event register (``evt_valid``)
-10     top collection register
-11     ``pol_flag`` register
+t      ``pos_valid``, ``pos_sop`` port registers
+t+1    ``pos_data`` port register; accept, index, prime, arrival maps;
+       statistics read address sampled
+t+2    statistics read data registered; statistics word 0 written
+t+3    16 products and 16 squares
+t+4    sums over entry pairs
+t+5    Re, Im, Pc, Pp, abs(Re), abs(Im); CORDIC start vector
+t+6    leading one and fraction; CORDIC iterations 0-1
+t+7    log codes, max and difference, L(Pc) + L(Pp), power floor;
+       CORDIC 2-3
+t+8    L2, b + POL_THRESHOLD; CORDIC 4-5
+t+9    d, dc, inner floor, ``evt_valid`` and ``evt_index``; CORDIC 6-7
+t+10   CORDIC 8-9
+t+11   CORDIC 10-11; band read address
+t+12   CORDIC 12-13; band regfiles sample the address
+t+13   phase step (zeroed by floors or priming); band states registered
+t+14   history write data, ``hist_done``; Goertzel partial products;
+       activity and baseline differences
+t+15   statistics word 1 and ``act_*`` ports; new band states
+t+16   memories written; energy capture and exponent
+t+30   energy record complete (BANDS = 10)
 =====  ======================================================================
 
-The exact stage counts inside the partition follow the RTL. The flag latency,
-from the sampling edge of the position to the first edge at which
-``pol_flag`` is high, is at most 15 cycles at RTL freeze (13 planned) and at
-most 18 by the requirements. The phase step leaves the CORDIC eight stages
-after the sums; the band memories are read one cycle before it, so their
-states are not carried down the pipeline. Read to write-back of every memory
-takes fewer than 30 cycles, far below the 64 cycles after which the same
-position returns, so no bypass is needed. A pipeline of 64 stages or more
-from read to write-back is not allowed.
+The top adds a collection register (edge 11) and the ``pol_flag`` register
+(edge 12), so the flag latency, from the sampling edge of the position to the
+first edge at which ``pol_flag`` is high, is 12 cycles. It may not exceed 15
+at RTL freeze, so that timing fixes can add stages, and the requirements bound
+it at 18. The band memories are read one cycle before the phase step leaves
+the CORDIC, so their states are not carried down the pipeline. Read to
+write-back takes at most 15 cycles for every memory, far below the 64 cycles
+after which the same position returns, so no bypass is needed.
+
+A position that returns within 16 cycles, which only a snapshot of fewer than
+16 positions can cause, may read a statistics or band word before its
+write-back. Such snapshots lie outside the equalizer's specification, and the
+results of the positions that follow one are undefined until the next
+complete snapshot primes them.
 
 Memories
 --------
