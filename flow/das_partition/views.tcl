@@ -1,0 +1,19 @@
+set build $::env(LEVEL_DIR)
+file mkdir $build/views
+
+# The views are timed without the driving cell, which would be counted into
+# every arc of the block and hide hold at the top.
+set lines [split [string map {"\\\n" " "} [read [open constraints/das_partition.sdc]]] "\n"]
+set sdc $build/views/das_partition.sdc
+set out [open $sdc w]
+puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+close $out
+
+set from $::env(VIEW_STAGE)
+source flow/das_partition/setup.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name das_partition_$corner $build/views/das_partition_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/das_partition.lef
+}
