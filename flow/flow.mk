@@ -1,0 +1,61 @@
+OPENROAD ?= openroad
+PARTITION_VIEW_STAGE ?= 2_place
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
+KIT_SCRIPTS := flow/common/kit.tcl
+
+.PHONY: floorplan views pictures check-floorplan
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) picture-$(level) check-floorplan-$(level))
+
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+views: $(PARTITION_VIEWS)
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# PNR_SCRIPT_RUNNER, set in tools/tools.mk, runs a layout script from the
+# project root
+define layout_stages
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+place-$(1): $(BUILD)/$(1)/2_place.odb
+picture-$(1): runs/$(1)_place.png
+
+$(BUILD)/$(1)/1_floorplan.odb $(BUILD)/$(1)/1_floorplan.def &: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/common/scan_swap.tcl $(KIT_SCRIPTS)
+	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(PNR_SCRIPT_RUNNER) flow/$(1)/floorplan.tcl \
+	  > $(BUILD)/$(1)/1_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/1_floorplan.log; false)
+
+$(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.def &: $(BUILD)/$(1)/1_floorplan.odb \
+    flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/common/scan_stitch.tcl $(KIT_SCRIPTS)
+	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(PNR_SCRIPT_RUNNER) flow/$(1)/place.tcl \
+	  > $(BUILD)/$(1)/2_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_place.log; false)
+
+runs/$(1)_place.png: $(BUILD)/$(1)/2_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$$(PICTURE_LEFS)" \
+	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/picture.log; false)
+
+check-floorplan-$(1): $(BUILD)/$(1)/2_place.def
+	CHECK_LEVEL=$(1) CHECK_DEF=$$< CHECK_LEFS="$$(PICTURE_LEFS)" \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
+
+# the top reads the partition's views and the south pin order
+$(BUILD)/$(TOP)/1_floorplan.odb: $(PARTITION_VIEWS) flow/$(TOP)/south_pins.txt
+$(BUILD)/$(TOP)/2_place.odb: $(PARTITION_VIEWS)
+runs/$(TOP)_place.png check-floorplan-$(TOP): PICTURE_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+
+flow/$(TOP)/south_pins.txt: scripts/pin_order.py
+	python3 scripts/pin_order.py $@
+
+# Each corner's view is written in a session of its own, so that no view
+# takes another corner's delays.
+$(BUILD)/$(PARTITION)/views/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb \
+    flow/$(PARTITION)/views.tcl flow/$(PARTITION)/setup.tcl constraints/$(PARTITION).sdc $(KIT_SCRIPTS)
+	mkdir -p $(@D)
+	CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) LEVEL_DIR=$(BUILD)/$(PARTITION) THREADS=$(THREADS) \
+	  $(PNR_SCRIPT_RUNNER) flow/$(PARTITION)/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+
+$(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+	test -f $@
