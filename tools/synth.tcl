@@ -26,7 +26,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 
 # Each SLVT cell counts 20% larger, which keeps their share near a fifth.
-set_layout_estimate -figures {leak_price 0.2}
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree's depth is not taken off them (latency 0).
+set_layout_estimate -figures {leak_price 0.2 latency 0}
 
 # registers keep their names, values and polarity for the equivalence checks
 set_register_policy keep
@@ -67,6 +69,7 @@ report_cell_usage > $out/$top.cells.txt
 report_design_area > $out/$top.area.txt
 report_checks -path_count 20 -group_count 20 -fields {slew cap fanout} > $out/$top.paths.txt
 report_wns > $out/$top.wns.txt
+report_estimate -path_count 4 > $out/$top.estimate.txt
 write_register_record $out/$top.registers.tsv
 
 # threshold voltage shares of all cells, macros included
