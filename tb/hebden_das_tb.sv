@@ -1,0 +1,1586 @@
+module hebden_das_tb;
+  import das_model_pkg::*;
+  import das_bench_pkg::*;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         snap_valid;
+  logic         snap_sop;
+  logic [479:0] snap_data;
+  logic         rd_valid;
+  logic         rd_sop;
+  logic [255:0] rd_data;
+  logic         rd_ready;
+  logic         pol_flag;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [56:0]  scan_in;
+  logic [56:0]  scan_out;
+
+  hebden_das dut (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .snap_valid(snap_valid),
+    .snap_sop  (snap_sop),
+    .snap_data (snap_data),
+    .rd_valid  (rd_valid),
+    .rd_sop    (rd_sop),
+    .rd_data   (rd_data),
+    .rd_ready  (rd_ready),
+    .pol_flag  (pol_flag),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  das_reg_master u_register (
+    .reg_clk  (reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req  (reg_req),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  localparam int MARK_WINDOW_START = 1;
+  localparam int MARK_WINDOW_END = 2;
+  localparam int FLAG_BOUND = 15;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_RANDOM = 2;
+
+  typedef struct packed {
+    logic         valid;
+    logic         sop;
+    logic [479:0] data;
+    logic [15:0]  marker;
+  } snapshot_cycle_t;
+
+  das_model model;
+  readout_receiver receiver;
+  tap_field field;
+  random_source source;
+
+  string test_name;
+  bit trace;
+  int errors;
+  int time_step;
+  realtime core_high;
+  realtime core_low;
+  realtime reg_start;
+  bit core_running;
+  int edge_count;
+  int reg_edge_count;
+  int core_posedges_since_reset;
+  int reg_posedges_since_reset;
+  bit monitoring;
+
+  // snapshot driver
+  snapshot_cycle_t pending_cycles [$];
+  int reached_marker;
+  int marker_edge;
+  int window_first_edge;
+  int window_last_edge;
+  int window_snapshots;
+  int window_good;
+  int window_beats;
+  int beats_at_window_start;
+
+  // readout
+  int ready_mode;
+  int ready_percent;
+  bit previous_valid;
+  bit previous_ready;
+  bit previous_sop;
+  logic [255:0] previous_data;
+  int cuts_allowed;
+  int cuts_seen;
+  bit overruns_allowed;
+  bit drops_allowed;
+  int history_jumps;
+  int energy_skipped;
+  int ranking_skipped;
+  int history_received;
+  int energy_received;
+  int ranking_received;
+  int last_history;
+  int first_history_after_cut;
+
+  // flag
+  int flag_latency;
+  bit previous_flag;
+  int flag_rises;
+  int largest_latency;
+
+  // register domain
+  bit previous_ack;
+  bit request_at_edge;
+  realtime ack_rise_time;
+  realtime core_release_time;
+
+  // helpers
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0t edge %0d: %s", $realtime, edge_count, message);
+    end
+  endfunction
+
+  function automatic int plusarg_int(string name, int fallback);
+    int value;
+    value = fallback;
+    if ($value$plusargs({name, "=%d"}, value)) begin
+      return value;
+    end
+    return fallback;
+  endfunction
+
+  // clocks
+
+  initial begin
+    real period;
+    int period_ps;
+    int high_ps;
+    period = 0.709;
+    void'($value$plusargs("period_ns=%f", period));
+    period_ps = int'(period * 1000.0);
+    high_ps = (period_ps + 1) / 2;
+    core_high = high_ps / 1000.0;
+    core_low = (period_ps - high_ps) / 1000.0;
+    core_clk = 1'b0;
+    core_running = 1'b1;
+    forever begin
+      #(core_low);
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(0.001);
+    wait (reg_start > 0.0);
+    #(reg_start);
+    forever begin
+      reg_clk = 1'b1;
+      #(2.5);
+      reg_clk = 1'b0;
+      #(2.5);
+    end
+  end
+
+  // edges counted as the design sees them
+  initial begin
+    edge_count = 0;
+    core_posedges_since_reset = 0;
+    reg_edge_count = 0;
+    reg_posedges_since_reset = 0;
+  end
+
+  always @(posedge core_clk) begin
+    edge_count <= edge_count + 1;
+    if (core_rst_n !== 1'b1) begin
+      core_posedges_since_reset <= 0;
+    end
+    else if (core_posedges_since_reset < 1000000) begin
+      core_posedges_since_reset <= core_posedges_since_reset + 1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_count <= reg_edge_count + 1;
+    request_at_edge <= reg_req === 1'b1;
+    if (reg_rst_n !== 1'b1) begin
+      reg_posedges_since_reset <= 0;
+    end
+    else if (reg_posedges_since_reset < 1000000) begin
+      reg_posedges_since_reset <= reg_posedges_since_reset + 1;
+    end
+  end
+
+  // snapshot driver
+
+  initial begin
+    snapshot_cycle_t item;
+    snap_valid = 1'b0;
+    snap_sop = 1'b0;
+    snap_data = '0;
+    reached_marker = 0;
+    marker_edge = 0;
+    forever begin
+      @(negedge core_clk);
+      if (pending_cycles.size() > 0) begin
+        item = pending_cycles.pop_front();
+        snap_valid = item.valid;
+        snap_sop = item.sop;
+        if (item.valid) begin
+          snap_data = item.data;
+        end
+        if (model != null) begin
+          model.take_cycle(edge_count + 1, item.valid, item.sop, item.data);
+        end
+        if (item.marker == 16'(MARK_WINDOW_START)) begin
+          window_first_edge = edge_count + 1;
+          beats_at_window_start = receiver.beats;
+        end
+        if (item.marker == 16'(MARK_WINDOW_END)) begin
+          window_last_edge = edge_count + 1;
+        end
+        if (item.marker != 0) begin
+          reached_marker = int'(item.marker);
+          marker_edge = edge_count + 1;
+        end
+      end
+      else begin
+        snap_valid = 1'b0;
+        snap_sop = 1'b0;
+      end
+    end
+  end
+
+  function automatic void queue_cycle(bit valid, bit sop, logic [479:0] data, int marker);
+    snapshot_cycle_t item;
+    item.valid = valid;
+    item.sop = sop;
+    item.data = data;
+    item.marker = 16'(marker);
+    pending_cycles.push_back(item);
+  endfunction
+
+  function automatic void queue_idle(int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      queue_cycle(1'b0, 1'b0, '0, 0);
+    end
+  endfunction
+
+  // one snapshot of the tap field; markers go on its first and last cycles
+  function automatic void queue_snapshot(int length = 64, bit with_sop = 1'b1, int gap_percent = 0,
+                                         int first_marker = 0, int last_marker = 0);
+    for (int cycle = 0; cycle < length; cycle++) begin
+      while (gap_percent > 0 && source.below(100) < gap_percent) begin
+        queue_cycle(1'b0, 1'b0, '0, 0);
+      end
+      queue_cycle(1'b1, with_sop && cycle == 0, field.cycle_data(cycle, time_step),
+                  cycle == 0 ? first_marker : (cycle == length - 1 ? last_marker : 0));
+    end
+    time_step++;
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_queue_empty();
+    while (pending_cycles.size() > 0) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_marker(int marker);
+    while (reached_marker != marker) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // core monitor
+
+  initial begin
+    monitoring = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      if (monitoring) begin
+        monitor_core();
+      end
+    end
+  end
+
+  function automatic void monitor_core();
+    bit ready;
+    bit expected;
+
+    // the next edge's ready
+    case (ready_mode)
+      READY_NEVER: ready = 1'b0;
+      READY_RANDOM: ready = source.below(100) < ready_percent;
+      default: ready = 1'b1;
+    endcase
+    rd_ready = ready;
+
+    // in reset
+    if (core_rst_n !== 1'b1 || core_posedges_since_reset == 0) begin
+      if (core_posedges_since_reset == 0) begin
+        if (rd_valid !== 1'b0) begin
+          fail("rd_valid is not low during a core reset");
+        end
+        if (pol_flag !== 1'b0) begin
+          fail("pol_flag is not low during a core reset");
+        end
+      end
+      previous_valid = 1'b0;
+      previous_flag = 1'b0;
+      return;
+    end
+    if ($isunknown({rd_valid, pol_flag})) begin
+      fail($sformatf("unknown control output: rd_valid %b pol_flag %b", rd_valid, pol_flag));
+      return;
+    end
+    if (core_posedges_since_reset == 1 && rd_valid !== 1'b0) begin
+      fail("rd_valid is high in the first cycle after a core reset");
+    end
+
+    // readout hold
+    if (previous_valid && !previous_ready) begin
+      if (!rd_valid || rd_sop !== previous_sop || rd_data !== previous_data) begin
+        fail("rd_valid, rd_sop or rd_data changed while rd_ready was low");
+      end
+    end
+    if (rd_valid && ready) begin
+      if ($isunknown({rd_sop, rd_data})) begin
+        fail("unknown bits in a readout beat");
+      end
+      receiver.take(edge_count + 1, rd_sop, rd_data);
+    end
+    previous_valid = rd_valid;
+    previous_ready = ready;
+    previous_sop = rd_sop;
+    previous_data = rd_data;
+    while (receiver.finished.size() > 0) begin
+      check_record(receiver.finished.pop_front());
+    end
+    if (receiver.stray_beats > 0) begin
+      fail($sformatf("%0d readout beats outside any record", receiver.stray_beats));
+      receiver.stray_beats = 0;
+    end
+
+    // polarization flag
+    if (flag_latency < 0) begin
+      if (pol_flag) begin
+        if (model.events.size() == 0) begin
+          fail("pol_flag rose without an event");
+        end
+        else begin
+          flag_latency = edge_count - model.events[0].sample_edge;
+          $display("flag latency %0d cycles, first event at position %0d", flag_latency, model.events[0].position);
+          if (flag_latency > FLAG_BOUND || flag_latency < 1) begin
+            fail($sformatf("flag latency %0d cycles, bound %0d", flag_latency, FLAG_BOUND));
+          end
+        end
+      end
+      else if (model.events.size() > 0 && model.events[0].sample_edge + FLAG_BOUND < edge_count) begin
+        fail($sformatf("no pol_flag within %0d cycles of the event at position %0d", FLAG_BOUND, model.events[0].position));
+        flag_latency = FLAG_BOUND + 1;
+      end
+    end
+    if (flag_latency >= 0) begin
+      expected = model.flag_expected(edge_count, flag_latency);
+      if (pol_flag != expected) begin
+        fail($sformatf("pol_flag %b, expected %b (width %0d, latency %0d)", pol_flag, expected, model.flag_width, flag_latency));
+      end
+    end
+    if (pol_flag && !previous_flag) begin
+      flag_rises++;
+    end
+    if (trace && pol_flag != previous_flag) begin
+      $display("edge %0d: pol_flag %b, %0d events held", edge_count, pol_flag, model.events.size());
+      foreach (model.events[index]) begin
+        $display("  event at edge %0d position %0d", model.events[index].sample_edge, model.events[index].position);
+      end
+    end
+    previous_flag = pol_flag;
+    model.prune_events(edge_count);
+  endfunction
+
+  // register port monitor
+
+  initial begin
+    previous_ack = 1'b0;
+    request_at_edge = 1'b0;
+    forever begin
+      @(negedge reg_clk);
+      if (monitoring) begin
+        if (reg_posedges_since_reset == 0) begin
+          if (reg_ack !== 1'b0) begin
+            fail("reg_ack is not low during a register reset");
+          end
+        end
+        else if ($isunknown(reg_ack)) begin
+          fail("reg_ack is unknown");
+        end
+        else if (reg_ack && !previous_ack && !request_at_edge) begin
+          fail("reg_ack rose without a request");
+        end
+        if (reg_ack === 1'b1 && !previous_ack) begin
+          ack_rise_time = $realtime;
+        end
+      end
+      previous_ack = reg_ack === 1'b1;
+    end
+  end
+
+  // records
+
+  function automatic void check_record(received_record record);
+    logic [63:0] header;
+    header = record.beat[0][63:0];
+    if (record.cut) begin
+      if (cuts_allowed > 0) begin
+        cuts_allowed--;
+        cuts_seen++;
+        check_cut_history(record, header);
+      end
+      else begin
+        fail($sformatf("record of type %0d cut after %0d of %0d beats", record.kind, record.beat.size(), record.length));
+      end
+      return;
+    end
+    case (record.kind)
+      TYPE_HISTORY: check_history(record, header);
+      TYPE_ENERGY: check_energy(record, header);
+      TYPE_RANKING: check_ranking(record, header);
+      default: fail($sformatf("record of unknown type %0d, header %h", record.kind, header));
+    endcase
+  endfunction
+
+  function automatic void check_cut_history(received_record record, logic [63:0] header);
+    int snapshot;
+    history_record expected;
+    snapshot = int'(header[47:32]);
+    if (record.kind != TYPE_HISTORY) begin
+      fail($sformatf("a cut record of type %0d", record.kind));
+      return;
+    end
+    if (!model.history.exists(snapshot)) begin
+      return;
+    end
+    expected = model.history[snapshot];
+    for (int beat = 0; beat < record.beat.size(); beat++) begin
+      if (record.beat[beat] !== expected.beat(beat)) begin
+        fail($sformatf("cut history record of snapshot %0d differs at beat %0d", snapshot, beat));
+        return;
+      end
+    end
+    $display("history record of snapshot %0d cut after %0d beats", snapshot, record.beat.size());
+  endfunction
+
+  function automatic void check_history(received_record record, logic [63:0] header);
+    int snapshot;
+    int skipped;
+    int older [$];
+    history_record expected;
+    logic [255:0] wanted;
+    int lane;
+    int word;
+    snapshot = int'(header[47:32]);
+    if (record.length != HISTORY_BEATS || header[59:57] != 0 || header[31:0] != 0) begin
+      fail($sformatf("history header %h", header));
+    end
+    if (!model.history.exists(snapshot)) begin
+      fail($sformatf("history record of snapshot %0d, which is not complete or was sent before", snapshot));
+      return;
+    end
+    expected = model.history[snapshot];
+    for (int beat = 0; beat < HISTORY_BEATS; beat++) begin
+      wanted = expected.beat(beat);
+      if (record.beat[beat] !== wanted) begin
+        lane = beat == 0 ? 0 : (beat - 1) % 6;
+        for (int part = 0; part < 4; part++) begin
+          if (record.beat[beat][64 * part +: 64] !== wanted[64 * part +: 64]) begin
+            word = beat == 0 ? -1 : 4 * ((beat - 1) / 6) + part;
+            fail($sformatf("history of snapshot %0d beat %0d lane %0d word %0d: %h, expected %h",
+                           snapshot, beat, lane, word, record.beat[beat][64 * part +: 64], wanted[64 * part +: 64]));
+            break;
+          end
+        end
+        break;
+      end
+    end
+
+    // order and skips
+    if (last_history >= 0 && snapshot <= last_history) begin
+      fail($sformatf("history of snapshot %0d after snapshot %0d", snapshot, last_history));
+    end
+    foreach (model.history[index]) begin
+      if (index < snapshot) begin
+        older.push_back(index);
+      end
+    end
+    skipped = older.size();
+    foreach (older[index]) begin
+      model.history.delete(older[index]);
+    end
+    if (skipped > 0) begin
+      if (overruns_allowed) begin
+        history_jumps++;
+        $display("history skips %0d complete snapshots to snapshot %0d", skipped, snapshot);
+      end
+      else begin
+        fail($sformatf("history of %0d complete snapshots before %0d was never sent", skipped, snapshot));
+      end
+    end
+    last_history = snapshot;
+    if (expected.done_edge >= window_first_edge && window_first_edge > 0
+        && (window_last_edge == 0 || expected.done_edge <= window_last_edge)
+        && record.start_edge - expected.done_edge <= 128) begin
+      window_good++;
+    end
+    model.history.delete(snapshot);
+    history_received++;
+  endfunction
+
+  function automatic void check_energy(received_record record, logic [63:0] header);
+    int lane;
+    int snapshot;
+    int found;
+    int earlier;
+    energy_record expected;
+    logic [255:0] wanted;
+    lane = int'(header[59:57]);
+    snapshot = int'(header[47:32]);
+    if (record.length != ENERGY_BEATS || header[17:0] != 0 || lane >= LANES) begin
+      fail($sformatf("energy header %h", header));
+      return;
+    end
+    found = -1;
+    earlier = 0;
+    for (int index = 0; index < model.energy_waiting.size(); index++) begin
+      if (found < 0 && model.energy_waiting[index].lane == lane) begin
+        if (model.energy_waiting[index].snapshot == snapshot) begin
+          found = index;
+        end
+        else begin
+          earlier++;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("energy record of lane %0d snapshot %0d position %0d that the model does not produce",
+                     lane, snapshot, int'(header[31:23])));
+      return;
+    end
+    if (earlier > 0) begin
+      if (drops_allowed) begin
+        energy_skipped += earlier;
+      end
+      else begin
+        fail($sformatf("%0d energy records of lane %0d before snapshot %0d were never sent", earlier, lane, snapshot));
+      end
+    end
+    expected = model.energy_waiting[found];
+    for (int index = found; index >= 0; index--) begin
+      if (model.energy_waiting[index].lane == lane) begin
+        model.energy_waiting.delete(index);
+      end
+    end
+    if (!expected.known) begin
+      fail($sformatf("energy record of lane %0d snapshot %0d rests on undefined band states", lane, snapshot));
+    end
+    wanted = expected.beat();
+    if (record.beat[0] !== wanted) begin
+      fail($sformatf("energy record lane %0d snapshot %0d:\n  seen     %h\n  expected %h", lane, snapshot, record.beat[0], wanted));
+    end
+    energy_received++;
+  endfunction
+
+  function automatic void check_ranking(received_record record, logic [63:0] header);
+    int snapshot;
+    int found;
+    ranking_record expected;
+    logic [511:0] wanted;
+    logic [511:0] seen;
+    snapshot = int'(header[47:32]);
+    if (record.length != RANKING_BEATS || header[59:57] != 0 || header[31:0] != 0) begin
+      fail($sformatf("ranking header %h", header));
+      return;
+    end
+    found = -1;
+    foreach (model.ranking_waiting[index]) begin
+      if (found < 0 && model.ranking_waiting[index].snapshot == snapshot) begin
+        found = index;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("ranking record of snapshot %0d that the model does not produce", snapshot));
+      return;
+    end
+    if (found > 0) begin
+      if (drops_allowed) begin
+        ranking_skipped += found;
+      end
+      else begin
+        fail($sformatf("%0d ranking records before snapshot %0d were never sent", found, snapshot));
+      end
+    end
+    expected = model.ranking_waiting[found];
+    for (int index = 0; index <= found; index++) begin
+      void'(model.ranking_waiting.pop_front());
+    end
+    wanted = expected.payload();
+    seen = {record.beat[1], record.beat[0]};
+    if (seen !== wanted) begin
+      for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
+        if (seen[64 + 28 * rank +: 28] !== wanted[64 + 28 * rank +: 28]) begin
+          fail($sformatf("ranking of snapshot %0d entry %0d: %h, expected %h", snapshot, rank,
+                         seen[64 + 28 * rank +: 28], wanted[64 + 28 * rank +: 28]));
+          break;
+        end
+      end
+      if (seen[63:0] !== wanted[63:0]) begin
+        fail($sformatf("ranking header of snapshot %0d: %h, expected %h", snapshot, seen[63:0], wanted[63:0]));
+      end
+    end
+    ranking_received++;
+  endfunction
+
+  // registers
+
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] value,
+                                 output logic [31:0] read_data, output bit completed);
+    u_register.access(write, address, value, read_data, completed);
+  endtask
+
+  task automatic register_write(logic [15:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    bit completed;
+    register_access(1'b1, address, value, unused, completed);
+    if (!completed) begin
+      fail($sformatf("write of 0x%04h was not completed", address));
+    end
+    else begin
+      model.write_register(address, value);
+    end
+  endtask
+
+  task automatic register_read(logic [15:0] address, output logic [31:0] value);
+    bit completed;
+    register_access(1'b0, address, '0, value, completed);
+    if (!completed) begin
+      fail($sformatf("read of 0x%04h was not completed", address));
+    end
+    else if ($isunknown(value)) begin
+      fail($sformatf("read of 0x%04h gives unknown bits %h", address, value));
+    end
+  endtask
+
+  task automatic check_register(logic [15:0] address, string what = "");
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] care;
+    register_read(address, value);
+    model.expected_register(address, expected, care);
+    if (((value ^ expected) & care) != 0) begin
+      fail($sformatf("register 0x%04h %s reads %h, expected %h", address, what, value, expected));
+    end
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (0x%04h) reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  // CTRL with the snapshot stream quiet, so that the model knows which snapshot comes first
+  task automatic set_control(logic [3:0] value);
+    wait_queue_empty();
+    if (value[CTRL_ENABLE] && model.outstanding() > 0) begin
+      fail($sformatf("bench: enable written with %0d records outstanding", model.outstanding()));
+    end
+    register_write(ADDRESS_CTRL, {28'd0, value});
+    if (value[CTRL_ENABLE]) begin
+      last_history = -1;
+    end
+    wait_core(16);
+  endtask
+
+  task automatic configure(int index, logic [31:0] value);
+    register_write(ADDRESS_PCFG + 16'(4 * index), value);
+  endtask
+
+  // resets
+
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    if (receiver.busy()) begin
+      cuts_allowed++;
+    end
+    core_rst_n = 1'b0;
+    model.reset();
+    last_history = -1;
+    wait_core(cycles);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic register_reset(int cycles);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(negedge reg_clk);
+    end
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    fork
+      core_reset(20);
+      register_reset(5);
+    join
+    wait_core(8);
+  endtask
+
+  // run end
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while ((model.outstanding() > 0 || receiver.busy() || pending_cycles.size() > 0) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (drops_allowed) begin
+      energy_skipped += model.energy_waiting.size();
+      ranking_skipped += model.ranking_waiting.size();
+      model.energy_waiting.delete();
+      model.ranking_waiting.delete();
+    end
+    if (model.outstanding() > 0) begin
+      foreach (model.history[snapshot]) begin
+        fail($sformatf("history record of snapshot %0d never arrived", snapshot));
+      end
+      foreach (model.energy_waiting[index]) begin
+        fail($sformatf("energy record of lane %0d snapshot %0d never arrived", model.energy_waiting[index].lane, model.energy_waiting[index].snapshot));
+      end
+      foreach (model.ranking_waiting[index]) begin
+        fail($sformatf("ranking record of snapshot %0d never arrived", model.ranking_waiting[index].snapshot));
+      end
+      model.forget_expected();
+    end
+    if (receiver.busy()) begin
+      fail("a readout record is still incomplete");
+    end
+  endtask
+
+  task automatic check_counters(int overruns, int energy_drops, int rank_drops);
+    expect_register(ADDRESS_HIST_OVERRUNS, 32'(overruns), "HIST_OVERRUNS");
+    expect_register(ADDRESS_ENERGY_DROPS, 32'(energy_drops), "ENERGY_DROPS");
+    expect_register(ADDRESS_RANK_DROPS, 32'(rank_drops), "RANK_DROPS");
+  endtask
+
+  task automatic check_quiet_registers();
+    check_register(ADDRESS_CTRL, "CTRL");
+    check_register(ADDRESS_STATUS, "STATUS");
+    check_register(ADDRESS_FLAG_POS, "FLAG_POS");
+    for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
+      check_register(ADDRESS_RANK + 16'(4 * rank), $sformatf("RANK%0d", rank));
+    end
+  endtask
+
+  function automatic void report_throughput();
+    real rate;
+    int cycles;
+    cycles = window_last_edge - window_first_edge + 1;
+    if (window_first_edge <= 0 || window_last_edge <= window_first_edge) begin
+      fail("bench: no sustained window was measured");
+      return;
+    end
+    rate = 384.0 * window_good / cycles;
+    $display("sustained window: %0d snapshots in %0d cycles, %0d history records on time, %0d readout beats",
+             window_snapshots, cycles, window_good, receiver.beats - beats_at_window_start);
+    $display("FIGURE positions_per_cycle %0.3f", rate);
+    if (window_good != window_snapshots) begin
+      fail($sformatf("%0d of %0d snapshots in the window were not read out on time", window_snapshots - window_good, window_snapshots));
+    end
+  endfunction
+
+  task automatic finish_run();
+    wait_core(100);
+    if (u_register.protocol_errors > 0) begin
+      errors += u_register.protocol_errors;
+    end
+    $display("%s: %0d history, %0d energy and %0d ranking records checked, %0d flag pulses",
+             test_name, history_received, energy_received, ranking_received, flag_rises);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // common set-up
+
+  task automatic start_run();
+    logic [31:0] word;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rd_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    wait_core(2);
+    fork
+      reset_both();
+      begin
+        wait_core(4);
+        monitoring = 1'b1;
+      end
+    join
+    register_read(ADDRESS_ID, word);
+    if (word !== {16'h4844, 8'h01, 8'(BANDS)}) begin
+      fail($sformatf("ID reads %h", word));
+    end
+  endtask
+
+  // tests
+
+  task automatic run_sustained(int snapshots, bit transients);
+    window_snapshots = snapshots;
+    for (int snapshot = 0; snapshot < snapshots; snapshot++) begin
+      if (transients && snapshot > 2 && snapshot % 5 == 3) begin
+        for (int count = 0; count < 3; count++) begin
+          field.turn(source.below(POSITIONS), 0.9 + 0.7 * source.uniform());
+        end
+      end
+      queue_snapshot(64, 1'b1, 0, snapshot == 0 ? MARK_WINDOW_START : 0,
+                     snapshot == snapshots - 1 ? MARK_WINDOW_END : 0);
+    end
+    wait_queue_empty();
+  endtask
+
+  task automatic test_workload();
+    int snapshots;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    snapshots = plusarg_int("snapshots", 72);
+    register_read(ADDRESS_SNAP_COUNT, count_before);
+    set_control(4'b1111);
+    run_sustained(snapshots, 1'b1);
+    drain(2000);
+    report_throughput();
+    register_read(ADDRESS_SNAP_COUNT, count_after);
+    if (16'(count_after - count_before) != 16'(snapshots)) begin
+      fail($sformatf("SNAP_COUNT went from %0d to %0d over %0d snapshots", count_before, count_after, snapshots));
+    end
+    check_counters(0, 0, 0);
+    check_quiet_registers();
+  endtask
+
+  task automatic test_virus();
+    field.toggling = 1'b1;
+    set_control(4'b1111);
+    run_sustained(plusarg_int("snapshots", 48), 1'b0);
+    drain(2000);
+    report_throughput();
+    check_counters(0, 0, 0);
+    check_quiet_registers();
+  endtask
+
+  // isolated transients at chosen places, with the width varied
+  task automatic flag_transient(int position, real angle, int width);
+    if (width >= 0) begin
+      register_write(ADDRESS_FLAG_WIDTH, 32'(width));
+    end
+    field.turn(position, angle);
+    queue_snapshot();
+    wait_queue_empty();
+    wait_core(width + 40);
+  endtask
+
+  task automatic test_flag();
+    int positions [12] = '{5, 0, 191, 383, 61, 137, 249, 4, 11, 378, 302, 29};
+    int widths [12] = '{16, 1, 0, 5, 40, 2, 16, 3, 255, 16, 7, 16};
+    logic [31:0] value;
+    set_control(4'b0001);
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+
+    // latency and width, every lane
+    for (int index = 0; index < 12; index++) begin
+      flag_transient(positions[index], 1.3, widths[index]);
+    end
+    register_write(ADDRESS_FLAG_WIDTH, 32'd16);
+    wait_core(30);
+
+    // first event since reset
+    check_register(ADDRESS_STATUS, "after events");
+    check_register(ADDRESS_FLAG_POS, "first event");
+
+    // two lanes in one cycle: the lower lane is recorded
+    register_write(ADDRESS_STATUS, 32'd1);
+    check_register(ADDRESS_FLAG_POS, "after clear");
+    field.turn(6 * 20 + 4, 1.5);
+    field.turn(6 * 20 + 1, 1.5);
+    field.turn(6 * 33 + 0, 1.5);
+    queue_snapshot();
+    wait_queue_empty();
+    wait_core(40);
+    check_register(ADDRESS_FLAG_POS, "lower lane first");
+    check_register(ADDRESS_STATUS, "sticky");
+
+    // a clear swept across a new event
+    for (int offset = -24; offset <= 30; offset += 3) begin
+      sweep_clear(offset, 100 + offset);
+    end
+    largest_latency = flag_latency;
+    $display("FIGURE flag_latency_cycles %0d", flag_latency);
+    set_control(4'b0000);
+  endtask
+
+  // the clear is issued offset cycles after the event's position is sampled
+  task automatic sweep_clear(int offset, int marker);
+    int position;
+    int event_edge;
+    int issue_edge;
+    int ack_edge;
+    logic [31:0] status;
+    logic [31:0] where;
+    position = 6 * (30 + source.below(30)) + source.below(6);
+    field.turn(position, 1.4);
+    queue_snapshot(64, 1'b1, 0, marker, 0);
+    wait_marker(marker);
+    event_edge = marker_edge + position / 6;
+    while (edge_count + 1 < event_edge + offset) begin
+      @(negedge core_clk);
+    end
+    issue_edge = edge_count;
+    register_write(ADDRESS_STATUS, 32'd1);
+    ack_edge = edge_count;
+    wait_queue_empty();
+    wait_core(40);
+    register_read(ADDRESS_STATUS, status);
+    register_read(ADDRESS_FLAG_POS, where);
+    if (status[STATUS_FLAG_STICKY]) begin
+      if (where !== {1'b1, 22'd0, 9'(position)}) begin
+        fail($sformatf("clear at offset %0d: FLAG_POS %h, expected the new event at %0d", offset, where, position));
+      end
+      if (issue_edge > event_edge + 2 * flag_latency + 20) begin
+        fail($sformatf("clear at offset %0d left the sticky bit set", offset));
+      end
+    end
+    else begin
+      if (where !== 32'd0) begin
+        fail($sformatf("clear at offset %0d: FLAG_POS %h with the sticky bit clear", offset, where));
+      end
+      if (ack_edge < event_edge) begin
+        fail($sformatf("clear at offset %0d before the event lost it", offset));
+      end
+    end
+    model.flag_sticky = status[STATUS_FLAG_STICKY];
+    model.flag_position = position;
+    if (!status[STATUS_FLAG_STICKY]) begin
+      model.flag_position = 0;
+    end
+  endtask
+
+  task automatic test_bist();
+    int fail_bit;
+    logic [31:0] status;
+    bit faulty;
+    faulty = test_name == "bist_fault";
+    fail_bit = plusarg_int("fail_bit", -1);
+
+    if (!faulty) begin
+      // refused while enabled
+      set_control(4'b0011);
+      register_write(ADDRESS_BIST_CMD, 32'd1);
+      model.bist_refused = 1'b1;
+      wait_core(20);
+      check_register(ADDRESS_STATUS, "start while enabled");
+      register_write(ADDRESS_STATUS, 32'h10);
+      check_register(ADDRESS_STATUS, "refusal cleared");
+
+      // refused with history records waiting
+      ready_mode = READY_NEVER;
+      queue_snapshot();
+      queue_snapshot();
+      wait_queue_empty();
+      wait_core(80);
+      set_control(4'b0010);
+      register_write(ADDRESS_BIST_CMD, 32'd1);
+      model.bist_refused = 1'b1;
+      check_register(ADDRESS_STATUS, "start with history waiting");
+      ready_mode = READY_ALWAYS;
+      drain(500);
+      register_write(ADDRESS_STATUS, 32'h10);
+    end
+    else begin
+      set_control(4'b0000);
+    end
+
+    // the run
+    register_write(ADDRESS_BIST_CMD, 32'd1);
+    model.bist_busy = 1'b1;
+    model.bist_ran();
+    check_register(ADDRESS_STATUS, "BIST running");
+    if (!faulty) begin
+      register_write(ADDRESS_CTRL, 32'd1);
+      check_register(ADDRESS_CTRL, "enable during BIST");
+      check_register(ADDRESS_STATUS, "enable during BIST");
+      register_write(ADDRESS_BIST_CMD, 32'd1);
+    end
+    status = 32'd2;
+    for (int poll = 0; poll < 200 && status[STATUS_BIST_BUSY]; poll++) begin
+      wait_core(100);
+      register_read(ADDRESS_STATUS, status);
+    end
+    if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
+      fail($sformatf("BIST did not finish: STATUS %h", status));
+    end
+    model.bist_busy = 1'b0;
+    model.bist_done = 1'b1;
+    if (faulty) begin
+      if (fail_bit < 0) begin
+        fail("bench: bist_fault needs +fail_bit");
+      end
+      else begin
+        model.bist_fail[fail_bit] = 1'b1;
+      end
+    end
+    check_register(ADDRESS_STATUS, "BIST done");
+    for (int word = 0; word < 4; word++) begin
+      check_register(ADDRESS_BIST_FAIL + 16'(4 * word), $sformatf("BIST_FAIL%0d", word));
+    end
+
+    // memories work after BIST
+    if (!faulty) begin
+      register_write(ADDRESS_STATUS, 32'h30);
+      set_control(4'b0111);
+      for (int snapshot = 0; snapshot < 3; snapshot++) begin
+        queue_snapshot();
+      end
+      wait_queue_empty();
+      drain(500);
+      check_quiet_registers();
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [15:0] unmapped [10] = '{16'h0038, 16'h003C, 16'h0080, 16'h00FC, 16'h0118, 16'h0140, 16'h0500, 16'h1000, 16'h8000, 16'hFFFC};
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [15:0] address;
+
+    // reset values
+    for (address = 16'h0000; address < 16'h0080; address += 16'h0004) begin
+      check_register(address, "at reset");
+    end
+    for (int index = 0; index < 32; index++) begin
+      check_register(ADDRESS_PCFG + 16'(4 * index), $sformatf("PCFG 0x%02h at reset", index));
+    end
+    expect_register(ADDRESS_HIST_OVERRUNS, 0, "HIST_OVERRUNS at reset");
+    expect_register(ADDRESS_ENERGY_DROPS, 0, "ENERGY_DROPS at reset");
+    expect_register(ADDRESS_RANK_DROPS, 0, "RANK_DROPS at reset");
+    expect_register(ADDRESS_SNAP_COUNT, 0, "SNAP_COUNT at reset");
+    foreach (unmapped[index]) begin
+      check_register(unmapped[index], "unmapped");
+    end
+
+    // read and write
+    register_write(ADDRESS_FLAG_WIDTH, 32'hFFFF_FFA5);
+    check_register(ADDRESS_FLAG_WIDTH, "FLAG_WIDTH");
+    register_write(ADDRESS_CTRL, 32'hFFFF_FFFE);
+    check_register(ADDRESS_CTRL, "CTRL");
+    check_register(ADDRESS_PCFG + 16'(4 * PCFG_CTRL_MIRROR), "CTRL mirror");
+    check_register(ADDRESS_CTRL | 16'h0003, "CTRL, low address bits");
+    register_write(ADDRESS_CTRL, 32'h0);
+    for (int index = 0; index < 32; index++) begin
+      register_write(ADDRESS_PCFG + 16'(4 * index), 32'hFFFF_FFFF);
+      check_register(ADDRESS_PCFG + 16'(4 * index), $sformatf("PCFG 0x%02h all ones", index));
+      value = {source.next()};
+      register_write(ADDRESS_PCFG + 16'(4 * index), value);
+      check_register(ADDRESS_PCFG + 16'(4 * index), $sformatf("PCFG 0x%02h pattern", index));
+    end
+
+    // read-only and unmapped writes
+    foreach (unmapped[index]) begin
+      register_write(unmapped[index], 32'hFFFF_FFFF);
+      check_register(unmapped[index], "unmapped after a write");
+    end
+    for (address = 16'h0000; address < 16'h0080; address += 16'h0004) begin
+      if (address != ADDRESS_CTRL && address != ADDRESS_STATUS && address != ADDRESS_FLAG_WIDTH && address != ADDRESS_BIST_CMD
+          && !(address >= ADDRESS_HIST_OVERRUNS && address <= ADDRESS_RANK_DROPS)) begin
+        register_write(address, 32'hFFFF_FFFF);
+        check_register(address, "read-only after a write");
+      end
+    end
+
+    // the configuration takes effect in every partition
+    register_write(ADDRESS_FLAG_WIDTH, 32'd16);
+    configure(PCFG_PWR_FLOOR, 32'h0C00);
+    configure(PCFG_INNER_FLOOR, 32'h1000);
+    configure(PCFG_POL_THRESHOLD, 32'h0040);
+    configure(PCFG_SHIFTS, 32'h21);
+    configure(PCFG_BAND_EN, 32'hFFF);
+    for (int position = 0; position < POSITIONS; position += 7) begin
+      field.amplitude[position] = 20.0 + 40.0 * source.uniform();
+    end
+    register_read(ADDRESS_SNAP_COUNT, count_before);
+    set_control(4'b0111);
+    for (int snapshot = 0; snapshot < 6; snapshot++) begin
+      if (snapshot >= 2) begin
+        field.turn(source.below(POSITIONS), 0.6);
+      end
+      queue_snapshot();
+    end
+
+    // accesses crossing at random phases while snapshots run
+    for (int access = 0; access < 24; access++) begin
+      #(source.below(7000) * 0.001);
+      case (source.below(4))
+        0: check_register(ADDRESS_ID, "ID in traffic");
+        1: check_register(ADDRESS_FLAG_WIDTH, "FLAG_WIDTH in traffic");
+        2: check_register(ADDRESS_PCFG + 16'(4 * source.below(6)), "PCFG in traffic");
+        default: begin
+          address = ADDRESS_PCFG + 16'(4 * (PCFG_COEF + source.below(BANDS)));
+          register_write(address, source.next());
+          check_register(address, "COEF in traffic");
+        end
+      endcase
+    end
+    wait_queue_empty();
+    drain(1000);
+    register_read(ADDRESS_SNAP_COUNT, count_after);
+    if (16'(count_after - count_before) != 16'd6) begin
+      fail($sformatf("SNAP_COUNT went from %0d to %0d over 6 snapshots", count_before, count_after));
+    end
+    check_quiet_registers();
+
+    // W1C
+    register_write(ADDRESS_STATUS, 32'hFFFF_FFFE);
+    check_register(ADDRESS_STATUS, "W1C with the sticky bit's 0");
+    register_write(ADDRESS_STATUS, 32'h1);
+    check_register(ADDRESS_STATUS, "sticky bit cleared");
+    check_register(ADDRESS_FLAG_POS, "after the sticky bit cleared");
+    register_write(ADDRESS_BIST_CMD, 32'h1);
+    model.bist_refused = 1'b1;
+    check_register(ADDRESS_STATUS, "refused start");
+    register_write(ADDRESS_STATUS, 32'h10);
+    check_register(ADDRESS_STATUS, "refusal cleared");
+
+    // RC: ranking records dropped while rd_ready is low
+    drops_allowed = 1'b1;
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 4; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    wait_core(60);
+    ready_mode = READY_ALWAYS;
+    drain(1500);
+    register_read(ADDRESS_RANK_DROPS, value);
+    if (value != 32'(ranking_skipped) || value == 0) begin
+      fail($sformatf("RANK_DROPS %0d, %0d ranking records missed", value, ranking_skipped));
+    end
+    register_read(ADDRESS_RANK_DROPS, count_after);
+    if (count_after != value) begin
+      fail("RANK_DROPS changed on a read");
+    end
+    register_write(ADDRESS_RANK_DROPS, 32'h0);
+    expect_register(ADDRESS_RANK_DROPS, 0, "RANK_DROPS after a write");
+    register_write(ADDRESS_HIST_OVERRUNS, 32'hFFFF_FFFF);
+    register_write(ADDRESS_ENERGY_DROPS, 32'h1);
+    check_counters(0, 0, 0);
+    set_control(4'b0000);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit completed;
+
+    // core reset in mid-record, at its minimum length
+    set_control(4'b0111);
+    for (int snapshot = 0; snapshot < 4; snapshot++) begin
+      queue_snapshot();
+    end
+    while (!(receiver.busy() && receiver.open_record.kind == TYPE_HISTORY && receiver.open_record.beat.size() > 10)) begin
+      @(negedge core_clk);
+    end
+    core_reset(16);
+    wait_queue_empty();
+    check_quiet_registers();
+    check_register(ADDRESS_FLAG_WIDTH, "after a core reset");
+    check_register(ADDRESS_PCFG, "after a core reset");
+
+    // traffic again, and the receiver follows rd_sop
+    set_control(4'b0111);
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    drain(1000);
+    if (cuts_seen != 1) begin
+      fail($sformatf("%0d records cut by the core reset, expected 1", cuts_seen));
+    end
+
+    // a request during a core reset waits for its end
+    fork
+      core_reset(40);
+      begin
+        wait_core(4);
+        register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h2A, unused, completed);
+      end
+    join
+    if (!completed) begin
+      fail("request during a core reset was not completed");
+    end
+    else if (ack_rise_time < core_release_time) begin
+      fail("request acknowledged during a core reset");
+    end
+    model.write_register(ADDRESS_FLAG_WIDTH, 32'h2A);
+    check_register(ADDRESS_FLAG_WIDTH, "written during a core reset");
+
+    // a snapshot in the first cycle after a core reset is dropped with the extractor off
+    core_reset(16);
+    queue_snapshot();
+    register_write(ADDRESS_FLAG_WIDTH, 32'h11);
+    check_register(ADDRESS_FLAG_WIDTH, "first access after a core reset");
+    wait_queue_empty();
+
+    // register reset during an access and during traffic
+    set_control(4'b0111);
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+    fork
+      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h33, unused, completed);
+      begin
+        repeat (2) @(negedge reg_clk);
+        register_reset(4);
+      end
+    join
+    register_read(ADDRESS_FLAG_WIDTH, value);
+    if (value != 32'h11 && value != 32'h33) begin
+      fail($sformatf("FLAG_WIDTH %h after a register reset in a write", value));
+    end
+    model.flag_width = int'(value);
+    check_register(ADDRESS_CTRL, "after a register reset");
+    wait_queue_empty();
+    drain(1000);
+
+    // both resets together, then an access in the first cycle
+    fork
+      core_reset(16);
+      register_reset(4);
+    join
+    check_register(ADDRESS_CTRL, "first access after both resets");
+    check_register(ADDRESS_FLAG_WIDTH, "after both resets");
+
+    // resets swept across a register write
+    for (int offset = 0; offset < 48; offset += 3) begin
+      sweep_core_reset(offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      sweep_register_reset(offset);
+    end
+    check_register(ADDRESS_ID, "after the sweeps");
+  endtask
+
+  task automatic sweep_core_reset(int offset);
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit completed;
+    register_write(ADDRESS_FLAG_WIDTH, 32'h21);
+    fork
+      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
+      begin
+        @(negedge reg_clk);
+        wait_core(offset);
+        core_reset(16);
+      end
+    join
+    if (!completed) begin
+      fail($sformatf("write swept by a core reset at %0d was not completed", offset));
+    end
+    register_read(ADDRESS_FLAG_WIDTH, value);
+    if (value != 32'h5A && value != 32'd16) begin
+      fail($sformatf("core reset %0d cycles into a write leaves FLAG_WIDTH %h", offset, value));
+    end
+    model.flag_width = int'(value);
+  endtask
+
+  task automatic sweep_register_reset(int offset);
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit completed;
+    register_write(ADDRESS_FLAG_WIDTH, 32'h21);
+    fork
+      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
+      begin
+        @(negedge reg_clk);
+        repeat (offset) @(negedge reg_clk);
+        register_reset(4);
+      end
+    join
+    register_read(ADDRESS_FLAG_WIDTH, value);
+    if (value != 32'h5A && value != 32'h21) begin
+      fail($sformatf("register reset %0d cycles into a write leaves FLAG_WIDTH %h", offset, value));
+    end
+    model.flag_width = int'(value);
+  endtask
+
+  task automatic test_pauses();
+    int lengths [5] = '{8, 40, 150, 400, 900};
+    logic [31:0] overruns;
+    set_control(4'b1111);
+    drops_allowed = 1'b1;
+
+    // pauses that the backlog absorbs
+    for (int pause = 0; pause < 5; pause++) begin
+      queue_snapshot();
+      queue_snapshot();
+      wait_core(20 + source.below(40));
+      ready_mode = READY_NEVER;
+      wait_core(lengths[pause]);
+      ready_mode = READY_ALWAYS;
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+    ready_mode = READY_ALWAYS;
+    drain(2000);
+    if (history_jumps != 0) begin
+      fail("history skipped during short pauses");
+    end
+
+    // a pause in mid-record long enough to overrun
+    for (int snapshot = 0; snapshot < 72; snapshot++) begin
+      queue_snapshot();
+    end
+    while (!(receiver.busy() && receiver.open_record.kind == TYPE_HISTORY && receiver.open_record.beat.size() > 20)) begin
+      @(negedge core_clk);
+    end
+    ready_mode = READY_NEVER;
+    overruns_allowed = 1'b1;
+    cuts_allowed = 1;
+    wait_core(64 * 62);
+    ready_mode = READY_ALWAYS;
+    wait_queue_empty();
+    drain(4000);
+    if (cuts_seen != 1) begin
+      fail($sformatf("%0d history records cut by the overrun, expected 1", cuts_seen));
+    end
+    if (history_jumps < 1) begin
+      fail("the stream did not skip after the long pause");
+    end
+    register_read(ADDRESS_HIST_OVERRUNS, overruns);
+    $display("overruns %0d, energy records dropped %0d, ranking records dropped %0d", overruns, energy_skipped, ranking_skipped);
+    check_counters(history_jumps, energy_skipped, ranking_skipped);
+  endtask
+
+  task automatic test_snaperr();
+    set_control(4'b1111);
+    queue_snapshot();
+    queue_snapshot();
+
+    // 63 and 65 cycles, a missing snap_sop, gaps in snap_valid
+    queue_snapshot(63);
+    queue_snapshot();
+    queue_snapshot(65);
+    queue_snapshot();
+    queue_snapshot(64, 1'b0);
+    queue_snapshot();
+    queue_snapshot(64, 1'b1, 25);
+    queue_snapshot();
+
+    // cut after local position 39 between two complete snapshots
+    queue_snapshot(40);
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+    drain(1000);
+
+    // core reset in mid-snapshot
+    queue_snapshot(64, 1'b1, 0, 7, 0);
+    wait_marker(7);
+    wait_core(25);
+    core_reset(16);
+    wait_queue_empty();
+    register_write(ADDRESS_FLAG_WIDTH, 32'd16);
+    set_control(4'b1111);
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+    drain(1000);
+
+    // enable written in mid-snapshot
+    set_control(4'b0000);
+    queue_snapshot();
+    queue_snapshot(64, 1'b1, 0, 8, 0);
+    wait_marker(8);
+    wait_core(10);
+    register_write(ADDRESS_CTRL, 32'hF);
+    last_history = -1;
+    wait_queue_empty();
+    wait_core(16);
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      if (snapshot == 2) begin
+        field.turn(17, 1.4);
+      end
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    drain(1000);
+    check_quiet_registers();
+    check_counters(0, 0, 0);
+  endtask
+
+  task automatic test_quiet();
+    logic [79:0] word;
+    set_control(4'b0111);
+
+    // lane 0 still at 300, lane 1 dead, lane 2 random but still, the rest live
+    for (int position = 0; position < POSITIONS; position += 6) begin
+      word = '0;
+      word[9:0] = 10'sd300;
+      word[69:60] = 10'sd300;
+      field.hold(position, word);
+      field.hold(position + 1, '0);
+      field.hold(position + 2, field.word(position + 2, 0));
+    end
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+
+    // half wave in lane 3 at a few positions
+    for (int position = 3; position < POSITIONS; position += 6 * 9) begin
+      word = '0;
+      word[9:0] = 10'sd256;
+      word[69:60] = 10'sd256;
+      field.hold(position, word);
+    end
+    queue_snapshot();
+    queue_snapshot();
+    for (int position = 3; position < POSITIONS; position += 6 * 9) begin
+      word = '0;
+      word[9:0] = 10'sd256;
+      word[69:60] = -10'sd256;
+      field.hold(position, word);
+    end
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+    drain(1000);
+    check_quiet_registers();
+  endtask
+
+  task automatic test_energy();
+    int snapshots;
+    snapshots = plusarg_int("snapshots", 130);
+    configure(PCFG_BAND_EN, 32'h2B7 & ((1 << BANDS) - 1));
+    configure(PCFG_COEF + 2, 32'h0000_CFC7);
+    set_control(4'b1001);
+    for (int snapshot = 0; snapshot < snapshots; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    drain(2000);
+    if (energy_received != LANES * (snapshots - 64)) begin
+      fail($sformatf("%0d energy records, expected %0d", energy_received, LANES * (snapshots - 64)));
+    end
+    check_counters(0, 0, 0);
+  endtask
+
+  // main
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = plusarg_int("seed", 1);
+    trace = $test$plusargs("trace");
+    errors = 0;
+    time_step = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    cuts_allowed = 0;
+    cuts_seen = 0;
+    overruns_allowed = 1'b0;
+    drops_allowed = 1'b0;
+    history_jumps = 0;
+    energy_skipped = 0;
+    ranking_skipped = 0;
+    history_received = 0;
+    energy_received = 0;
+    ranking_received = 0;
+    last_history = -1;
+    flag_latency = -1;
+    previous_flag = 1'b0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    previous_sop = 1'b0;
+    previous_data = '0;
+    flag_rises = 0;
+    largest_latency = 0;
+    window_first_edge = 0;
+    window_last_edge = 0;
+    window_snapshots = 0;
+    window_good = 0;
+    beats_at_window_start = 0;
+    source = new(seed * 7919 + test_name.len());
+    reg_start = 0.001 * (1 + source.below(4999));
+    model = new();
+    receiver = new();
+    field = new(source);
+
+    errors += self_test();
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "flag": test_flag();
+      "bist": test_bist();
+      "bist_fault": test_bist();
+      "regs": test_regs();
+      "resets": test_resets();
+      "pauses": test_pauses();
+      "snaperr": test_snaperr();
+      "quiet": test_quiet();
+      "energy": test_energy();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = plusarg_int("watchdog_us", 60);
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: the run did not end within %0d us", limit_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
