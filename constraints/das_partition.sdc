@@ -2,14 +2,12 @@
 # that the shift paths get hold repair. Sign-off reads it through
 # das_partition_func.sdc and das_partition_shift.sdc, which hold both.
 set flow [expr {![info exists mode]}]
-if {$flow} {
-    set mode func
-}
+set timing [expr {$flow ? "func" : $mode}]
 
 # core clock
-set core_period [dict get {func 709 shift 10000} $mode]
+set core_period [dict get {func 709 shift 10000} $timing]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [dict get {func 21 shift 150} $mode] [get_clocks core_clk]
+set_clock_uncertainty -setup [dict get {func 21 shift 150} $timing] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # drivers and loads

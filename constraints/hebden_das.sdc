@@ -2,18 +2,16 @@
 # that the shift paths get hold repair. Sign-off reads it through
 # hebden_das_func.sdc and hebden_das_shift.sdc, which hold both.
 set flow [expr {![info exists mode]}]
-if {$flow} {
-    set mode func
-}
+set timing [expr {$flow ? "func" : $mode}]
 
 # core clock
-set core_period [dict get {func 709 shift 10000} $mode]
+set core_period [dict get {func 709 shift 10000} $timing]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [dict get {func 21 shift 150} $mode] [get_clocks core_clk]
+set_clock_uncertainty -setup [dict get {func 21 shift 150} $timing] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # register clock
-set register_period [dict get {func 5000 shift 10000} $mode]
+set register_period [dict get {func 5000 shift 10000} $timing]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
@@ -31,32 +29,32 @@ set register_quarter [expr {0.25 * $register_period}]
 
 # snapshot
 set snapshot [get_ports {snap_valid snap_sop snap_data[*]}]
-set_input_delay {*}$core_outside -max [dict get {func 250 shift 2500} $mode] $snapshot
+set_input_delay {*}$core_outside -max [dict get {func 250 shift 2500} $timing] $snapshot
 set_input_delay {*}$core_outside -min 0 $snapshot
 
 # readout
-set_input_delay {*}$core_outside -max [dict get {func 355 shift 2500} $mode] [get_ports rd_ready]
+set_input_delay {*}$core_outside -max [dict get {func 355 shift 2500} $timing] [get_ports rd_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rd_ready]
 set readout [get_ports {rd_valid rd_sop rd_data[*]}]
-set_output_delay {*}$core_outside -max [dict get {func 355 shift 2500} $mode] $readout
+set_output_delay {*}$core_outside -max [dict get {func 355 shift 2500} $timing] $readout
 set_output_delay {*}$core_outside -min 0 $readout
 
 # polarization flag
-set_output_delay {*}$core_outside -max [dict get {func 390 shift 2500} $mode] [get_ports pol_flag]
+set_output_delay {*}$core_outside -max [dict get {func 390 shift 2500} $timing] [get_ports pol_flag]
 set_output_delay {*}$core_outside -min 0 [get_ports pol_flag]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $mode] $register_inputs
+set_input_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $timing] $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $mode] $register_outputs
+set_output_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $timing] $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # resets
 set_input_delay {*}$core_outside -max $core_quarter [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $mode] [get_ports reg_rst_n]
+set_input_delay {*}$register_outside -max [dict get {func 2250 shift 2500} $timing] [get_ports reg_rst_n]
 set_input_delay {*}$register_outside -min 0 [get_ports reg_rst_n]
 
 # test ports and chains 0 to 55 on the core clock, chain 56 on the register clock
