@@ -111,7 +111,7 @@ address  name            access  reset       fields
 0x0018   BIST_FAIL0      RO      0           fail bits 31:0
 0x001C   BIST_FAIL1      RO      0           fail bits 63:32
 0x0020   BIST_FAIL2      RO      0           fail bits 95:64
-0x0024   BIST_FAIL3      RO      0           [23:0] fail bits 119:96
+0x0024   BIST_FAIL3      RO      0           fail bits 127:96
 0x0028   HIST_OVERRUNS   RC      0           [15:0] saturating count
 0x002C   ENERGY_DROPS    RC      0           [15:0] saturating count
 0x0030   RANK_DROPS      RC      0           [15:0] saturating count
@@ -123,8 +123,9 @@ address  name            access  reset       fields
                                              partitions
 =======  ==============  ======  ==========  ===================================
 
-RC counters clear when written (any data). Fail bit 20p+m is macro m of
-partition p (numbering in the specification's Memories section).
+RC counters clear when written (any data). Fail bit NF p + m is macro m of
+partition p (numbering in the specification's Memories section), with
+NF = BANDS + 10 macros a partition: 102 fail bits at BANDS = 7, the rest 0.
 
 Partition configuration (PCFG, index a):
 

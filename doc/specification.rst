@@ -206,8 +206,9 @@ positions only.
 Goertzel bank
 ~~~~~~~~~~~~~
 
-The sizing parameter ``BANDS`` (package ``das_pkg``, 10, range 2 to 12) sets
-the number of bands. Band k has a 16-bit coefficient ``COEF[k] = 2 cos(w_k)``
+The sizing parameter ``BANDS`` (package ``das_pkg``, range 2 to 12, planned
+10) sets the number of bands. It is 7, the value whose first synthesis came
+nearest the planned 51,000 cells a partition (see Sizes and margins). Band k has a 16-bit coefficient ``COEF[k] = 2 cos(w_k)``
 in Q2.14 (two's complement) shared by all positions, and each position keeps
 two 32-bit two's complement states s1 and s2 in the band's memory.
 
@@ -291,7 +292,7 @@ t+14   history write data, ``hist_done``; Goertzel partial products;
        activity and baseline differences
 t+15   statistics word 1 and ``act_*`` ports; new band states
 t+16   memories written; energy capture and exponent
-t+30   energy record complete (BANDS = 10)
+t+27   energy record complete (BANDS = 7)
 =====  ======================================================================
 
 The top adds a collection register (edge 11) and the ``pol_flag`` register
@@ -312,7 +313,7 @@ complete snapshot primes them.
 Memories
 --------
 
-Each partition has BANDS + 10 macros (20 at BANDS = 10), all behind wrappers
+Each partition has BANDS + 10 macros (17 at BANDS = 7), all behind wrappers
 with a test multiplexer for memory BIST.
 
 ==============  ===================  =========================================
@@ -492,10 +493,14 @@ them on M5 and M6.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-At about 51,000 cells a partition, a quarter of them scan flops (0.36 um2)
-and the rest near 0.085 um2, the cells take about 8,000 um2 before the tree
-and repair and 9,200 after. The macros take 8 x 702 + 12 x 234 = 8,427 um2.
-At 63% utilization the partition is about 28,000 um2, near 107 x 261 um. Six
+The plan allowed about 51,000 cells a partition. The first synthesis at the
+slow corner gave about 3,000 cells a band: 49,596 cells at BANDS = 7, 52,567
+at 8 and 58,926 at 10, so BANDS is 7 (the run record of the first synthesis
+has the counts). At 10 the cells take about 8,000 um2 before the tree and
+repair and 9,200 after, and the macros 8 x 702 + 12 x 234 = 8,427 um2; at 7
+the macros take 8 x 702 + 9 x 234 = 7,722 um2. At 63% utilization the
+partition is about 28,000 um2, near 107 x 261 um, until the placed partition
+sets the outline at RTL freeze. Six
 partitions, two channels of 12 um, five vertical channels of 8 um and margins
 of 4 um give a die of about 692 x 285 um (2.43 to 1); the partition's aspect
 is tuned at RTL freeze to bring it to 2.5.

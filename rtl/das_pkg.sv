@@ -1,6 +1,6 @@
 package das_pkg;
 
-  parameter int BANDS = 10;
+  parameter int BANDS = 7;
   localparam int NRF = BANDS + 2;
   localparam int NMACRO = BANDS + 10;
 
