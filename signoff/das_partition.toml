@@ -1,0 +1,37 @@
+include = "signoff/das_partition.limits.toml"
+design = "designs/das_partition.json"
+
+[files]
+synth = "build/das_partition/synth/das_partition.v"
+def = "build/das_partition/5_final.def"
+gds = "build/das_partition/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/das_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/das_partition_shift.sdc"]
+
+# partition boundary budget: 40% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
