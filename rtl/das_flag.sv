@@ -18,6 +18,8 @@ module das_flag (
   logic [2:0]  first_lane;
   logic [5:0]  first_index;
   logic [8:0]  first_position;
+  logic        event_held;
+  logic [8:0]  event_position;
 
   // collection register
   always_ff @(posedge clk) begin
@@ -75,15 +77,28 @@ module das_flag (
   assign first_index = event_index[6*first_lane +: 6];
   assign first_position = 9'(first_index) * 9'd6 + 9'(first_lane);
 
-  // sticky status, a new event beats a clear
+  // sticky status a stage behind, a new event beats a clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_held <= 1'b0;
+    end
+    else begin
+      event_held <= event_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_position <= first_position;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flag_sticky <= 1'b0;
       flag_position <= 9'd0;
     end
-    else if (event_any && (!flag_sticky || sticky_clear)) begin
+    else if (event_held && (!flag_sticky || sticky_clear)) begin
       flag_sticky <= 1'b1;
-      flag_position <= first_position;
+      flag_position <= event_position;
     end
     else if (sticky_clear) begin
       flag_sticky <= 1'b0;

@@ -28,6 +28,9 @@ module das_rank_merge (
   logic [3:0]         merge_count;
   logic               merge_active;
   logic [3:0]         write_entry;
+  logic               result_write;
+  logic [3:0]         result_entry;
+  logic [27:0]        result;
   logic               publish;
 
   logic [22:0]        head_key [LANES];
@@ -98,20 +101,28 @@ module das_rank_merge (
     if (!rst_n) begin
       merging <= 1'b0;
       merge_count <= 4'd0;
+      result_write <= 1'b0;
       publish <= 1'b0;
     end
     else begin
       merging <= merge_active && write_entry != 4'd15;
       merge_count <= write_entry + 4'd1;
-      publish <= merge_active && write_entry == 4'd15;
+      result_write <= merge_active;
+      publish <= result_write && result_entry == 4'd15;
     end
+  end
+
+  // a stage ahead of the sixteen RANK registers
+  always_ff @(posedge clk) begin
+    result_entry <= write_entry;
+    result <= winner_entry;
   end
 
   // RANK registers
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rank
     das_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (!rst_n || (merge_active && write_entry == 4'(entry))),
+      .enable     (!rst_n || (result_write && result_entry == 4'(entry))),
       .test_enable(test_mode),
       .gated_clk  (entry_clk[entry])
     );
@@ -123,7 +134,7 @@ module das_rank_merge (
         stored <= 28'd0;
       end
       else begin
-        stored <= winner_entry;
+        stored <= result;
       end
     end
 

@@ -31,20 +31,22 @@ module das_readout_merge (
 );
 
   localparam int LANES = 6;
-  localparam int QUEUE = 8;
-  localparam logic [1:0] HISTORY = 2'd1;
-  localparam logic [1:0] ENERGY = 2'd2;
-  localparam logic [1:0] RANKING = 2'd3;
   localparam logic [15:0] SKIP_LAG = 16'd56;
   localparam logic [15:0] CUT_LAG = 16'd60;
 
   // lanes
-  logic [LANES-1:0] command_push;
-  logic             command_energy;
-  logic [LANES-1:0] beat_pop;
-  logic [LANES-1:0] beat_ready;
-  logic [255:0]     beat_data [LANES];
+  logic             history_push;
+  logic [5:0]       history_slot;
+  logic             history_tag;
+  logic [LANES-1:0] energy_push;
+  logic [LANES-1:0] slot_pop;
+  logic [LANES-1:0] energy_pop;
+  logic [LANES-1:0] slot_ready;
+  logic [LANES-1:0] energy_ready;
+  logic [255:0]     slot_beat [LANES];
+  logic [255:0]     energy_beat [LANES];
   logic [LANES-1:0] energy_waiting;
+  logic [LANES-1:0] energy_fetched;
   logic             history_cut;
 
   // history map
@@ -55,54 +57,46 @@ module das_readout_merge (
   logic [15:0]      history_next;
   logic [15:0]      history_newest;
   logic [15:0]      history_lag;
-  logic             history_in_flight;
-  logic             history_candidate;
+  logic             history_skip;
+  logic             history_issue;
 
-  // scheduler
-  logic             rank_scheduled;
+  // history records in flight, the current one and one fetched ahead
+  logic [1:0]       record_valid;
+  logic [15:0]      record_snapshot [2];
+  logic             record_tag [2];
+  logic             history_active;
+  logic             current_tag;
+  logic [15:0]      history_snapshot;
+  logic [15:0]      history_behind;
+  logic             record_done;
+  logic             record_write;
+  logic             cut_due;
+
+  // energy fetch
   logic [LANES-1:0] energy_scheduled;
   logic [LANES-1:0] energy_eligible;
-  logic [2:0]       last_energy_lane;
-  logic [2:0]       energy_lane;
-  logic             queue_space;
-  logic             rank_choose;
-  logic             energy_choose;
-  logic             history_choose;
-  logic             history_issue;
-  logic             history_skip;
-
-  // record queue
-  logic [3:0]       queue_count;
-  logic [2:0]       queue_write;
-  logic             queue_push;
-  logic             queue_pop;
-  logic [1:0]       push_type;
-  logic [2:0]       push_lane;
-  logic [1:0]       queue_type [QUEUE];
-  logic [2:0]       queue_lane [QUEUE];
-  logic [15:0]      queue_snapshot [QUEUE];
 
   // assembly
-  logic             head_valid;
-  logic             head_history;
-  logic             head_energy;
-  logic             head_ranking;
-  logic [2:0]       head_lane;
-  logic [15:0]      head_snapshot;
-  logic [15:0]      head_lag;
-  logic             cut_due;
   logic [5:0]       beat_count;
   logic [2:0]       history_lane;
-  logic [LANES-1:0] lane_select;
-  logic             lane_ready;
-  logic [255:0]     lane_beat;
-  logic             beat_available;
-  logic             record_last;
+  logic             rank_active;
+  logic             boundary;
+  logic             rank_turn;
+  logic             energy_turn;
+  logic             history_turn;
+  logic [2:0]       last_energy_lane;
+  logic [LANES-1:0] energy_after;
+  logic [LANES-1:0] energy_candidates;
+  logic [2:0]       energy_lane;
+  logic [LANES-1:0] slot_select;
+  logic [LANES-1:0] energy_select;
+  logic             history_available;
   logic             emit;
-  logic [8:0]       energy_position;
-  logic [63:0]      energy_header;
+  logic             history_emit;
+  logic             history_end;
   logic [63:0]      history_header;
   logic [63:0]      rank_header;
+  logic             beat_sop;
   logic [255:0]     beat;
   logic             channel_ready;
   logic             channel_valid;
@@ -110,7 +104,9 @@ module das_readout_merge (
   logic             output_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    das_readout_lane u_lane (
+    das_readout_lane #(
+      .LANE(lane)
+    ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
@@ -124,15 +120,20 @@ module das_readout_merge (
       .ro_last       (ro_last[lane]),
       .en_pending    (en_pending[lane]),
       .en_drop       (en_drop[lane]),
-      .command_push  (command_push[lane]),
-      .command_energy(command_energy),
-      .command_slot  (history_next[5:0]),
+      .history_push  (history_push),
+      .history_slot  (history_slot),
+      .history_tag   (history_tag),
+      .energy_push   (energy_push[lane]),
       .history_cut   (history_cut),
-      .beat_pop      (beat_pop[lane]),
-      .beat_history  (head_history),
-      .beat_ready    (beat_ready[lane]),
-      .beat_data     (beat_data[lane]),
+      .current_tag   (current_tag),
+      .slot_pop      (slot_pop[lane]),
+      .energy_pop    (energy_pop[lane]),
+      .slot_ready    (slot_ready[lane]),
+      .energy_ready  (energy_ready[lane]),
+      .slot_beat     (slot_beat[lane]),
+      .energy_beat   (energy_beat[lane]),
       .energy_waiting(energy_waiting[lane]),
+      .energy_fetched(energy_fetched[lane]),
       .energy_dropped(energy_drop[lane])
     );
   end
@@ -152,14 +153,12 @@ module das_readout_merge (
   end
 
   // history map by slot
+  // The skip does not wait for the record in flight, which is cut by itself
+  // once it falls 60 behind.
   assign map_empty = history_map == 64'd0;
   assign history_lag = history_newest - history_next;
-  assign history_candidate = hist_enable && !history_in_flight && history_map[history_next[5:0]];
-
-  // The skip does not wait for the record in flight, which may stand behind
-  // records that rd_ready holds back. That record is cut when it reaches the
-  // head of the queue.
   assign history_skip = hist_enable && history_map[history_next[5:0]] && history_lag >= SKIP_LAG && !history_lag[15];
+  assign history_issue = hist_enable && history_map[history_next[5:0]] && !history_skip && !record_valid[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || enable_rise) begin
@@ -189,193 +188,167 @@ module das_readout_merge (
     end
   end
 
-  assign history_busy = !map_empty || history_in_flight;
-
-  // choice at the record boundary: ranking, energy by round robin, history
-  assign energy_eligible = energy_enable ? energy_waiting & ~energy_scheduled : 6'd0;
-
-  always_comb begin
-    energy_lane = last_energy_lane;
-    for (int step = LANES; step >= 1; step--) begin
-      if (energy_eligible[(int'(last_energy_lane) + step) % LANES]) begin
-        energy_lane = 3'((int'(last_energy_lane) + step) % LANES);
-      end
-    end
-  end
-
-  assign queue_space = queue_count != 4'(QUEUE);
-  assign rank_choose = queue_space && rank_pending && !rank_scheduled;
-  assign energy_choose = queue_space && !rank_choose && energy_eligible != 6'd0;
-  assign history_choose = queue_space && !rank_choose && !energy_choose && history_candidate;
-  assign history_issue = history_choose && !history_skip;
+  assign record_done = history_end || history_cut;
+  assign record_write = record_done ? record_valid[1] : record_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_overrun <= 1'b0;
-      history_in_flight <= 1'b0;
-      rank_scheduled <= 1'b0;
-      energy_scheduled <= 6'd0;
-      last_energy_lane <= 3'd5;
+      history_push <= 1'b0;
+      history_tag <= 1'b1;
+      record_valid <= 2'd0;
     end
     else begin
       history_overrun <= history_skip;
+      history_push <= history_issue;
       if (history_issue) begin
-        history_in_flight <= 1'b1;
+        history_tag <= !history_tag;
       end
-      else if (head_history && queue_pop) begin
-        history_in_flight <= 1'b0;
+      if (record_done) begin
+        record_valid <= {1'b0, record_valid[1]};
       end
-      if (rank_choose) begin
-        rank_scheduled <= 1'b1;
+      if (history_issue) begin
+        record_valid[record_write] <= 1'b1;
       end
-      else if (rank_sent) begin
-        rank_scheduled <= 1'b0;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (energy_choose && energy_lane == 3'(lane)) begin
-          energy_scheduled[lane] <= 1'b1;
-        end
-        else if (head_energy && queue_pop && head_lane == 3'(lane)) begin
-          energy_scheduled[lane] <= 1'b0;
-        end
-      end
-      if (energy_choose) begin
-        last_energy_lane <= energy_lane;
-      end
-    end
-  end
-
-  // commands go to each lane's own queue
-  assign command_energy = energy_choose;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      command_push[lane] = history_issue || (energy_choose && energy_lane == 3'(lane));
-    end
-  end
-
-  // record queue
-  assign queue_push = rank_choose || energy_choose || history_issue;
-  assign push_type = rank_choose ? RANKING : energy_choose ? ENERGY : HISTORY;
-  assign push_lane = energy_choose ? energy_lane : 3'd0;
-  assign queue_write = 3'(queue_count - 4'(queue_pop));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count <= 4'd0;
-    end
-    else begin
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      for (int entry = 0; entry < QUEUE - 1; entry++) begin
-        queue_type[entry] <= queue_type[entry+1];
-        queue_lane[entry] <= queue_lane[entry+1];
-        queue_snapshot[entry] <= queue_snapshot[entry+1];
-      end
+    if (record_done) begin
+      record_snapshot[0] <= record_snapshot[1];
+      record_tag[0] <= record_tag[1];
     end
-    if (queue_push) begin
-      queue_type[queue_write] <= push_type;
-      queue_lane[queue_write] <= push_lane;
-      queue_snapshot[queue_write] <= history_next;
+    if (history_issue) begin
+      record_snapshot[record_write] <= history_next;
+      record_tag[record_write] <= !history_tag;
+      history_slot <= history_next[5:0];
     end
   end
 
-  assign head_valid = queue_count != 4'd0;
-  assign head_history = head_valid && queue_type[0] == HISTORY;
-  assign head_energy = head_valid && queue_type[0] == ENERGY;
-  assign head_ranking = head_valid && queue_type[0] == RANKING;
-  assign head_lane = queue_lane[0];
-  assign head_snapshot = queue_snapshot[0];
+  assign history_active = record_valid[0];
+  assign history_snapshot = record_snapshot[0];
+  assign current_tag = record_tag[0];
+  assign history_busy = !map_empty || history_active;
 
   // cut short a history record that falls 60 behind
-  assign head_lag = history_newest - head_snapshot;
+  assign history_behind = history_newest - history_snapshot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_due <= 1'b0;
     end
     else begin
-      cut_due <= head_history && !queue_pop && head_lag >= CUT_LAG && !head_lag[15];
+      cut_due <= history_active && !record_done && history_behind >= CUT_LAG && !history_behind[15];
     end
   end
 
-  assign history_cut = cut_due && head_history;
+  assign history_cut = cut_due && history_active;
 
-  // beats of the head record
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_select[lane] = head_energy ? head_lane == 3'(lane) : history_lane == 3'(lane);
+  // energy records are fetched as soon as the partition holds one
+  assign energy_eligible = energy_enable ? energy_waiting & ~energy_scheduled : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_scheduled <= 6'd0;
+    end
+    else begin
+      energy_scheduled <= (energy_scheduled | energy_eligible) & ~energy_fetched;
     end
   end
 
-  assign lane_ready = (lane_select & beat_ready) != 6'd0;
+  assign energy_push = energy_eligible;
+
+  // choice at each record boundary: ranking, energy by round robin, history
+  assign boundary = !rank_active && beat_count == 6'd0;
+  assign rank_turn = rank_active || (boundary && rank_pending);
+  assign energy_turn = boundary && !rank_pending && energy_ready != 6'd0;
+  assign history_turn = !rank_turn && !energy_turn && history_active;
+
+  assign energy_after = energy_ready & ~((6'd2 << last_energy_lane) - 6'd1);
+  assign energy_candidates = energy_after != 6'd0 ? energy_after : energy_ready;
 
   always_comb begin
-    lane_beat = 256'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_select[lane]) begin
-        lane_beat = beat_data[lane];
+    energy_lane = 3'd0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (energy_candidates[lane]) begin
+        energy_lane = 3'(lane);
       end
     end
   end
 
   always_comb begin
-    if (head_history) begin
-      beat_available = beat_count == 6'd0 || lane_ready;
-      record_last = beat_count == 6'd48;
-    end
-    else if (head_energy) begin
-      beat_available = lane_ready;
-      record_last = 1'b1;
-    end
-    else begin
-      beat_available = 1'b1;
-      record_last = beat_count == 6'd1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot_select[lane] = history_turn && beat_count != 6'd0 && history_lane == 3'(lane);
+      energy_select[lane] = energy_turn && energy_lane == 3'(lane);
     end
   end
 
-  assign emit = head_valid && !history_cut && beat_available && channel_ready;
-  assign queue_pop = (emit && record_last) || history_cut;
-  assign rank_sent = emit && record_last && head_ranking;
+  assign history_available = beat_count == 6'd0 || (slot_select & slot_ready) != 6'd0;
+  assign history_emit = history_turn && !history_cut && history_available && channel_ready;
+  assign history_end = history_emit && beat_count == 6'd48;
+  assign emit = (rank_turn || energy_turn || history_emit) && channel_ready;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      beat_pop[lane] = emit && lane_select[lane] && (head_energy || (head_history && beat_count != 6'd0));
+      energy_pop[lane] = energy_select[lane] && channel_ready;
+      slot_pop[lane] = slot_select[lane] && history_emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || queue_pop) begin
+    if (!rst_n) begin
+      rank_active <= 1'b0;
+      last_energy_lane <= 3'd5;
+    end
+    else begin
+      if (rank_turn && channel_ready) begin
+        rank_active <= !rank_active;
+      end
+      if (energy_turn && channel_ready) begin
+        last_energy_lane <= energy_lane;
+      end
+    end
+  end
+
+  assign rank_sent = rank_active && channel_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_done) begin
       beat_count <= 6'd0;
       history_lane <= 3'd0;
     end
-    else if (emit) begin
+    else if (history_emit) begin
       beat_count <= beat_count + 6'd1;
-      if (head_history && beat_count != 6'd0) begin
+      if (beat_count != 6'd0) begin
         history_lane <= history_lane == 3'd5 ? 3'd0 : history_lane + 3'd1;
       end
     end
   end
 
-  // headers
-  assign energy_position = 9'(lane_beat[5:0]) * 9'd6 + 9'(head_lane);
-  assign energy_header = {4'(ENERGY), head_lane, 9'd1, lane_beat[63:48], energy_position, lane_beat[20:16], 18'd0};
-  assign history_header = {4'(HISTORY), 3'd0, 9'd49, head_snapshot, 32'd0};
-  assign rank_header = {4'(RANKING), 3'd0, 9'd2, rank_snapshot, 32'd0};
+  // beats
+  assign history_header = {4'd1, 3'd0, 9'd49, history_snapshot, 32'd0};
+  assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
+
+  assign beat_sop = rank_turn ? !rank_active : energy_turn || beat_count == 6'd0;
 
   always_comb begin
-    if (head_energy) begin
-      beat = {lane_beat[255:64], energy_header};
+    beat = 256'd0;
+    if (rank_turn && !rank_active) begin
+      beat = {rank_entries[191:0], rank_header};
     end
-    else if (head_ranking) begin
-      beat = beat_count == 6'd0 ? {rank_entries[191:0], rank_header} : rank_entries[447:192];
+    if (rank_active) begin
+      beat = beat | rank_entries[447:192];
     end
-    else begin
-      beat = beat_count == 6'd0 ? {192'd0, history_header} : lane_beat;
+    if (history_turn && beat_count == 6'd0) begin
+      beat = beat | {192'd0, history_header};
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slot_select[lane]) begin
+        beat = beat | slot_beat[lane];
+      end
+      if (energy_select[lane]) begin
+        beat = beat | energy_beat[lane];
+      end
     end
   end
 
@@ -388,7 +361,7 @@ module das_readout_merge (
     .test_mode(test_mode),
     .in_valid (emit),
     .in_ready (channel_ready),
-    .in_data  ({beat_count == 6'd0, beat}),
+    .in_data  ({beat_sop, beat}),
     .out_valid(channel_valid),
     .out_ready(output_ready),
     .out_data (channel_data)

@@ -68,10 +68,18 @@ module das_reg_file
   logic                  access_start;
   logic                  access_busy;
   logic                  access_valid;
+  logic                  access_commit;
   logic                  access_write;
   logic [15:0]           access_address;
   logic [31:0]           access_data;
   logic                  write_strobe;
+  logic                  hit_ctrl;
+  logic                  hit_status;
+  logic                  hit_flag_width;
+  logic                  hit_bist_cmd;
+  logic                  hit_overruns;
+  logic                  hit_energy_drops;
+  logic                  hit_rank_drops;
   logic                  ctrl_write;
   logic                  status_write;
   logic                  enable_accepted;
@@ -115,6 +123,7 @@ module das_reg_file
     if (!rst_n) begin
       access_busy <= 1'b0;
       access_valid <= 1'b0;
+      access_commit <= 1'b0;
       acknowledge <= 1'b0;
     end
     else begin
@@ -125,7 +134,8 @@ module das_reg_file
         access_busy <= 1'b0;
       end
       access_valid <= access_start;
-      if (access_valid) begin
+      access_commit <= access_valid;
+      if (access_commit) begin
         acknowledge <= 1'b1;
       end
       else if (!request_synced) begin
@@ -143,17 +153,27 @@ module das_reg_file
     end
   end
 
-  // decode
-  assign write_strobe = access_valid && access_write;
-  assign ctrl_write = write_strobe && access_address == CTRL;
-  assign status_write = write_strobe && access_address == STATUS;
+  // decode, a cycle before the access commits
+  always_ff @(posedge clk) begin
+    hit_ctrl <= access_address == CTRL;
+    hit_status <= access_address == STATUS;
+    hit_flag_width <= access_address == FLAG_WIDTH;
+    hit_bist_cmd <= access_address == BIST_CMD;
+    hit_overruns <= access_address == HIST_OVERRUNS;
+    hit_energy_drops <= access_address == ENERGY_DROPS;
+    hit_rank_drops <= access_address == RANK_DROPS;
+    pcfg_hit <= access_address >= PCFG && access_address < PCFG + 16'h0400;
+    pcfg_index <= 8'(access_address[15:2] - PCFG[15:2]);
+    rank_hit <= access_address >= RANK && access_address < RANK + 16'h0040;
+  end
+
+  assign write_strobe = access_commit && access_write;
+  assign ctrl_write = write_strobe && hit_ctrl;
+  assign status_write = write_strobe && hit_status;
   assign enable_accepted = access_data[0] && !bist_busy;
-  assign pcfg_hit = access_address >= PCFG && access_address < PCFG + 16'h0400;
-  assign pcfg_index = 8'(access_address[15:2] - PCFG[15:2]);
   assign coef_hit = pcfg_index >= COEF && pcfg_index < COEF + 8'(BANDS);
   assign coef_index = 4'(pcfg_index - COEF);
   assign pcfg_write = write_strobe && pcfg_hit;
-  assign rank_hit = access_address >= RANK && access_address < RANK + 16'h0040;
   assign rank_index = access_address[5:2];
 
   // control and status
@@ -178,11 +198,11 @@ module das_reg_file
         ctrl_energy_en <= access_data[3];
       end
       enable_rise <= ctrl_write && enable_accepted && !ctrl_enable;
-      if (write_strobe && access_address == FLAG_WIDTH) begin
+      if (write_strobe && hit_flag_width) begin
         flag_width <= access_data[7:0];
       end
       sticky_clear <= status_write && access_data[0];
-      bist_request <= write_strobe && access_address == BIST_CMD && access_data[0];
+      bist_request <= write_strobe && hit_bist_cmd && access_data[0];
       if (bist_refused) begin
         bist_refused_status <= 1'b1;
       end
@@ -211,13 +231,13 @@ module das_reg_file
     end
     else begin
       energy_drop_count <= 3'($countones(energy_drop));
-      if (write_strobe && access_address == HIST_OVERRUNS) begin
+      if (write_strobe && hit_overruns) begin
         hist_overruns <= 16'd0;
       end
       else if (history_overrun && hist_overruns != 16'hFFFF) begin
         hist_overruns <= hist_overruns + 16'd1;
       end
-      if (write_strobe && access_address == ENERGY_DROPS) begin
+      if (write_strobe && hit_energy_drops) begin
         energy_drops <= 16'd0;
       end
       else if (energy_drop_sum[16]) begin
@@ -226,7 +246,7 @@ module das_reg_file
       else begin
         energy_drops <= energy_drop_sum[15:0];
       end
-      if (write_strobe && access_address == RANK_DROPS) begin
+      if (write_strobe && hit_rank_drops) begin
         rank_drops <= 16'd0;
       end
       else if (rank_drop && rank_drops != 16'hFFFF) begin
@@ -301,7 +321,11 @@ module das_reg_file
     end
     else if (pcfg_hit) begin
       if (coef_hit) begin
-        read_value = {16'd0, coef[coef_index]};
+        for (int band = 0; band < BANDS; band++) begin
+          if (coef_index == 4'(band)) begin
+            read_value = {16'd0, coef[band]};
+          end
+        end
       end
       else begin
         case (pcfg_index)
@@ -336,7 +360,7 @@ module das_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (access_commit) begin
       read_data <= read_value;
     end
   end
