@@ -1,8 +1,8 @@
 source flow/das_partition/setup.tcl
 
-# outline, 2045 sites by 963 rows
-set width 110.43
-set height 260.01
+# outline, 1924 sites by 906 rows
+set width 103.896
+set height 244.62
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
@@ -29,8 +29,8 @@ set history [macros_of fakeram_256x64]
 set regfiles [macros_of fakeregfile_64x64]
 set stats [lsearch -all -inline $regfiles *stat*]
 set regfiles [concat $stats [lsearch -all -inline -not $regfiles *stat*]]
-if {[llength $history] != 8 || [llength $regfiles] != 12} {
-  error "expected 8 history banks and 12 regfiles, found [llength $history] and [llength $regfiles]"
+if {[llength $history] != 8 || [llength $stats] != 2} {
+  error "expected 8 history banks and 2 stats regfiles, found [llength $history] and [llength $stats]"
 }
 
 set channel 6.0
@@ -42,12 +42,15 @@ set regfile_x_east [on_grid [expr {$width - 16.72 - $channel - 8.36}] 0.054]
 set history_pitch 43.2
 set regfile_pitch 30.24
 set history_y [on_grid [expr {($height - 3 * $history_pitch - 42) / 2}] 2.16]
-set regfile_y [on_grid [expr {($height - 5 * $regfile_pitch - 28) / 2}] 2.16]
+set regfile_rows [expr {([llength $regfiles] + 1) / 2}]
+set regfile_y [on_grid [expr {($height - ($regfile_rows - 1) * $regfile_pitch - 28) / 2}] 2.16]
 
 # stats regfiles at the south end beside the input, bands above them
 foreach {west east} $regfiles {
   place_macro -macro_name $west -location [list $regfile_x_west $regfile_y] -orientation MY
-  place_macro -macro_name $east -location [list $regfile_x_east $regfile_y] -orientation R0
+  if {$east ne ""} {
+    place_macro -macro_name $east -location [list $regfile_x_east $regfile_y] -orientation R0
+  }
   set regfile_y [expr {$regfile_y + $regfile_pitch}]
 }
 
