@@ -4,10 +4,10 @@ source flow/hebden_das/setup.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # first placement, for the scan chains
-global_placement -density 0.6
+global_placement -density 0.8
 source flow/common/scan_stitch.tcl
 
-global_placement -timing_driven -routability_driven -incremental -density 0.6
+global_placement -timing_driven -routability_driven -incremental -density 0.8
 
 estimate_parasitics -placement
 repair_design
