@@ -92,5 +92,7 @@ Checks and gaps
 on a copy of the DEF with ``u_stats0`` turned upright and ``evt_valid`` moved
 to the north edge (three FAIL lines, exit 1), and on a missing DEF (exit 1).
 
-Not run or not checked here: the clock tree, hold, drop analysis, tap distance
-(left to ``signoff run --early``) and detailed routing.
+A trial measurement on the placed DEF found every cell within 12.5 um of a tap
+on both of its wells. ``signoff run --early`` was not run, because the
+partition's design description does not exist yet. Not run either: the clock
+tree, hold, drop analysis and detailed routing.
