@@ -103,5 +103,5 @@ Failed and unchecked
 span (51.8%). All other floorplan, pin, channel and scan checks pass. Setup
 fails as above. A trial measurement found every cell within 12.5 um of a tap
 on both of its wells. ``signoff run --early``, the clock tree, hold, drop
-analysis and detailed routing were not run. Timing inside the partitions rests on their placed views, with ideal
-clocks, so it is an estimate.
+analysis and detailed routing were not run. Timing inside the partitions rests
+on their placed views, with ideal clocks, so it is an estimate.
