@@ -29,6 +29,9 @@ module das_rank_merge (
   logic               merge_active;
   logic [3:0]         write_entry;
   logic               result_write;
+  logic               buffer_free;
+  logic               record_load;
+  logic               deferred;
   logic [3:0]         result_entry;
   logic [27:0]        result;
   logic               publish;
@@ -142,25 +145,38 @@ module das_rank_merge (
   end
 
   // ranking record buffer
+  // A record published while the previous one still waits for the output
+  // stays in the RANK registers and moves to the buffer once it is free. It is
+  // dropped only when the next merge begins to overwrite those registers.
+  assign buffer_free = !record_pending || record_sent;
+  assign record_load = (publish && rank_enable && buffer_free) || (deferred && buffer_free);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_pending <= 1'b0;
+      deferred <= 1'b0;
       rank_drop <= 1'b0;
     end
     else begin
-      if (publish && rank_enable && !record_pending) begin
+      if (record_load) begin
         record_pending <= 1'b1;
       end
       else if (record_sent) begin
         record_pending <= 1'b0;
       end
-      rank_drop <= publish && rank_enable && record_pending;
+      if (publish && rank_enable && !buffer_free) begin
+        deferred <= 1'b1;
+      end
+      else if (record_load || list_closed) begin
+        deferred <= 1'b0;
+      end
+      rank_drop <= deferred && list_closed && !record_load;
     end
   end
 
   das_clock_gate u_record_gate (
     .clk        (clk),
-    .enable     (publish && !record_pending),
+    .enable     (record_load),
     .test_enable(test_mode),
     .gated_clk  (record_clk)
   );
