@@ -127,11 +127,18 @@ module das_partition
   logic                hist_rd_valid;
   logic [63:0]         hist_rd_data;
 
+  // reset port register
+  logic                reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   assign scan_out = 8'd0;
 
   das_config u_config (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .cfg_valid     (cfg_valid),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
@@ -150,7 +157,7 @@ module das_partition
 
   das_bist u_bist (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (reset_n),
     .test_mode  (test_mode),
     .bist_start (bist_start),
     .bist_done  (bist_done),
@@ -172,7 +179,7 @@ module das_partition
   // positions in
   das_input u_input (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .test_mode     (test_mode),
     .pos_valid     (pos_valid),
     .pos_sop       (pos_sop),
@@ -193,7 +200,7 @@ module das_partition
 
   das_control u_control (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (reset_n),
     .test_mode   (test_mode),
     .input_valid (input_valid),
     .input_index (input_index),
@@ -288,7 +295,7 @@ module das_partition
   // polarization change and event
   das_polar u_polar (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .compare_clk   (stage_clk[7]),
     .magnitude_clk (stage_clk[8]),
     .event_clk     (stage_clk[9]),
@@ -324,7 +331,7 @@ module das_partition
   // activity, baseline and block flag
   das_stats u_stats (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n),
     .stage_clk      (stage_clk),
     .stored_word    (regfile_data[112:80]),
     .matrix_high    (matrix[79:64]),
@@ -353,7 +360,7 @@ module das_partition
   for (genvar band = 0; band < BANDS; band++) begin : band_lane
     das_goertzel_lane u_lane (
       .clk          (core_clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (reset_n),
       .test_mode    (test_mode),
       .band_enable  (band_en[band]),
       .coefficient  (coef[16*band +: 16]),
@@ -386,7 +393,7 @@ module das_partition
 
   das_energy u_energy (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .test_mode     (test_mode),
     .request       (energy_request),
     .lane_state    (band_wr_data),
@@ -406,7 +413,7 @@ module das_partition
   // history
   das_capture u_capture (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reset_n),
     .test_mode (test_mode),
     .hist_en   (hist_en),
     .valid     (valid[13]),
@@ -425,7 +432,7 @@ module das_partition
 
   das_history u_history (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (reset_n),
     .test_mode  (test_mode),
     .wr_valid   (hist_wr_valid),
     .wr_bank    (hist_wr_bank),
@@ -447,7 +454,7 @@ module das_partition
 
   das_readout u_readout (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .test_mode     (test_mode),
     .ro_cmd_valid  (ro_cmd_valid),
     .ro_cmd_energy (ro_cmd_energy),
