@@ -4,7 +4,8 @@ package das_model_pkg;
   localparam int DEPTH = 64;
   localparam int BANDS = das_pkg::BANDS;
   localparam int MAX_BANDS = 12;
-  localparam int MACROS_PER_LANE = 20;
+  localparam int MACROS_PER_LANE = BANDS + 10;
+  localparam int FAIL_BITS = 128;
   localparam int RANK_ENTRIES = 16;
 
   localparam int TYPE_HISTORY = 1;
@@ -602,7 +603,7 @@ package das_model_pkg;
     bit bist_done;
     bit bist_refused;
     bit enable_refused;
-    bit bist_fail [LANES * MACROS_PER_LANE];
+    bit bist_fail [FAIL_BITS];
 
     function new();
       settings = new();
@@ -640,7 +641,7 @@ package das_model_pkg;
       bist_done = 1'b0;
       bist_refused = 1'b0;
       enable_refused = 1'b0;
-      for (int bit_index = 0; bit_index < LANES * MACROS_PER_LANE; bit_index++) begin
+      for (int bit_index = 0; bit_index < FAIL_BITS; bit_index++) begin
         bist_fail[bit_index] = 1'b0;
       end
     endfunction
@@ -661,13 +662,13 @@ package das_model_pkg;
       return {energy_enable, rank_enable, history_enable, enable};
     endfunction
 
-    // a write of CTRL as the block performs it
+    // a write of CTRL as the block performs it; only a rising enable restarts
     function void write_control(logic [31:0] value);
       if (value[CTRL_ENABLE] && bist_busy) begin
         enable_refused = 1'b1;
         value[CTRL_ENABLE] = 1'b0;
       end
-      if (value[CTRL_ENABLE]) begin
+      if (value[CTRL_ENABLE] && !enable) begin
         started = 1'b0;
         index = 64;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -852,9 +853,7 @@ package das_model_pkg;
       else if (word_address >= ADDRESS_BIST_FAIL && word_address < ADDRESS_BIST_FAIL + 16) begin
         index = (word_address - ADDRESS_BIST_FAIL) / 4;
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
-          if (32 * index + bit_index < LANES * MACROS_PER_LANE) begin
-            value[bit_index] = bist_fail[32 * index + bit_index];
-          end
+          value[bit_index] = bist_fail[32 * index + bit_index];
         end
       end
       else if (word_address >= ADDRESS_HIST_OVERRUNS && word_address <= ADDRESS_SNAP_COUNT) begin
@@ -875,7 +874,7 @@ package das_model_pkg;
     endfunction
 
     function bit fail_any();
-      for (int bit_index = 0; bit_index < LANES * MACROS_PER_LANE; bit_index++) begin
+      for (int bit_index = 0; bit_index < FAIL_BITS; bit_index++) begin
         if (bist_fail[bit_index]) begin
           return 1'b1;
         end
@@ -929,6 +928,22 @@ package das_model_pkg;
     logic [79:0] current;
     errors = 0;
     settings = new();
+
+    // tables against their definitions
+    for (int index = 0; index < 64; index++) begin
+      errors += expect_value($sformatf("T[%0d]", index), LOG_FRACTION[index],
+                             longint'($floor(256.0 * $ln(1.0 + index / 64.0) / $ln(2.0) + 0.5)));
+      errors += expect_value($sformatf("C[%0d]", index), MAGNITUDE_CORRECTION[index],
+                             longint'($floor(256.0 * $ln(1.0 + $pow(2.0, -index / 8.0)) / $ln(2.0) + 0.5)));
+    end
+    for (int index = 0; index < 16; index++) begin
+      errors += expect_value($sformatf("A[%0d]", index), CORDIC_ANGLE[index],
+                             longint'($floor(65536.0 * $atan($pow(2.0, -index)) / 6.283185307179586 + 0.5)));
+    end
+    for (int index = 0; index < 12; index++) begin
+      errors += expect_value($sformatf("COEF reset %0d", index), COEF_RESET[index],
+                             longint'($floor(32768.0 * $cos(6.283185307179586 * (index + 1) / 64.0) + 0.5)));
+    end
 
     // log codes
     errors += expect_value("L(0)", log_code(0), 0);

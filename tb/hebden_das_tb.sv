@@ -92,6 +92,8 @@ module hebden_das_tb;
   int reg_edge_count;
   int core_posedges_since_reset;
   int reg_posedges_since_reset;
+  bit core_reset_acted;
+  bit reg_reset_acted;
   bit monitoring;
 
   // snapshot driver
@@ -196,12 +198,15 @@ module hebden_das_tb;
     core_posedges_since_reset = 0;
     reg_edge_count = 0;
     reg_posedges_since_reset = 0;
+    core_reset_acted = 1'b0;
+    reg_reset_acted = 1'b0;
   end
 
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
     if (core_rst_n !== 1'b1) begin
       core_posedges_since_reset <= 0;
+      core_reset_acted <= 1'b1;
     end
     else if (core_posedges_since_reset < 1000000) begin
       core_posedges_since_reset <= core_posedges_since_reset + 1;
@@ -213,6 +218,7 @@ module hebden_das_tb;
     request_at_edge <= reg_req === 1'b1;
     if (reg_rst_n !== 1'b1) begin
       reg_posedges_since_reset <= 0;
+      reg_reset_acted <= 1'b1;
     end
     else if (reg_posedges_since_reset < 1000000) begin
       reg_posedges_since_reset <= reg_posedges_since_reset + 1;
@@ -312,7 +318,7 @@ module hebden_das_tb;
     monitoring = 1'b0;
     forever begin
       @(negedge core_clk);
-      if (monitoring) begin
+      if (monitoring && core_reset_acted) begin
         monitor_core();
       end
     end
@@ -421,7 +427,7 @@ module hebden_das_tb;
     request_at_edge = 1'b0;
     forever begin
       @(negedge reg_clk);
-      if (monitoring) begin
+      if (monitoring && reg_reset_acted) begin
         if (reg_posedges_since_reset == 0) begin
           if (reg_ack !== 1'b0) begin
             fail("reg_ack is not low during a register reset");
@@ -745,11 +751,56 @@ module hebden_das_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // resets run beside the main thread, so that they can meet its accesses
+  int core_reset_delay;
+  int core_reset_cycles;
+  bit core_reset_pending;
+  int register_reset_delay;
+  int register_reset_cycles;
+  bit register_reset_pending;
+
+  initial begin
+    core_reset_pending = 1'b0;
+    forever begin
+      wait (core_reset_pending);
+      wait_core(core_reset_delay);
+      core_reset(core_reset_cycles);
+      core_reset_pending = 1'b0;
+    end
+  end
+
+  initial begin
+    register_reset_pending = 1'b0;
+    forever begin
+      wait (register_reset_pending);
+      repeat (register_reset_delay) begin
+        @(negedge reg_clk);
+      end
+      register_reset(register_reset_cycles);
+      register_reset_pending = 1'b0;
+    end
+  end
+
+  function automatic void start_core_reset(int delay, int cycles);
+    core_reset_delay = delay;
+    core_reset_cycles = cycles;
+    core_reset_pending = 1'b1;
+  endfunction
+
+  function automatic void start_register_reset(int delay, int cycles);
+    register_reset_delay = delay;
+    register_reset_cycles = cycles;
+    register_reset_pending = 1'b1;
+  endfunction
+
+  task automatic wait_resets();
+    wait (!core_reset_pending && !register_reset_pending);
+  endtask
+
   task automatic reset_both();
-    fork
-      core_reset(20);
-      register_reset(5);
-    join
+    start_core_reset(0, 20);
+    start_register_reset(0, 5);
+    wait_resets();
     wait_core(8);
   endtask
 
@@ -844,13 +895,12 @@ module hebden_das_tb;
     test_mode = 1'b0;
     scan_in = '0;
     wait_core(2);
-    fork
-      reset_both();
-      begin
-        wait_core(4);
-        monitoring = 1'b1;
-      end
-    join
+    start_core_reset(0, 20);
+    start_register_reset(0, 5);
+    wait_core(4);
+    monitoring = 1'b1;
+    wait_resets();
+    wait_core(8);
     register_read(ADDRESS_ID, word);
     if (word !== {16'h4844, 8'h01, 8'(BANDS)}) begin
       fail($sformatf("ID reads %h", word));
@@ -894,7 +944,7 @@ module hebden_das_tb;
   task automatic test_virus();
     field.toggling = 1'b1;
     set_control(4'b1111);
-    run_sustained(plusarg_int("snapshots", 48), 1'b0);
+    run_sustained(plusarg_int("snapshots", 70), 1'b0);
     drain(2000);
     report_throughput();
     check_counters(0, 0, 0);
@@ -1004,7 +1054,21 @@ module hebden_das_tb;
     logic [31:0] status;
     bit faulty;
     faulty = test_name == "bist_fault";
-    fail_bit = plusarg_int("fail_bit", -1);
+
+    // the planted macro by the specification's numbering
+    fail_bit = -1;
+    if (faulty) begin
+      if ($test$plusargs("fail_stats")) begin
+        fail_bit = plusarg_int("fail_stats", 0);
+      end
+      else if ($test$plusargs("fail_band")) begin
+        fail_bit = 2 + plusarg_int("fail_band", 0);
+      end
+      else if ($test$plusargs("fail_history")) begin
+        fail_bit = BANDS + 2 + plusarg_int("fail_history", 0);
+      end
+      fail_bit = fail_bit < 0 ? -1 : MACROS_PER_LANE * plusarg_int("fail_lane", 0) + fail_bit;
+    end
 
     if (!faulty) begin
       // refused while enabled
@@ -1057,7 +1121,7 @@ module hebden_das_tb;
     model.bist_done = 1'b1;
     if (faulty) begin
       if (fail_bit < 0) begin
-        fail("bench: bist_fault needs +fail_bit");
+        fail("bench: bist_fault needs +fail_lane and one of +fail_stats, +fail_band or +fail_history");
       end
       else begin
         model.bist_fail[fail_bit] = 1'b1;
@@ -1242,13 +1306,10 @@ module hebden_das_tb;
     end
 
     // a request during a core reset waits for its end
-    fork
-      core_reset(40);
-      begin
-        wait_core(4);
-        register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h2A, unused, completed);
-      end
-    join
+    start_core_reset(0, 40);
+    wait_core(4);
+    register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h2A, unused, completed);
+    wait_resets();
     if (!completed) begin
       fail("request during a core reset was not completed");
     end
@@ -1270,13 +1331,9 @@ module hebden_das_tb;
     for (int snapshot = 0; snapshot < 3; snapshot++) begin
       queue_snapshot();
     end
-    fork
-      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h33, unused, completed);
-      begin
-        repeat (2) @(negedge reg_clk);
-        register_reset(4);
-      end
-    join
+    start_register_reset(2, 4);
+    register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h33, unused, completed);
+    wait_resets();
     register_read(ADDRESS_FLAG_WIDTH, value);
     if (value != 32'h11 && value != 32'h33) begin
       fail($sformatf("FLAG_WIDTH %h after a register reset in a write", value));
@@ -1287,15 +1344,14 @@ module hebden_das_tb;
     drain(1000);
 
     // both resets together, then an access in the first cycle
-    fork
-      core_reset(16);
-      register_reset(4);
-    join
+    start_core_reset(0, 16);
+    start_register_reset(0, 4);
+    wait_resets();
     check_register(ADDRESS_CTRL, "first access after both resets");
     check_register(ADDRESS_FLAG_WIDTH, "after both resets");
 
     // resets swept across a register write
-    for (int offset = 0; offset < 48; offset += 3) begin
+    for (int offset = 0; offset < 64; offset += 3) begin
       sweep_core_reset(offset);
     end
     for (int offset = 0; offset < 8; offset++) begin
@@ -1309,14 +1365,9 @@ module hebden_das_tb;
     logic [31:0] value;
     bit completed;
     register_write(ADDRESS_FLAG_WIDTH, 32'h21);
-    fork
-      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
-      begin
-        @(negedge reg_clk);
-        wait_core(offset);
-        core_reset(16);
-      end
-    join
+    start_core_reset(offset, 16);
+    register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
+    wait_resets();
     if (!completed) begin
       fail($sformatf("write swept by a core reset at %0d was not completed", offset));
     end
@@ -1332,14 +1383,9 @@ module hebden_das_tb;
     logic [31:0] value;
     bit completed;
     register_write(ADDRESS_FLAG_WIDTH, 32'h21);
-    fork
-      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
-      begin
-        @(negedge reg_clk);
-        repeat (offset) @(negedge reg_clk);
-        register_reset(4);
-      end
-    join
+    start_register_reset(offset, 4);
+    register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
+    wait_resets();
     register_read(ADDRESS_FLAG_WIDTH, value);
     if (value != 32'h5A && value != 32'h21) begin
       fail($sformatf("register reset %0d cycles into a write leaves FLAG_WIDTH %h", offset, value));
