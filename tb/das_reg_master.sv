@@ -25,12 +25,15 @@ module das_reg_master (
 
   // An access that meets reg_rst_n is dropped and reported as not completed,
   // as the master beside a reset register port would do.
+  // at_once starts in the current cycle; the caller stands at a falling edge
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit completed);
+                        output logic [31:0] read_data, output bit completed, input bit at_once = 1'b0);
     int waited;
     completed = 1'b0;
     read_data = '0;
-    @(negedge reg_clk);
+    if (!at_once) begin
+      @(negedge reg_clk);
+    end
     in_access = 1'b1;
     reg_we = write;
     reg_addr = address;

@@ -547,6 +547,9 @@ module hebden_das_tb;
         fail($sformatf("history of %0d complete snapshots before %0d was never sent", skipped, snapshot));
       end
     end
+    if (test_name == "quiet") begin
+      check_quiet_history(record, snapshot);
+    end
     last_history = snapshot;
     if (expected.done_edge >= window_first_edge && window_first_edge > 0
         && (window_last_edge == 0 || expected.done_edge <= window_last_edge)
@@ -658,14 +661,46 @@ module hebden_das_tb;
         fail($sformatf("ranking header of snapshot %0d: %h, expected %h", snapshot, seen[63:0], wanted[63:0]));
       end
     end
+    if (test_name == "quiet" && snapshot > 0) begin
+      for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
+        if (seen[64 + 28 * rank + 27] && int'(seen[64 + 28 * rank + 18 +: 9]) % 6 < 3) begin
+          fail($sformatf("ranking of snapshot %0d holds still or dead position %0d", snapshot, int'(seen[64 + 28 * rank + 18 +: 9])));
+        end
+      end
+    end
     ranking_received++;
+  endfunction
+
+  // the specification's worked cases, read straight from the record
+  function automatic void check_quiet_history(received_record record, int snapshot);
+    logic [63:0] word;
+    logic [31:0] step;
+    int position;
+    for (int beat = 1; beat < HISTORY_BEATS; beat++) begin
+      for (int part = 0; part < 4; part++) begin
+        word = record.beat[beat][64 * part +: 64];
+        for (int half = 0; half < 2; half++) begin
+          step = word[32 * half +: 32];
+          position = 6 * (2 * (4 * ((beat - 1) / 6) + part) + half) + (beat - 1) % 6;
+          if (position % 6 == 0 && step !== 32'd0) begin
+            fail($sformatf("snapshot %0d: unchanged xx = yy = 300 at position %0d gives step %h", snapshot, position, step));
+          end
+          if (position % 6 == 1 && step !== 32'd0) begin
+            fail($sformatf("snapshot %0d: zero matrix at position %0d gives step %h", snapshot, position, step));
+          end
+          if (snapshot == 5 && position % 54 == 3 && step !== 32'h0000_FFFF) begin
+            fail($sformatf("snapshot %0d: half-wave change at position %0d gives step %h", snapshot, position, step));
+          end
+        end
+      end
+    end
   endfunction
 
   // registers
 
   task automatic register_access(bit write, logic [15:0] address, logic [31:0] value,
-                                 output logic [31:0] read_data, output bit completed);
-    u_register.access(write, address, value, read_data, completed);
+                                 output logic [31:0] read_data, output bit completed, input bit at_once = 1'b0);
+    u_register.access(write, address, value, read_data, completed, at_once);
   endtask
 
   task automatic register_write(logic [15:0] address, logic [31:0] value);
@@ -995,7 +1030,7 @@ module hebden_das_tb;
     check_register(ADDRESS_STATUS, "sticky");
 
     // a clear swept across a new event
-    for (int offset = -24; offset <= 30; offset += 3) begin
+    for (int offset = -24; offset <= 30; offset += offset >= -16 && offset < 0 ? 1 : 4) begin
       sweep_clear(offset, 100 + offset);
     end
     largest_latency = flag_latency;
@@ -1042,6 +1077,7 @@ module hebden_das_tb;
         fail($sformatf("clear at offset %0d before the event lost it", offset));
       end
     end
+    $display("clear issued %0d cycles after the event's sample edge: sticky %b", issue_edge - event_edge, status[STATUS_FLAG_STICKY]);
     model.flag_sticky = status[STATUS_FLAG_STICKY];
     model.flag_position = position;
     if (!status[STATUS_FLAG_STICKY]) begin
@@ -1333,8 +1369,13 @@ module hebden_das_tb;
     end
     start_register_reset(2, 4);
     register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h33, unused, completed);
+    wait (reg_rst_n === 1'b0);
+    wait (reg_rst_n === 1'b1);
+    register_access(1'b0, ADDRESS_FLAG_WIDTH, '0, value, completed, 1'b1);
+    if (!completed) begin
+      fail("read in the first cycle after a register reset was not completed");
+    end
     wait_resets();
-    register_read(ADDRESS_FLAG_WIDTH, value);
     if (value != 32'h11 && value != 32'h33) begin
       fail($sformatf("FLAG_WIDTH %h after a register reset in a write", value));
     end
@@ -1346,12 +1387,17 @@ module hebden_das_tb;
     // both resets together, then an access in the first cycle
     start_core_reset(0, 16);
     start_register_reset(0, 4);
+    wait (reg_rst_n === 1'b0);
+    wait (reg_rst_n === 1'b1);
+    register_access(1'b0, ADDRESS_CTRL, '0, value, completed, 1'b1);
+    if (!completed || value !== 32'd0) begin
+      fail($sformatf("read of CTRL in the first cycle after both resets: %h", value));
+    end
     wait_resets();
-    check_register(ADDRESS_CTRL, "first access after both resets");
     check_register(ADDRESS_FLAG_WIDTH, "after both resets");
 
     // resets swept across a register write
-    for (int offset = 0; offset < 64; offset += 3) begin
+    for (int offset = 0; offset < 64; offset++) begin
       sweep_core_reset(offset);
     end
     for (int offset = 0; offset < 8; offset++) begin
