@@ -67,7 +67,7 @@ module das_rank_merge (
   // Each key is {valid, activity, ~index}. Between lanes with equal activity
   // and index the lower lane holds the lower position, so it wins the tie.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
-    assign head_key[lane] = {head_valid[lane], head_activity[16*lane +: 16], ~head_index[6*lane +: 6]};
+    assign head_key[lane] = head_valid[lane] ? {1'b1, head_activity[16*lane +: 16], ~head_index[6*lane +: 6]} : 23'd0;
     assign head_position[lane] = 9'(head_index[6*lane +: 6]) * 9'd6 + 9'(lane);
   end
 

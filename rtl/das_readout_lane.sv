@@ -45,7 +45,7 @@ module das_readout_lane #(
   logic [1:0]  history_count;
   logic [5:0]  queued_slot [2];
   logic        queued_tag [2];
-  logic        history_write;
+  logic        history_pop;
   logic        history_drop;
   logic        energy_queued;
   logic [2:0]  history_hold;
@@ -112,7 +112,7 @@ module das_readout_lane #(
   assign history_go = history_count != 2'd0 && history_hold == 3'd0;
   assign issue = !outstanding && drain_count == 3'd0 && !history_cut && (energy_go || history_go);
   assign issue_history = issue && !energy_go;
-  assign history_write = 1'(history_count - 2'(issue_history || history_drop));
+  assign history_pop = issue_history || history_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +121,7 @@ module das_readout_lane #(
       energy_queued <= 1'b0;
     end
     else begin
-      history_count <= history_count + 2'(history_push) - 2'(issue_history || history_drop);
+      history_count <= history_count + 2'(history_push) - 2'(history_pop);
       if (history_push) begin
         history_hold <= 3'(LANE);
       end
@@ -137,14 +137,20 @@ module das_readout_lane #(
     end
   end
 
+  // two entries, free ones follow the push inputs, so the late pop only
+  // picks between values ready beforehand
   always_ff @(posedge clk) begin
-    if (issue_history || history_drop) begin
-      queued_slot[0] <= queued_slot[1];
-      queued_tag[0] <= queued_tag[1];
+    if (history_pop) begin
+      queued_slot[0] <= history_count == 2'd2 ? queued_slot[1] : history_slot;
+      queued_tag[0] <= history_count == 2'd2 ? queued_tag[1] : history_tag;
     end
-    if (history_push) begin
-      queued_slot[history_write] <= history_slot;
-      queued_tag[history_write] <= history_tag;
+    else if (history_count == 2'd0) begin
+      queued_slot[0] <= history_slot;
+      queued_tag[0] <= history_tag;
+    end
+    if (history_count != 2'd2 || history_pop) begin
+      queued_slot[1] <= history_slot;
+      queued_tag[1] <= history_tag;
     end
   end
 

@@ -370,7 +370,8 @@ module das_readout_merge (
   // rd_ready gates the pin register itself, because the beat must hold in the
   // very cycle that ready falls
   das_skid_buffer #(
-    .WIDTH(257)
+    .WIDTH      (257),
+    .RESET_WIDTH(1)
   ) u_output (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -1,5 +1,6 @@
 module das_skid_buffer #(
-  parameter int WIDTH = 257
+  parameter int WIDTH = 257,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,8 @@ module das_skid_buffer #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
+
+  localparam logic [WIDTH-1:0] RESET_MASK = ~({WIDTH{1'b1}} >> RESET_WIDTH);
 
   logic             in_fire;
   logic             out_free;
@@ -42,7 +45,7 @@ module das_skid_buffer #(
 
   das_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (out_load),
+    .enable     (out_load || (RESET_WIDTH != 0 && !rst_n)),
     .test_enable(test_mode),
     .gated_clk  (out_clk)
   );
@@ -54,8 +57,14 @@ module das_skid_buffer #(
     .gated_clk  (skid_clk)
   );
 
+  // the upper RESET_WIDTH bits are control and known after reset
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (!rst_n) begin
+      out_data <= (skid_valid ? skid_data : in_data) & ~RESET_MASK;
+    end
+    else begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
