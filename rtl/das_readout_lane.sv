@@ -48,8 +48,6 @@ module das_readout_lane #(
   logic        history_pop;
   logic        history_drop;
   logic        energy_queued;
-  logic [2:0]  history_hold;
-  logic        history_go;
   logic        energy_go;
   logic        issue;
   logic        issue_history;
@@ -102,32 +100,22 @@ module das_readout_lane #(
 
   // commands wait here, energy first
   // The partition takes its next energy record only once this one has left
-  // it, and a history command holds the lane for most of a record. Lane p
-  // therefore holds a new history command back for p cycles, which its first
-  // beat of the record allows, so that an energy record arriving with the
-  // history command still goes first.
+  // it, and a history command holds the lane for most of a record, while
+  // history is fetched a record ahead and has time to spare.
   assign flush = history_cut && outstanding && outstanding_history && outstanding_tag == current_tag;
   assign history_drop = history_cut && history_count != 2'd0 && queued_tag[0] == current_tag;
   assign energy_go = energy_queued && !energy_full[energy_write];
-  assign history_go = history_count != 2'd0 && history_hold == 3'd0;
-  assign issue = !outstanding && drain_count == 3'd0 && !history_cut && (energy_go || history_go);
+  assign issue = !outstanding && drain_count == 3'd0 && !history_cut && (energy_go || history_count != 2'd0);
   assign issue_history = issue && !energy_go;
   assign history_pop = issue_history || history_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_count <= 2'd0;
-      history_hold <= 3'd0;
       energy_queued <= 1'b0;
     end
     else begin
       history_count <= history_count + 2'(history_push) - 2'(history_pop);
-      if (history_push) begin
-        history_hold <= 3'(LANE);
-      end
-      else if (history_hold != 3'd0) begin
-        history_hold <= history_hold - 3'd1;
-      end
       if (energy_push) begin
         energy_queued <= 1'b1;
       end
