@@ -78,6 +78,7 @@
       "+test=flag",
       "+test=bist",
       "+test=bist_fault +mem_stuck=u_part4.u_history.g_bank[5].u_bank +mem_stuck_bit=37 +mem_stuck_value=1 +fail_lane=4 +fail_history=5",
+      "+test=bist_fault +mem_stuck=u_part1.band_lane[2].u_band +mem_stuck_bit=0 +mem_stuck_value=0 +fail_lane=1 +fail_band=2",
       "+test=regs",
       "+test=resets",
       "+test=pauses",

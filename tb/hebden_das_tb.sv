@@ -547,7 +547,7 @@ module hebden_das_tb;
         fail($sformatf("history of %0d complete snapshots before %0d was never sent", skipped, snapshot));
       end
     end
-    if (test_name == "quiet") begin
+    if (test_name == "quiet" && snapshot < 7) begin
       check_quiet_history(record, snapshot);
     end
     last_history = snapshot;
@@ -661,7 +661,7 @@ module hebden_das_tb;
         fail($sformatf("ranking header of snapshot %0d: %h, expected %h", snapshot, seen[63:0], wanted[63:0]));
       end
     end
-    if (test_name == "quiet" && snapshot > 0) begin
+    if (test_name == "quiet" && snapshot > 0 && snapshot < 7) begin
       for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
         if (seen[64 + 28 * rank + 27] && int'(seen[64 + 28 * rank + 18 +: 9]) % 6 < 3) begin
           fail($sformatf("ranking of snapshot %0d holds still or dead position %0d", snapshot, int'(seen[64 + 28 * rank + 18 +: 9])));
@@ -963,6 +963,11 @@ module hebden_das_tb;
     logic [31:0] count_before;
     logic [31:0] count_after;
     snapshots = plusarg_int("snapshots", 72);
+
+    // band centres between the reset ones, so that every coefficient write counts
+    for (int band = 0; band < BANDS; band++) begin
+      configure(PCFG_COEF + band, 32'(16'($floor(32768.0 * $cos(TWO_PI * (band + 1.5) / 64.0) + 0.5))));
+    end
     register_read(ADDRESS_SNAP_COUNT, count_before);
     set_control(4'b1111);
     run_sustained(snapshots, 1'b1);
@@ -1341,6 +1346,23 @@ module hebden_das_tb;
       fail($sformatf("%0d records cut by the core reset, expected 1", cuts_seen));
     end
 
+    // a core reset over a readout backlog leaves none of it behind
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    wait_core(30);
+    core_reset(16);
+    ready_mode = READY_ALWAYS;
+    wait_core(100);
+    set_control(4'b0111);
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    drain(1000);
+
     // a request during a core reset waits for its end
     start_core_reset(0, 40);
     wait_core(4);
@@ -1583,6 +1605,28 @@ module hebden_das_tb;
     queue_snapshot();
     wait_queue_empty();
     drain(1000);
+    check_quiet_registers();
+
+    // one live lane at a time, so that a single lane's list fills the top 16
+    configure(PCFG_SHIFTS, 32'h40);
+    wait_core(16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        word = field.word(position, time_step - 1);
+        field.hold(position, word);
+        if (position % 6 == lane) begin
+          field.is_fixed[position] = 1'b0;
+        end
+      end
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    drain(1000);
+    for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
+      if (!model.rank_register[rank][27] || model.rank_register[rank][26:18] % 6 != LANES - 1) begin
+        fail($sformatf("bench: ranking entry %0d %h is not from the one live lane", rank, model.rank_register[rank]));
+      end
+    end
     check_quiet_registers();
   endtask
 
