@@ -6,6 +6,7 @@ module das_rank_lane (
   input  logic        act_sop,
   input  logic [5:0]  act_index,
   input  logic [15:0] act_value,
+  input  logic        merging,
   input  logic        pop,
   output logic        opened,
   output logic        closed,
@@ -223,9 +224,10 @@ module das_rank_lane (
     end
   end
 
+  // the gate opens for the whole merge, so that the late pop only steers data
   das_clock_gate u_merge_gate (
     .clk        (clk),
-    .enable     (handover || pop),
+    .enable     (handover || merging),
     .test_enable(test_mode),
     .gated_clk  (merge_clk)
   );
@@ -237,7 +239,7 @@ module das_rank_lane (
           merge_index[entry] <= fill_index[entry];
           merge_activity[entry] <= fill_activity[entry];
         end
-        else begin
+        else if (pop) begin
           merge_index[entry] <= merge_index[entry+1];
           merge_activity[entry] <= merge_activity[entry+1];
         end

@@ -9,6 +9,7 @@ module das_rank_merge (
   input  logic [5:0]   head_valid,
   input  logic [35:0]  head_index,
   input  logic [95:0]  head_activity,
+  output logic         merge_active,
   output logic [5:0]   pop,
   output logic [447:0] rank_entries,
   output logic         record_pending,
@@ -24,9 +25,8 @@ module das_rank_merge (
   logic [15:0]        snapshot_count;
   logic [15:0]        list_snapshot;
   logic [15:0]        merge_snapshot;
-  logic               merging;
   logic [3:0]         merge_count;
-  logic               merge_active;
+  logic               merging;
   logic [3:0]         write_entry;
   logic               result_write;
   logic               buffer_free;

@@ -17,7 +17,6 @@ module das_skid_buffer #(
 
   logic             in_fire;
   logic             out_free;
-  logic             out_load;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             out_clk;
@@ -27,7 +26,6 @@ module das_skid_buffer #(
   assign in_ready = !skid_valid;
   assign in_fire = in_valid && !skid_valid;
   assign out_free = !out_valid || out_ready;
-  assign out_load = out_free && (skid_valid || in_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,16 +41,19 @@ module das_skid_buffer #(
     end
   end
 
+  // The gates follow only registered state and out_ready, so a free register
+  // takes whatever comes, valid or not, and the late in_valid never reaches a
+  // gate enable.
   das_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (out_load || (RESET_WIDTH != 0 && !rst_n)),
+    .enable     (out_free || (RESET_WIDTH != 0 && !rst_n)),
     .test_enable(test_mode),
     .gated_clk  (out_clk)
   );
 
   das_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (in_fire),
+    .enable     (!skid_valid),
     .test_enable(test_mode),
     .gated_clk  (skid_clk)
   );

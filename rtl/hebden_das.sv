@@ -105,6 +105,7 @@ module hebden_das
   logic [5:0]          head_valid;
   logic [35:0]         head_index;
   logic [95:0]         head_activity;
+  logic                rank_merging;
   logic [5:0]          rank_pop;
   logic [447:0]        rank_entries;
   logic                rank_pending;
@@ -164,6 +165,7 @@ module hebden_das
       .act_sop      (act_sop[lane]),
       .act_index    (act_index[6*lane +: 6]),
       .act_value    (act_value[16*lane +: 16]),
+      .merging      (rank_merging),
       .pop          (rank_pop[lane]),
       .opened       (list_opened[lane]),
       .closed       (list_closed[lane]),
@@ -184,6 +186,7 @@ module hebden_das
     .head_valid     (head_valid),
     .head_index     (head_index),
     .head_activity  (head_activity),
+    .merge_active   (rank_merging),
     .pop            (rank_pop),
     .rank_entries   (rank_entries),
     .record_pending (rank_pending),
