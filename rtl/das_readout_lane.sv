@@ -186,7 +186,7 @@ module das_readout_lane #(
   assign store_energy = store && !outstanding_history;
   assign energy_fetched = store_energy && word_last;
 
-  // history in two slots of four words, one beat each
+  // history in three slots of four words, one beat each
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       write_word <= 2'd0;
