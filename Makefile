@@ -1,0 +1,35 @@
+BUILD ?= build
+THREADS ?= 8
+PARTITION := das_partition
+TOP := hebden_das
+LEVELS := $(PARTITION) $(TOP)
+
+.PHONY: all synth place signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
+
+# checks run on every landing
+SIGNOFF := signoff
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early check-floorplan equiv
+
+ci-function:
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(PARTITION)_function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(TOP)_function
+
+ci-flow: place views
+	python3 scripts/check_slack.py $(PARTITION) place $(BUILD)/$(PARTITION)/2_place.log
+	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
