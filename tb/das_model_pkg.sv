@@ -662,7 +662,7 @@ package das_model_pkg;
       return {energy_enable, rank_enable, history_enable, enable};
     endfunction
 
-    // a write of CTRL as the block performs it; only a rising enable restarts
+    // a write of CTRL as the block performs it, where only a rising enable restarts
     function void write_control(logic [31:0] value);
       if (value[CTRL_ENABLE] && bist_busy) begin
         enable_refused = 1'b1;

@@ -24,8 +24,8 @@ module das_reg_master (
   end
 
   // An access that meets reg_rst_n is dropped and reported as not completed,
-  // as the master beside a reset register port would do.
-  // at_once starts in the current cycle; the caller stands at a falling edge
+  // as the master beside a reset register port would do. With at_once the
+  // request rises at once, so the caller must stand at a falling edge.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit completed, input bit at_once = 1'b0);
     int waited;

@@ -280,7 +280,7 @@ module hebden_das_tb;
     end
   endfunction
 
-  // one snapshot of the tap field; markers go on its first and last cycles
+  // one snapshot of the tap field, with markers on its first and last cycles
   function automatic void queue_snapshot(int length = 64, bit with_sop = 1'b1, int gap_percent = 0,
                                          int first_marker = 0, int last_marker = 0);
     for (int cycle = 0; cycle < length; cycle++) begin
