@@ -305,6 +305,7 @@ package das_model_pkg;
     int exponent;
     int energy [MAX_BANDS];
     bit known;
+    int done_edge;
 
     function logic [255:0] beat();
       logic [255:0] word;
@@ -324,6 +325,7 @@ package das_model_pkg;
 
   class ranking_record;
     int snapshot;
+    int done_edge;
     logic [27:0] entry [RANK_ENTRIES];
 
     function logic [511:0] payload();
@@ -696,7 +698,7 @@ package das_model_pkg;
       end
       if (sop) begin
         if (ranking_open) begin
-          close_ranking();
+          close_ranking(sample_edge);
         end
 
         // 63 positions still complete the snapshot: pair 31 is written with its missing half zero
@@ -740,12 +742,13 @@ package das_model_pkg;
           end
         end
         if (result.energy != null) begin
+          result.energy.done_edge = sample_edge;
           energy_waiting.push_back(result.energy);
         end
       end
 
       if (index == 63) begin
-        close_ranking();
+        close_ranking(sample_edge);
         if (history_enable) begin
           complete_history(sample_edge);
         end
@@ -765,13 +768,14 @@ package das_model_pkg;
       history[snapshot] = record;
     endfunction
 
-    function void close_ranking();
+    function void close_ranking(int sample_edge);
       ranking_record record;
       int best;
       bit taken [384];
       ranking_open = 1'b0;
       record = new();
       record.snapshot = ranking_snapshot;
+      record.done_edge = sample_edge;
       for (int candidate = 0; candidate < ranking_count; candidate++) begin
         taken[candidate] = 1'b0;
       end

@@ -67,6 +67,8 @@ module hebden_das_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
+  localparam int RANKING_MARGIN = 40;
+  localparam int ENERGY_MARGIN = 48;
 
   typedef struct packed {
     logic         valid;
@@ -125,7 +127,7 @@ module hebden_das_tb;
   int energy_received;
   int ranking_received;
   int last_history;
-  int first_history_after_cut;
+  int last_energy_lane;
 
   // flag
   int flag_latency;
@@ -463,12 +465,54 @@ module hebden_das_tb;
       end
       return;
     end
+    check_order(record, int'(header[59:57]));
     case (record.kind)
       TYPE_HISTORY: check_history(record, header);
       TYPE_ENERGY: check_energy(record, header);
       TYPE_RANKING: check_ranking(record, header);
       default: fail($sformatf("record of unknown type %0d, header %h", record.kind, header));
     endcase
+  endfunction
+
+  // Records that have surely been waiting at the boundary before this one must
+  // not be passed over: ranking first, then energy in round-robin order of
+  // lanes, then history. The margins cover the merge and the record build.
+  function automatic void check_order(received_record record, int lane);
+    int boundary;
+    int skipped_lane;
+    if (drops_allowed) begin
+      return;
+    end
+    boundary = record.start_edge - 1;
+    if (record.kind != TYPE_RANKING) begin
+      foreach (model.ranking_waiting[index]) begin
+        if (model.ranking_waiting[index].done_edge + RANKING_MARGIN < boundary) begin
+          fail($sformatf("record of type %0d sent before the waiting ranking of snapshot %0d", record.kind, model.ranking_waiting[index].snapshot));
+        end
+      end
+    end
+    if (record.kind == TYPE_HISTORY) begin
+      foreach (model.energy_waiting[index]) begin
+        if (model.energy_waiting[index].done_edge + ENERGY_MARGIN < boundary) begin
+          fail($sformatf("history sent before the waiting energy record of lane %0d snapshot %0d",
+                         model.energy_waiting[index].lane, model.energy_waiting[index].snapshot));
+        end
+      end
+    end
+    if (record.kind == TYPE_ENERGY && lane < LANES) begin
+      for (int step = 1; step < LANES && last_energy_lane >= 0; step++) begin
+        skipped_lane = (last_energy_lane + step) % LANES;
+        if (skipped_lane == lane) begin
+          break;
+        end
+        foreach (model.energy_waiting[index]) begin
+          if (model.energy_waiting[index].lane == skipped_lane && model.energy_waiting[index].done_edge + ENERGY_MARGIN < boundary) begin
+            fail($sformatf("energy of lane %0d sent before waiting lane %0d after lane %0d", lane, skipped_lane, last_energy_lane));
+          end
+        end
+      end
+      last_energy_lane = lane;
+    end
   endfunction
 
   function automatic void check_cut_history(received_record record, logic [63:0] header);
@@ -772,6 +816,7 @@ module hebden_das_tb;
     core_rst_n = 1'b0;
     model.reset();
     last_history = -1;
+    last_energy_lane = -1;
     wait_core(cycles);
     core_rst_n = 1'b1;
     core_release_time = $realtime;
@@ -1671,6 +1716,7 @@ module hebden_das_tb;
     energy_received = 0;
     ranking_received = 0;
     last_history = -1;
+    last_energy_lane = -1;
     flag_latency = -1;
     previous_flag = 1'b0;
     previous_valid = 1'b0;
