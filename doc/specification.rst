@@ -516,6 +516,20 @@ inside, with 40% of the period for the path outside on each side. The top's
 distribution and readout paths across up to 350 um of channel have one
 register stage each.
 
+The clock's insertion delay is bounded as well, because the output budgets
+count from the ``core_clk`` pin. ``pol_flag`` must be valid 709 - 21 - 390 =
+298 ps after the pin's edge at SS, so its register, with about 80 ps of
+clock-to-output and output buffer, must be clocked within about 210 ps of the
+pin. The partitions' registers may lie up to 120 ps later (the skew limit
+across the hierarchy), so no leaf may be clocked later than about 330 ps. The
+two limits are shared between the top's tree and each partition's tree: the
+top's trunk to the partition's clock pin and the partition's own insertion
+delay add up to at most 330 ps at any partition leaf, and the top's port
+registers see at most 210 ps. The 482 snapshot inputs, with a minimum input
+delay of 0, need hold delay of the same order as that latency, in the south
+channel that is kept sparse. These limits are checked on the first trial
+tree of each level and by sign-off's timing of the port budgets.
+
 Power
 ~~~~~
 
