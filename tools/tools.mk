@@ -75,3 +75,11 @@ endef
 EQUIV_ROOT = $(shell realpath -m $(BUILD))
 $(eval $(call equivalence,$(PARTITION),$(EQUIV_ROOT)/$(PARTITION)/equiv,$(PARTITION_LISTS),,core_clk,))
 $(eval $(call equivalence,$(TOP),$(EQUIV_ROOT)/$(TOP)/equiv,$(TOP_LISTS),--blackbox $(PARTITION),core_clk$(comma) reg_clk,'control_rule: off'))
+
+# The tree builder spends skew on setup unless it is bounded. The bound, in
+# ps, leaves room for routing under the specification's 60 ps.
+CTS_ARGS := -max_skew 50
+
+# hooks of the layout stages
+PRE_CTS_TCL := tools/estimates.tcl
+PRE_GLOBAL_ROUTE_TCL := tools/estimates.tcl
