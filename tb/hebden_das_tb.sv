@@ -1083,9 +1083,41 @@ module hebden_das_tb;
     for (int offset = -24; offset <= 30; offset += offset >= -16 && offset < 0 ? 1 : 4) begin
       sweep_clear(offset, 100 + offset);
     end
+    steady_rotation();
     largest_latency = flag_latency;
     $display("FIGURE flag_latency_cycles %0d", flag_latency);
     set_control(4'b0000);
+  endtask
+
+  // One lane at a time turns every tap by its own angle each snapshot, so that
+  // the baseline creeps up on each change and the one-cycle flag shows every
+  // position's event as it stops.
+  task automatic steady_rotation();
+    real angle [POSITIONS];
+    logic [79:0] word;
+    for (int position = 0; position < POSITIONS; position++) begin
+      angle[position] = 0.25 + 0.85 * source.uniform();
+    end
+    register_write(ADDRESS_FLAG_WIDTH, 32'd1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        word = field.word(position, time_step - 1);
+        field.hold(position, word);
+        if (position % 6 == lane) begin
+          field.is_fixed[position] = 1'b0;
+        end
+      end
+      for (int snapshot = 0; snapshot < 8; snapshot++) begin
+        for (int position = lane; position < POSITIONS; position += 6) begin
+          field.turn(position, angle[position]);
+        end
+        queue_snapshot();
+      end
+    end
+    wait_queue_empty();
+    wait_core(40);
+    field.release_all();
+    register_write(ADDRESS_FLAG_WIDTH, 32'd16);
   endtask
 
   // the clear is issued offset cycles after the event's position is sampled
