@@ -1,5 +1,5 @@
 OPENROAD ?= openroad
-PARTITION_VIEW_STAGE ?= 2_place
+PARTITION_VIEW_STAGE ?= 5_final
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
 KIT_SCRIPTS := flow/common/kit.tcl
@@ -59,3 +59,56 @@ $(BUILD)/$(PARTITION)/views/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITIO
 
 $(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
 	test -f $@
+
+# Clock tree, routing and the final database. The router runs on a pinned
+# number of threads, so that a rerun gives the same wires.
+ROUTE_THREADS := 8
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CORNER_SCRIPTS := flow/common/corners.tcl
+
+.PHONY: route
+route: route-$(PARTITION)
+
+define routing_stages
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): $(BUILD)/$(1)/3_cts.odb
+route-$(1): $(BUILD)/$(1)/4_route.odb
+final-$(1): $(BUILD)/$(1)/5_final.odb
+gds-$(1): $(BUILD)/$(1)/5_final.gds
+
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/2_place.odb flow/$(1)/cts.tcl constraints/$(1).sdc $(CORNER_SCRIPTS) $$(PRE_CTS_TCL)
+	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CTS_ARGS="$$(CTS_ARGS)" PRE_CTS_TCL=$$(PRE_CTS_TCL) \
+	  $$(PNR_SCRIPT_RUNNER) flow/$(1)/cts.tcl \
+	  > $(BUILD)/$(1)/3_cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_cts.log; false)
+
+$(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/3_cts.odb flow/$(1)/route.tcl constraints/$(1).sdc $(CORNER_SCRIPTS) $$(PRE_GLOBAL_ROUTE_TCL)
+	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(ROUTE_THREADS) PRE_GLOBAL_ROUTE_TCL=$$(PRE_GLOBAL_ROUTE_TCL) \
+	  $$(PNR_SCRIPT_RUNNER) flow/$(1)/route.tcl \
+	  > $(BUILD)/$(1)/4_route.log 2>&1 || (tail -20 $(BUILD)/$(1)/4_route.log; false)
+
+$(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.def $(BUILD)/$(1)/5_final.v $(BUILD)/$(1)/5_final.sdc \
+    $(BUILD)/$(1)/5_final.spef &: $(BUILD)/$(1)/4_route.odb flow/$(1)/final.tcl constraints/$(1).sdc $(CORNER_SCRIPTS)
+	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(PNR_SCRIPT_RUNNER) flow/$(1)/final.tcl \
+	  > $(BUILD)/$(1)/5_final.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_final.log; false)
+	grep "^final:" $(BUILD)/$(1)/5_final.log
+
+# the memories have no layout in the kit and stay empty cells
+$(BUILD)/$(1)/5_final.gds: $(BUILD)/$(1)/5_final.def flow/common/gds.py
+	python3 flow/common/gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
+	  $$(addprefix --lef ,$(KIT_LEFS)) $$(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake*' --out $$@ \
+	  > $(BUILD)/$(1)/5_final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_final_gds.log; false)
+
+# the routed picture, shrunk to a small palette
+runs/$(1)_route.png: $(BUILD)/$(1)/5_final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$$(PICTURE_LEFS)" \
+	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/route_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/route_picture.log; false)
+	magick $$@ -resize 60% -colors 64 PNG8:$$@
+endef
+$(eval $(call routing_stages,$(PARTITION)))
+
+# views of the routed partition also need its parasitics
+$(PARTITION_VIEWS): $(if $(filter 5_final,$(PARTITION_VIEW_STAGE)),$(BUILD)/$(PARTITION)/5_final.spef)

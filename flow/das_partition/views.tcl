@@ -9,9 +9,17 @@ set out [open $sdc w]
 puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $out
 
+# The routed database is timed with its tree and its extracted wires.
 set from $::env(VIEW_STAGE)
+set routed [file exists $build/$from.spef]
+set ::clock_tree_built $routed
 source flow/das_partition/setup.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/$from.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name das_partition_$corner $build/views/das_partition_$corner.lib
 if {$corner eq "slow"} {

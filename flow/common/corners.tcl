@@ -1,0 +1,27 @@
+set kit $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $kit/lef/fakeregfile_64x64.lef
+read_lef $kit/lef/fakeram_256x64.lef
+
+# slow for setup and hold, fast for hold
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+
+  # the memories have a typical view only, used at every corner
+  read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
+  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+}

@@ -1,0 +1,67 @@
+set build $::env(LEVEL_DIR)
+source flow/common/corners.tcl
+read_db $build/3_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/das_partition.sdc
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFH*_R SDFH*_SL SDFL* ICG*_R ICG*_SL}
+
+# The platform bars the small xp cells, the delay cells among them. Freed,
+# these pad hold with less area than buffers.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+
+# global route
+set_routing_layers -signal M2-M6 -clock M4-M6
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -guide_file $build/4_route.guide \
+  -congestion_iterations 50 \
+  -congestion_report_file $build/4_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair on the global routes, with the margins of the tree stage
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 5 -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_design_area
+write_db $build/4_groute.odb
+
+# Detailed routing starts only from a global route without overflow and with
+# setup nearly met.
+set worst [sta::worst_slack -max]
+if {$worst < -20} {
+  error "route: setup misses by [format %.1f [expr {-$worst}]] ps at global route, so detailed routing is not started"
+}
+
+# detailed route
+detailed_route -output_drc $build/4_route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "route: $violations violations left by the router, in $build/4_route_drc.rpt"
+}
+check_antennas
+
+write_db $build/4_route.odb
