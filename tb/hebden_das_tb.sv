@@ -125,6 +125,8 @@ module hebden_das_tb;
   int ranking_skipped;
   int history_received;
   int energy_received;
+  int smallest_exponent;
+  int largest_exponent;
   int ranking_received;
   int last_history;
   int last_energy_lane;
@@ -652,6 +654,8 @@ module hebden_das_tb;
       fail($sformatf("energy record of lane %0d snapshot %0d rests on undefined band states", lane, snapshot));
     end
     wanted = expected.beat();
+    smallest_exponent = expected.exponent < smallest_exponent ? expected.exponent : smallest_exponent;
+    largest_exponent = expected.exponent > largest_exponent ? expected.exponent : largest_exponent;
     if (record.beat[0] !== wanted) begin
       fail($sformatf("energy record lane %0d snapshot %0d:\n  seen     %h\n  expected %h", lane, snapshot, record.beat[0], wanted));
     end
@@ -1710,6 +1714,14 @@ module hebden_das_tb;
   task automatic test_energy();
     int snapshots;
     snapshots = plusarg_int("snapshots", 130);
+
+    // taps at odd local indices barely move, so that their states keep small exponents
+    for (int position = 6; position < POSITIONS; position += 12) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        field.vibration[position + lane] = 0.01 * field.vibration[position + lane];
+        field.drift[position + lane] = 0.01 * field.drift[position + lane];
+      end
+    end
     configure(PCFG_BAND_EN, 32'h2B7 & ((1 << BANDS) - 1));
     configure(PCFG_COEF + 2, 32'h0000_CFC7);
     set_control(4'b1001);
@@ -1718,6 +1730,7 @@ module hebden_das_tb;
     end
     wait_queue_empty();
     drain(2000);
+    $display("energy exponents seen: %0d to %0d", smallest_exponent, largest_exponent);
     if (energy_received != LANES * (snapshots - 64)) begin
       fail($sformatf("%0d energy records, expected %0d", energy_received, LANES * (snapshots - 64)));
     end
@@ -1747,6 +1760,8 @@ module hebden_das_tb;
     history_received = 0;
     energy_received = 0;
     ranking_received = 0;
+    smallest_exponent = 16;
+    largest_exponent = 0;
     last_history = -1;
     last_energy_lane = -1;
     flag_latency = -1;
