@@ -47,8 +47,11 @@ on every port (123 inputs, 142 outputs), takes the memories' clock pins off
 ``BUFx16f`` with the clock wires priced on M5::
 
    [INFO CTS-0018]     Created 460 clock buffers.
+   [INFO CTS-0100]  Leaf buffers 409
    [INFO CTS-0102]  Path depth 6 - 8
-   [INFO CTS-0901]  Latency 243.1 - 265.9 ps, skew 22.9 ps, largest slew at a register 44.8 ps, wire 19086 um
+
+On estimated wires the tree itself spans 243 to 266 ps at SS. Repair and
+routing then widen the spread to the 44 ps above.
 
 Each memory then gets a clock buffer of its own beside its pins, driven from
 two levels above the nearest leaf buffer of the ungated tree. At SS the
