@@ -28,6 +28,9 @@ ci-function:
 
 ci-flow: place views
 	python3 scripts/check_slack.py $(PARTITION) place $(BUILD)/$(PARTITION)/2_place.log
+	python3 scripts/check_slack.py $(PARTITION) cts $(BUILD)/$(PARTITION)/3_cts.log
+	python3 scripts/check_slack.py $(PARTITION) route $(BUILD)/$(PARTITION)/4_route.log
+	python3 scripts/check_slack.py $(PARTITION) final $(BUILD)/$(PARTITION)/5_final.log
 	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
 
 ci-early: ci-flow
