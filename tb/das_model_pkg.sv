@@ -914,7 +914,7 @@ package das_model_pkg;
     endfunction
   endclass
 
-  // hand-worked cases from the specification
+  // hand-worked cases
 
   function automatic int expect_value(string name, longint seen, longint wanted);
     if (seen != wanted) begin

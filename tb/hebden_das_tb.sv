@@ -719,7 +719,7 @@ module hebden_das_tb;
     ranking_received++;
   endfunction
 
-  // the specification's worked cases, read straight from the record
+  // still, dead and half-wave taps, read straight from the record
   function automatic void check_quiet_history(received_record record, int snapshot);
     logic [63:0] word;
     logic [31:0] step;
@@ -1177,7 +1177,7 @@ module hebden_das_tb;
     bit faulty;
     faulty = test_name == "bist_fault";
 
-    // the planted macro by the specification's numbering
+    // fail bit of the planted macro
     fail_bit = -1;
     if (faulty) begin
       if ($test$plusargs("fail_stats")) begin
