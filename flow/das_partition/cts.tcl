@@ -108,8 +108,9 @@ dict for {memory pins} $memories {
   if {$above ne "NULL"} {
     set parent [[[$above getInst] findITerm A] getNet]
   }
+  # a cell and a net of one name stop the netlist readers of sign-off
   set name memory_clock_$index
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
