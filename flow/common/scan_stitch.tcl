@@ -191,8 +191,9 @@ while {[llength $loads] > $::scan_enable_fanout} {
   set drivers {}
   set index 0
   foreach cluster [scan_clusters $loads $::scan_enable_fanout] {
+    # a cell and a net of one name stop the netlist readers of sign-off
     set name "scan_enable_${level}_$index"
-    set buffer [odb::dbInst_create $scan_block $scan_enable_master $name]
+    set buffer [odb::dbInst_create $scan_block $scan_enable_master ${name}_buffer]
     set net [odb::dbNet_create $scan_block $name]
     [$buffer findITerm Y] connect $net
     set xs [lmap load $cluster {lindex $load 1}]
