@@ -14,9 +14,25 @@ module fakeregfile_64x64 (
   logic [63:0] stuck_mask;
   logic [63:0] stuck_word;
 
+  // letters and digits only, so that a netlist's flattened names still match
+  function automatic string name_key(string name);
+    string key;
+    key = "";
+    for (int index = 0; index < name.len(); index++) begin
+      if ((name[index] >= "a" && name[index] <= "z") || (name[index] >= "A" && name[index] <= "Z") || (name[index] >= "0" && name[index] <= "9")) begin
+        key = {key, name.substr(index, index)};
+      end
+    end
+    return key;
+  endfunction
+
   function automatic bit path_contains(string path, string part);
-    for (int start = 0; start + part.len() <= path.len(); start++) begin
-      if (path.substr(start, start + part.len() - 1) == part) begin
+    string path_key;
+    string part_key;
+    path_key = name_key(path);
+    part_key = name_key(part);
+    for (int start = 0; start + part_key.len() <= path_key.len(); start++) begin
+      if (path_key.substr(start, start + part_key.len() - 1) == part_key) begin
         return 1'b1;
       end
     end
