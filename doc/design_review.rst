@@ -7,7 +7,10 @@ worked concrete cases through it, recomputed its area, pin, timing, clock and
 power budgets, and reported only the faults that they could show with a
 failing case. Rows 1 to 11 come from that review and rows 12 to 17 from a
 second reading of the plan, and the sections named in the table are those of
-the Hebden-DAS specification unless the Hebden-DAS interface is named.
+the Hebden-DAS specification unless the Hebden-DAS interface is named. A row
+is closed when the run that covers it passes: the testbench runs passed on
+both levels at commit c9ca453 (sign-off's bench check), and the synthesis
+counts are those of runs/synth_first.rst.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        (section Record types).
      - ``+test=workload`` and ``+test=virus`` check that every history word
        arrives, in order, with ``rd_ready`` high.
-     - open
+     - closed: the run passes
    * - 2
      - The planned readout load of 87% counted payload only. With a header
        beat in every record the stream needed 510 of 512 beats (99.6%), so any
@@ -42,11 +45,12 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
      - ``+test=workload`` measures the beats per snapshot, and
        ``+test=pauses`` checks that the backlog drains after pauses of
        ``rd_ready``.
-     - open
+     - closed: the run passes
    * - 3
      - The plan held the polarization change d to be never negative, but the
        log tables make it negative for about half of all unchanged matrices
-       (xx = yy = 300 gives -0.125 in log2). Kept unsigned, d wraps to full
+       (with the plan's tables, xx = yy = 300 gave -0.125 in log2; the
+       specification's tables give -2 codes). Kept unsigned, d wraps to full
        scale and raises ``pol_flag`` on a still fiber. A zero matrix also gives
        a CORDIC angle of 99.88 degrees in every snapshot, which fills the
        ranking with dead taps.
@@ -57,7 +61,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        Polarization change and Phase step).
      - ``+test=quiet`` sends unchanged and zero matrices and expects no event,
        a zero step and results equal to the reference model.
-     - open
+     - closed: the run passes
    * - 4
      - The flag path had no stage for abs(inner)^2 (two 23-bit squarers and an
        adder) and none for the register of the previous matrix. It came to 15
@@ -66,11 +70,12 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
      - medium
      - L2 is formed in the log domain from the codes of abs(Re) and abs(Im),
        control reaches the partition a cycle ahead of the data, and
-       ``pol_flag`` sits in the middle of the south edge. The path takes 13
-       cycles, with at most 15 allowed at RTL freeze (section Pipeline).
+       ``pol_flag`` sits in the middle of the south edge. The path takes 12
+       cycles as built, with at most 15 allowed at RTL freeze (section
+       Pipeline).
      - ``+test=flag`` reports the largest flag latency, which must not exceed
        15 cycles.
-     - open
+     - closed: the run passes
    * - 5
      - The band states were read at the partition input, twelve stages before
        the phase step exists. Carrying 640 bits through 12 stages cost 7,680
@@ -79,7 +84,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
      - The band memories are read one cycle before the phase step leaves the
        CORDIC (section Pipeline).
      - Cell and flop counts of the first synthesis (runs/).
-     - open
+     - closed: counts in the run record
    * - 6
      - The read address came from a free-running counter that ``pos_sop``
        could not correct in time. A snapshot of 63 or 65 cycles, or a reset or
@@ -96,7 +101,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        ``snap_sop``, gaps in ``snap_valid`` and a reset and an enable in
        mid-snapshot, and expects no false event and correct indices
        afterwards.
-     - open
+     - closed: the run passes
    * - 7
      - Records were framed in band only. After a core reset in mid-record the
        receiver counted the old record's length into the new one and read
@@ -107,7 +112,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        section Readout).
      - ``+test=resets`` asserts ``core_rst_n`` in mid-record, and the
        testbench's receiver must resynchronize on ``rd_sop``.
-     - open
+     - closed: the run passes
    * - 8
      - BIST could start over pending history records, which then went out
        under valid headers with March data, or meet readout reads on a
@@ -120,7 +125,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        Memory BIST).
      - ``+test=bist`` checks that refused starts and enables are reported,
        that every macro passes, and that a planted memory fault is reported.
-     - open
+     - closed: the run passes
    * - 9
      - The kit's memory views charge 1.345 pJ on every edge of both clock pins
        (about 7.7 mW a regfile at 1.41 GHz), and the plan added the required
@@ -131,8 +136,9 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        copy of its view with the power groups removed and the timing
        unchanged (section Power). The estimate is then about 90 mW a partition
        and 20 mA per VDD bump.
-     - The partition's sign-off power report, which must show 41.6 mW of
-       macros (12 x 1.8 mW and 8 x 2.5 mW).
+     - The partition's sign-off power report, which must show the macros
+       at the required figures once each: 36.2 mW at BANDS = 7 (9 x 1.8 mW
+       and 8 x 2.5 mW).
      - open
    * - 10
      - The clock-cell limit (1.6% at virus power) was not shared between the
@@ -168,7 +174,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        powers zeroes the phase step and sets dc to 65535 (section
        Polarization change).
      - ``+test=quiet``
-     - open
+     - closed: the run passes
    * - 13
      - With blocks ending where S mod 64 = i, position 63 finishes in cycle
        4095 and position 0 in cycle 4096, counted from the first snapshot,
@@ -179,7 +185,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        back-to-back snapshots are at least 63 cycles apart (section Goertzel
        bank).
      - ``+test=energy``
-     - open
+     - closed: the run passes
    * - 14
      - Energy and ranking records had nowhere to wait while a 385-beat bank
        record was sent. About 36 energy and 6 ranking records arrive in that
@@ -191,7 +197,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        is dropped and counted (section Arbitration and overrun).
      - ``+test=workload`` and ``+test=virus`` expect no drops with
        ``rd_ready`` high.
-     - open
+     - closed: the run passes
    * - 15
      - A flag bit in the statistics word cannot show that a position was
        missing from a snapshot cut short. A snapshot that ends after 40 cycles
@@ -202,7 +208,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        exchanged at every accepted ``pos_sop`` and cleared by a reset and by
        every enable (section Previous snapshot and priming).
      - ``+test=snaperr``
-     - open
+     - closed: the run passes
    * - 16
      - With ``rd_ready`` held low for 56 snapshots, long enough for a bank to
        be overwritten, each lane decided its own skip. Lanes that judged the
@@ -214,7 +220,7 @@ the Hebden-DAS specification unless the Hebden-DAS interface is named.
        ``ro_cmd_slot`` and ``ro_flush`` (section Arbitration and overrun, and
        the Hebden-DAS interface, section Partition ports).
      - ``+test=pauses``
-     - open
+     - closed: the run passes
    * - 17
      - The ``pol_flag`` output budget leaves 709 - 21 - 390 = 298 ps after the
        edge at the ``core_clk`` pin, clock latency included. With about 450 ps
