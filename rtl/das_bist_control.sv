@@ -6,70 +6,125 @@ module das_bist_control
   input  logic                request,
   input  logic                extractor_enable,
   input  logic                history_busy,
-  output logic [5:0]          bist_start,
+  output logic                start,
   input  logic [5:0]          bist_done,
   input  logic [6*NMACRO-1:0] bist_fail,
   output logic                busy,
   output logic                done,
   output logic                fail_any,
-  output logic [6*NMACRO-1:0] fail_bits,
+  input  logic [1:0]          read_word,
+  output logic [31:0]         fail_word,
   output logic                refused
 );
 
-  // the partitions clear their done bit within a few cycles of the start
-  localparam logic [3:0] START_WAIT = 4'd8;
+  // the start reaches the partitions through the configuration bus, and
+  // their done bits come back low within twelve cycles
+  localparam logic [3:0] START_WAIT = 4'd12;
+  localparam int FAIL_WIDTH = 6 * NMACRO > 128 ? 6 * NMACRO : 128;
 
-  logic [5:0]          done_port;
-  logic [6*NMACRO-1:0] fail_port;
-  logic                start;
-  logic [3:0]          wait_count;
+  logic [2:0]            pair_done;
+  logic [2*NMACRO-1:0]   pair_fail [3];
+  logic                  all_done;
+  logic [3:0]            wait_count;
+  logic                  accepted;
+  logic [FAIL_WIDTH-1:0] fail_padded;
+  logic [1:0]            read_word_port;
+  logic                  request_port;
+  logic                  enable_port;
+  logic                  history_port;
+  logic                  reset_n;
 
-  // port registers
+  // reset registered on entry, beside this unit
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_port <= 6'd0;
+    reset_n <= rst_n;
+  end
+
+  // one register between each two partitions, at their pins
+  for (genvar pair = 0; pair < 3; pair++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pair_done[pair] <= 1'b0;
+      end
+      else begin
+        pair_done[pair] <= bist_done[2*pair] && bist_done[2*pair+1];
+      end
     end
-    else begin
-      done_port <= bist_done;
+
+    always_ff @(posedge clk) begin
+      pair_fail[pair] <= bist_fail[2*NMACRO*pair +: 2*NMACRO];
     end
   end
 
   always_ff @(posedge clk) begin
-    fail_port <= bist_fail;
+    if (!reset_n) begin
+      all_done <= 1'b0;
+    end
+    else begin
+      all_done <= &pair_done;
+    end
+  end
+
+  // port registers for the register file's request and the readout's state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_port <= 1'b0;
+    end
+    else begin
+      request_port <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    enable_port <= extractor_enable;
+    history_port <= history_busy;
   end
 
   // a start while running is ignored
-  assign start = request && !busy && !extractor_enable && !history_busy;
+  assign accepted = request_port && !busy && !enable_port && !history_port;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_start <= 6'd0;
+    if (!reset_n) begin
+      start <= 1'b0;
       refused <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       wait_count <= 4'd0;
-      fail_bits <= '0;
     end
     else begin
-      bist_start <= {6{start}};
-      refused <= request && !busy && (extractor_enable || history_busy);
-      if (start) begin
+      start <= accepted;
+      refused <= request_port && !busy && (enable_port || history_port);
+      if (accepted) begin
         busy <= 1'b1;
         done <= 1'b0;
         wait_count <= START_WAIT;
-        fail_bits <= '0;
       end
       else if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;
       end
-      else if (busy && done_port == 6'h3F) begin
+      else if (busy && all_done) begin
         busy <= 1'b0;
         done <= 1'b1;
-        fail_bits <= fail_port;
       end
     end
   end
 
-  assign fail_any = fail_bits != '0;
+  // The partitions hold their fail bits from the end of a run until the next
+  // start, so the registers beside them serve the reads, shown once done.
+  assign fail_padded = done ? FAIL_WIDTH'({pair_fail[2], pair_fail[1], pair_fail[0]}) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fail_any <= 1'b0;
+    end
+    else begin
+      fail_any <= fail_padded != '0;
+    end
+  end
+
+  // BIST_FAIL read for the register file, a stage each way
+  always_ff @(posedge clk) begin
+    read_word_port <= read_word;
+    fail_word <= fail_padded[32*read_word_port +: 32];
+  end
 
 endmodule

@@ -1,260 +1,362 @@
-module das_rank_lane (
+module das_rank_lane #(
+  parameter int LIST = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        act_valid,
-  input  logic        act_sop,
-  input  logic [5:0]  act_index,
-  input  logic [15:0] act_value,
-  input  logic        merging,
-  input  logic        pop,
+  input  logic [2:0]  act_valid,
+  input  logic [2:0]  act_sop,
+  input  logic [17:0] act_index,
+  input  logic [47:0] act_value,
   output logic        opened,
   output logic        closed,
-  output logic        head_valid,
-  output logic [5:0]  head_index,
-  output logic [15:0] head_activity
+  input  logic        credit,
+  output logic        send_valid,
+  output logic [25:0] send_entry
 );
 
+  // Each list takes the three partitions 3 LIST to 3 LIST + 2, which run in
+  // step, so their positions of one cycle are inserted together.
+  localparam int SIDES = 3;
   localparam int ENTRIES = 16;
+  localparam int WINDOW = 3;
 
-  logic               port_valid;
-  logic               port_sop;
-  logic [5:0]         port_index;
-  logic [15:0]        port_value;
-  logic               ahead_valid;
-  logic               ahead_sop;
-  logic [5:0]         ahead_index;
-  logic [15:0]        ahead_activity;
-  logic               new_valid;
-  logic               new_sop;
-  logic [5:0]         new_index;
-  logic [15:0]        new_activity;
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  side;
+    logic [5:0]  index;
+    logic [15:0] activity;
+  } entry_t;
 
-  logic               open;
-  logic               open_next;
-  logic               accept;
-  logic               last_inserted;
-  logic               last_next;
-  logic               handover;
-  logic               handover_next;
-  logic               fill_clk;
-  logic               merge_clk;
+  logic         port_valid [SIDES];
+  logic         port_sop [SIDES];
+  logic [5:0]   port_index [SIDES];
+  logic [15:0]  port_value [SIDES];
+  entry_t       port_entry [SIDES];
+  logic [18:0]  port_key [SIDES];
+  logic [1:0]   port_rank [SIDES];
 
-  logic [ENTRIES-1:0] fill_valid;
-  logic [5:0]         fill_index [ENTRIES];
-  logic [15:0]        fill_activity [ENTRIES];
-  logic [ENTRIES-1:0] keep;
-  logic [ENTRIES-1:0] keep_next;
-  logic [ENTRIES-1:0] ahead_below;
-  logic               ahead_below_new;
-  logic [ENTRIES-1:0] insert_valid;
-  logic [5:0]         insert_index [ENTRIES];
-  logic [15:0]        insert_activity [ENTRIES];
+  logic         ahead_valid;
+  logic         ahead_sop;
+  entry_t       ahead [SIDES];
+  logic         new_valid;
+  logic         new_sop;
+  entry_t       fresh [SIDES];
 
-  logic [ENTRIES-1:0] merge_valid;
-  logic [5:0]         merge_index [ENTRIES];
-  logic [15:0]        merge_activity [ENTRIES];
+  logic         open;
+  logic         open_next;
+  logic         accept;
+  logic         last_next;
+  logic         handover;
+  logic         handover_next;
+  logic         fill_clk;
+  logic         merge_clk;
 
-  // port registers
+  entry_t       fill [ENTRIES];
+  entry_t       held [ENTRIES];
+  entry_t       insert [ENTRIES];
+  logic [ENTRIES-1:0]         keep [SIDES];
+  logic [ENTRIES-1:0]         keep_next [SIDES];
+  logic [ENTRIES+SIDES-1:0]   stay [SIDES];
+  logic [SIDES:0]             source_held [ENTRIES];
+  logic [SIDES-1:0]           source_fresh [ENTRIES];
+  logic [ENTRIES-1:0]         held_above [SIDES];
+  logic [SIDES-1:0]           fresh_above [SIDES];
+  entry_t                     sorted [SIDES];
+  logic [1:0]                 sorted_from [SIDES];
+  logic [1:0]                 ahead_from [SIDES];
+  logic [SIDES-1:0]           ahead_above [SIDES];
+
+  entry_t       merge [ENTRIES];
+  logic         sending;
+  logic [1:0]   credits;
+  logic [8:0]   send_position;
+  logic         reset_n;
+
+  // reset registered on entry, beside this list
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= 1'b0;
-      port_sop <= 1'b0;
+    reset_n <= rst_n;
+  end
+
+  // port registers beside each partition
+  for (genvar side = 0; side < SIDES; side++) begin : g_port
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        port_valid[side] <= 1'b0;
+        port_sop[side] <= 1'b0;
+      end
+      else begin
+        port_valid[side] <= act_valid[side];
+        port_sop[side] <= act_sop[side];
+      end
     end
-    else begin
-      port_valid <= act_valid;
-      port_sop <= act_sop;
+
+    always_ff @(posedge clk) begin
+      port_index[side] <= act_index[6*side +: 6];
+      port_value[side] <= act_value[16*side +: 16];
+    end
+
+    assign port_entry[side] = '{valid: port_valid[side], side: 2'(side), index: port_index[side], activity: port_value[side]};
+  end
+
+  // the three in order of {valid, activity, lower partition first}
+  for (genvar side = 0; side < SIDES; side++) begin : g_key
+    assign port_key[side] = {port_valid[side], port_valid[side] ? port_value[side] : 16'd0, 2'(SIDES - 1 - side)};
+  end
+
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      port_rank[side] = 2'd0;
+      for (int other = 0; other < SIDES; other++) begin
+        if (port_key[other] > port_key[side]) begin
+          port_rank[side] = port_rank[side] + 2'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    port_index <= act_index;
-    port_value <= act_value;
-  end
-
-  // two stages beside the lists, the first compared a cycle ahead
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ahead_valid <= 1'b0;
       ahead_sop <= 1'b0;
       new_valid <= 1'b0;
       new_sop <= 1'b0;
     end
     else begin
-      ahead_valid <= port_valid;
-      ahead_sop <= port_sop;
+      ahead_valid <= port_valid[0];
+      ahead_sop <= port_sop[0];
       new_valid <= ahead_valid;
       new_sop <= ahead_sop;
     end
   end
 
+  always_comb begin
+    for (int rank = 0; rank < SIDES; rank++) begin
+      sorted[rank] = port_entry[0];
+      sorted_from[rank] = 2'd0;
+      for (int side = 0; side < SIDES; side++) begin
+        if (port_rank[side] == 2'(rank)) begin
+          sorted[rank] = port_entry[side];
+          sorted_from[rank] = 2'(side);
+        end
+      end
+    end
+  end
+
+  // The entries in ahead are compared here with the ones about to follow
+  // them, in port order, and the result is put in their order a cycle later,
+  // so that these compares are done when the entries meet in the list.
   always_ff @(posedge clk) begin
-    ahead_index <= port_index;
-    ahead_activity <= port_value;
-    new_index <= ahead_index;
-    new_activity <= ahead_activity;
+    ahead <= sorted;
+    ahead_from <= sorted_from;
+    fresh <= ahead;
+    for (int side = 0; side < SIDES; side++) begin
+      for (int port = 0; port < SIDES; port++) begin
+        ahead_above[side][port] <= ahead[side].valid && ahead[side].activity >= port_value[port];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int next = 0; next < SIDES; next++) begin
+      for (int side = 0; side < SIDES; side++) begin
+        fresh_above[next][side] = ahead_above[side][ahead_from[next]];
+      end
+    end
   end
 
   // list open from act_sop until index 63 or the next act_sop
-  // The list goes to the merge in the cycle after index 63, or in the cycle
-  // of the next act_sop, and an entry in that cycle starts an empty list.
+  // The list goes to the merge with index 63 inserted, or without the entries
+  // of the next act_sop, which then start an empty list.
   assign accept = new_valid && (new_sop || open);
-  assign handover = last_inserted || (new_valid && new_sop && open);
+  assign handover = last_next || (new_valid && new_sop && open);
 
   always_comb begin
     open_next = open;
     if (accept && new_sop) begin
       open_next = 1'b1;
     end
-    else if (accept && new_index == 6'd63) begin
+    else if (accept && fresh[0].index == 6'd63) begin
       open_next = 1'b0;
     end
   end
 
-  assign last_next = accept && !new_sop && new_index == 6'd63;
+  assign last_next = accept && !new_sop && fresh[0].index == 6'd63;
   assign handover_next = last_next || (ahead_valid && ahead_sop && open_next);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       open <= 1'b0;
-      last_inserted <= 1'b0;
       opened <= 1'b0;
       closed <= 1'b0;
     end
     else begin
       open <= open_next;
-      last_inserted <= last_next;
       opened <= accept && new_sop;
       closed <= handover;
     end
   end
 
   // insertion
-  // keep[i] says that entry i stays ahead of the new entry. Indices arrive in
-  // rising order, so an equal activity already in the list belongs to a lower
-  // position and stays ahead.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_insert
-    if (entry == 0) begin : g_first
-      assign insert_valid[entry] = 1'b1;
-      assign insert_index[entry] = keep[entry] ? fill_index[entry] : new_index;
-      assign insert_activity[entry] = keep[entry] ? fill_activity[entry] : new_activity;
-    end
-    else begin : g_other
-      assign insert_valid[entry] = fill_valid[entry-1] && !handover;
-      assign insert_index[entry] = keep[entry] ? fill_index[entry] : keep[entry-1] ? new_index : fill_index[entry-1];
-      assign insert_activity[entry] = keep[entry] ? fill_activity[entry] : keep[entry-1] ? new_activity : fill_activity[entry-1];
+  // keep[k][i] says that entry i stays ahead of the k-th new entry. Indices
+  // arrive in rising order, so an equal activity already in the list belongs
+  // to a lower position and stays ahead. At the next act_sop the old entries
+  // count as empty, so that the new ones start a new list. Entry i then takes,
+  // in this order: old entry i, new entry 0, old entry i-1, new entry 1 and so
+  // on, the first whose keep bits allow it.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      held[entry] = fill[entry];
+      held[entry].valid = fill[entry].valid && !(new_sop && open);
     end
   end
 
-  // keep bits of the next entry against the list as this cycle leaves it
-  assign ahead_below_new = new_activity >= ahead_activity;
+  for (genvar side = 0; side < SIDES; side++) begin : g_stay
+    assign stay[side] = {keep[side] | {ENTRIES{!fresh[side].valid}}, SIDES'((1 << SIDES) - 1)};
+  end
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ahead
-    logic after_insert;
-
-    assign ahead_below[entry] = fill_valid[entry] && fill_activity[entry] >= ahead_activity;
-
-    if (entry == 0) begin : g_first
-      assign after_insert = keep[entry] ? ahead_below[entry] : ahead_below_new;
+  // The source of each entry is decoded from the keep bits alone, one-hot,
+  // so that the compares of the next entries pass only an and-or.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int side = 0; side < SIDES; side++) begin
+        source_held[entry][side] = !taken && stay[side][entry+SIDES-side];
+        taken = taken || stay[side][entry+SIDES-side];
+        source_fresh[entry][side] = !taken && stay[side][entry+SIDES-side-1];
+        taken = taken || stay[side][entry+SIDES-side-1];
+      end
+      source_held[entry][SIDES] = !taken;
     end
-    else begin : g_other
-      assign after_insert = keep[entry] ? ahead_below[entry] : keep[entry-1] ? ahead_below_new : ahead_below[entry-1];
-    end
+  end
 
-    always_comb begin
-      if (handover_next) begin
-        keep_next[entry] = 1'b0;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      insert[entry] = '0;
+      for (int side = 0; side <= SIDES; side++) begin
+        if (source_held[entry][side]) begin
+          insert[entry] = insert[entry] | held[(entry + ENTRIES - side) % ENTRIES];
+        end
       end
-      else if (handover) begin
-        keep_next[entry] = entry == 0 && accept && ahead_below_new;
+      for (int side = 0; side < SIDES; side++) begin
+        if (source_fresh[entry][side]) begin
+          insert[entry] = insert[entry] | fresh[side];
+        end
       end
-      else if (accept) begin
-        keep_next[entry] = after_insert;
+    end
+  end
+
+  // keep bits of the next entries against the list as this cycle leaves it
+  always_comb begin
+    for (int next = 0; next < SIDES; next++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        held_above[next][entry] = held[entry].valid && held[entry].activity >= ahead[next].activity;
       end
-      else begin
-        keep_next[entry] = ahead_below[entry];
+    end
+  end
+
+  always_comb begin
+    for (int next = 0; next < SIDES; next++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (handover_next) begin
+          keep_next[next][entry] = 1'b0;
+        end
+        else if (!accept) begin
+          keep_next[next][entry] = held_above[next][entry];
+        end
+        else begin
+          keep_next[next][entry] = 1'b0;
+          for (int side = 0; side <= SIDES; side++) begin
+            keep_next[next][entry] = keep_next[next][entry] || (source_held[entry][side] && held_above[next][(entry + ENTRIES - side) % ENTRIES]);
+          end
+          for (int side = 0; side < SIDES; side++) begin
+            keep_next[next][entry] = keep_next[next][entry] || (source_fresh[entry][side] && fresh_above[next][side]);
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      keep <= '0;
-    end
-    else begin
-      keep <= keep_next;
+    for (int side = 0; side < SIDES; side++) begin
+      if (!reset_n) begin
+        keep[side] <= '0;
+      end
+      else begin
+        keep[side] <= keep_next[side];
+      end
     end
   end
 
   // fill list
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= '0;
-    end
-    else if (accept) begin
-      fill_valid <= insert_valid;
-    end
-    else if (handover) begin
-      fill_valid <= '0;
-    end
-  end
-
   das_clock_gate u_fill_gate (
     .clk        (clk),
-    .enable     (accept),
+    .enable     (!reset_n || accept || handover),
     .test_enable(test_mode),
     .gated_clk  (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_index <= insert_index;
-    fill_activity <= insert_activity;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!reset_n) begin
+        fill[entry].valid <= 1'b0;
+      end
+      else begin
+        fill[entry].valid <= accept && !last_next && insert[entry].valid;
+      end
+      fill[entry].side <= insert[entry].side;
+      fill[entry].index <= insert[entry].index;
+      fill[entry].activity <= insert[entry].activity;
+    end
   end
 
-  // merge list, loaded at the handover and shifted by each pop
+  // merge list, loaded at the handover and sent head first
+  // The merge's window of three places is empty at the handover, and each
+  // credit back frees one more place. An empty list sends empty entries.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid <= '0;
+    if (!reset_n) begin
+      sending <= 1'b0;
+      credits <= 2'd0;
     end
-    else if (handover) begin
-      merge_valid <= fill_valid;
-    end
-    else if (pop) begin
-      merge_valid <= {1'b0, merge_valid[ENTRIES-1:1]};
+    else begin
+      sending <= handover || sending;
+      if (handover) begin
+        credits <= 2'(WINDOW);
+      end
+      else begin
+        credits <= credits + 2'(credit) - 2'(send_valid);
+      end
     end
   end
 
-  // the gate opens for the whole merge, so that the late pop only steers data
+  assign send_valid = sending && !handover && credits != 2'd0;
+
   das_clock_gate u_merge_gate (
     .clk        (clk),
-    .enable     (handover || merging),
+    .enable     (!reset_n || handover || sending),
     .test_enable(test_mode),
     .gated_clk  (merge_clk)
   );
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_merge
-    if (entry < ENTRIES - 1) begin : g_shift
-      always_ff @(posedge merge_clk) begin
-        if (handover) begin
-          merge_index[entry] <= fill_index[entry];
-          merge_activity[entry] <= fill_activity[entry];
-        end
-        else if (pop) begin
-          merge_index[entry] <= merge_index[entry+1];
-          merge_activity[entry] <= merge_activity[entry+1];
-        end
+  always_ff @(posedge merge_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!reset_n) begin
+        merge[entry].valid <= 1'b0;
       end
-    end
-    else begin : g_last
-      always_ff @(posedge merge_clk) begin
-        merge_index[entry] <= fill_index[entry];
-        merge_activity[entry] <= fill_activity[entry];
+      else if (last_next) begin
+        merge[entry] <= insert[entry];
+      end
+      else if (handover) begin
+        merge[entry] <= fill[entry];
+      end
+      else if (send_valid) begin
+        merge[entry] <= entry < ENTRIES - 1 ? merge[(entry + 1) % ENTRIES] : '0;
       end
     end
   end
 
-  assign head_valid = merge_valid[0];
-  assign head_index = merge_index[0];
-  assign head_activity = merge_activity[0];
+  assign send_position = 9'(merge[0].index) * 9'd6 + 9'(3 * LIST) + 9'(merge[0].side);
+  assign send_entry = merge[0].valid ? {1'b1, send_position, merge[0].activity} : 26'd0;
 
 endmodule

@@ -5,7 +5,6 @@ module das_readout (
   input  logic         ro_cmd_valid,
   input  logic         ro_cmd_energy,
   input  logic [5:0]   ro_cmd_slot,
-  input  logic         ro_flush,
   output logic         ro_valid,
   input  logic         ro_ready,
   output logic [63:0]  ro_data,
@@ -25,10 +24,11 @@ module das_readout (
   input  logic [63:0]  hist_rd_data
 );
 
-  // Reads get every second cycle at worst. Sixteen words then feed a consumer
-  // of four words in six cycles that starts 26 cycles after the command.
+  // Reads get every second cycle at worst. Sixteen words keep the top's lane,
+  // which takes four words in six cycles, busy across a command boundary.
   localparam int DEPTH = 16;
   localparam int WORDS = 32;
+  localparam int QUEUE = 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -36,62 +36,65 @@ module das_readout (
     ENERGY
   } state_t;
 
-  logic        command_valid;
-  logic        command_energy;
-  logic [5:0]  command_slot;
-  logic        flush;
+  logic             command_valid;
+  logic             command_energy;
+  logic [5:0]       command_slot;
 
-  state_t      state;
-  state_t      state_next;
-  logic        command_start;
-  logic [5:0]  history_slot;
-  logic [5:0]  history_word;
-  logic [5:0]  history_word_next;
-  logic [4:0]  returned_count;
-  logic [2:0]  in_flight;
-  logic [2:0]  in_flight_next;
-  logic [2:0]  discard;
-  logic [4:0]  reserved;
-  logic [4:0]  reserved_next;
-  logic        history_push;
+  logic [2:0]       queue_count;
+  logic             queue_energy [QUEUE];
+  logic [5:0]       queue_slot [QUEUE];
+  logic             queue_pop;
 
-  logic         energy_pending;
-  logic         energy_accept;
-  logic         energy_release;
-  logic         energy_push;
-  logic [1:0]   energy_word;
-  logic [63:0]  energy_data;
-  logic         record_clk;
-  logic [15:0]  energy_snap;
-  logic [4:0]   energy_exponent;
-  logic [5:0]   energy_index;
-  logic [191:0] energy_bands;
+  state_t           state;
+  state_t           state_next;
+  logic [5:0]       history_slot;
+  logic [5:0]       history_word;
+  logic [5:0]       history_word_next;
+  logic [4:0]       returned_count;
+  logic [2:0]       in_flight;
+  logic [4:0]       reserved;
+  logic [4:0]       reserved_next;
+  logic             history_push;
 
-  logic              push;
-  logic [63:0]       push_data;
-  logic              push_last;
-  logic              pop;
-  logic [3:0]        write_pointer;
-  logic [3:0]        read_pointer;
-  logic [4:0]        fifo_count;
-  logic [DEPTH-1:0]  entry_clk;
-  logic [63:0]       entry_data [DEPTH];
-  logic              entry_last [DEPTH];
+  logic [1:0]       record_full;
+  logic             record_write;
+  logic             record_read;
+  logic [1:0]       record_held;
+  logic [1:0]       record_claimed;
+  logic             record_store;
+  logic             energy_push;
+  logic             energy_release;
+  logic [1:0]       energy_word;
+  logic [63:0]      energy_data;
+  logic [1:0]       record_clk;
+  logic [15:0]      record_snap [2];
+  logic [4:0]       record_exponent [2];
+  logic [5:0]       record_index [2];
+  logic [191:0]     record_bands [2];
 
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        spare_last;
-  logic        output_held;
+  logic             push;
+  logic [63:0]      push_data;
+  logic             push_last;
+  logic             pop;
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [4:0]       fifo_count;
+  logic [DEPTH-1:0] entry_clk;
+  logic [63:0]      entry_data [DEPTH];
+  logic             entry_last [DEPTH];
+
+  logic             spare_valid;
+  logic [63:0]      spare_data;
+  logic             spare_last;
+  logic             output_held;
 
   // port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      flush <= 1'b0;
     end
     else begin
       command_valid <= ro_cmd_valid;
-      flush <= ro_flush;
     end
   end
 
@@ -100,70 +103,121 @@ module das_readout (
     command_slot <= ro_cmd_slot;
   end
 
-  // A command in the cycle of a flush starts after the flush. Any other
-  // command while one runs is ignored.
-  assign command_start = command_valid && (state == IDLE || flush);
-
-  // energy record
-  assign energy_push = state == ENERGY && !flush && reserved < 5'(DEPTH);
-  assign energy_release = energy_push && energy_word == 2'd3;
-  assign energy_accept = en_rec_valid && (!energy_pending || energy_release);
+  // command queue, served in order
+  // The top never has more than four commands outstanding in a partition,
+  // because it counts a command as finished only when its last word arrives.
+  assign queue_pop = state == IDLE && queue_count != 3'd0 && in_flight == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      energy_pending <= 1'b0;
-      en_drop <= 1'b0;
+      queue_count <= 3'd0;
     end
     else begin
-      energy_pending <= energy_accept || (energy_pending && !energy_release);
-      en_drop <= en_rec_valid && !energy_accept;
+      queue_count <= queue_count + 3'(command_valid) - 3'(queue_pop);
     end
   end
 
-  assign en_pending = energy_pending;
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (queue_pop) begin
+        if (entry < QUEUE - 1 && 3'(entry + 1) < queue_count) begin
+          queue_energy[entry] <= queue_energy[(entry + 1) % QUEUE];
+          queue_slot[entry] <= queue_slot[(entry + 1) % QUEUE];
+        end
+        else begin
+          queue_energy[entry] <= command_energy;
+          queue_slot[entry] <= command_slot;
+        end
+      end
+      else if (3'(entry) >= queue_count) begin
+        queue_energy[entry] <= command_energy;
+        queue_slot[entry] <= command_slot;
+      end
+    end
+  end
 
-  das_clock_gate u_record_gate (
-    .clk        (clk),
-    .enable     (energy_accept),
-    .test_enable(test_mode),
-    .gated_clk  (record_clk)
-  );
+  // energy records, two held
+  assign record_store = en_rec_valid && !record_full[record_write];
+  assign record_held = 2'(record_full[0]) + 2'(record_full[1]);
 
-  always_ff @(posedge record_clk) begin
-    energy_snap <= en_rec_snap;
-    energy_exponent <= en_rec_exp;
-    energy_index <= en_rec_index;
-    energy_bands <= en_rec_energy;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_full <= 2'd0;
+      record_write <= 1'b0;
+      record_read <= 1'b0;
+      record_claimed <= 2'd0;
+      en_pending <= 1'b0;
+      en_drop <= 1'b0;
+    end
+    else begin
+      if (record_store) begin
+        record_write <= !record_write;
+      end
+      if (energy_release) begin
+        record_read <= !record_read;
+      end
+      for (int record = 0; record < 2; record++) begin
+        if (record_store && record_write == 1'(record)) begin
+          record_full[record] <= 1'b1;
+        end
+        else if (energy_release && record_read == 1'(record)) begin
+          record_full[record] <= 1'b0;
+        end
+      end
+      record_claimed <= record_claimed + 2'(command_valid && command_energy) - 2'(energy_release && record_claimed != 2'd0);
+      en_pending <= record_held > record_claimed;
+      en_drop <= en_rec_valid && record_full[record_write];
+    end
+  end
+
+  for (genvar record = 0; record < 2; record++) begin : g_record
+    das_clock_gate u_record_gate (
+      .clk        (clk),
+      .enable     (record_store && record_write == 1'(record)),
+      .test_enable(test_mode),
+      .gated_clk  (record_clk[record])
+    );
+
+    logic [15:0]  snap;
+    logic [4:0]   exponent;
+    logic [5:0]   index;
+    logic [191:0] bands;
+
+    always_ff @(posedge record_clk[record]) begin
+      snap <= en_rec_snap;
+      exponent <= en_rec_exp;
+      index <= en_rec_index;
+      bands <= en_rec_energy;
+    end
+
+    assign record_snap[record] = snap;
+    assign record_exponent[record] = exponent;
+    assign record_index[record] = index;
+    assign record_bands[record] = bands;
   end
 
   always_comb begin
     case (energy_word)
-      2'd0: energy_data = {energy_snap, 27'd0, energy_exponent, 10'd0, energy_index};
-      2'd1: energy_data = energy_bands[63:0];
-      2'd2: energy_data = energy_bands[127:64];
-      default: energy_data = energy_bands[191:128];
+      2'd0: energy_data = {record_snap[record_read], 27'd0, record_exponent[record_read], 10'd0, record_index[record_read]};
+      2'd1: energy_data = record_bands[record_read][63:0];
+      2'd2: energy_data = record_bands[record_read][127:64];
+      default: energy_data = record_bands[record_read][191:128];
     endcase
   end
 
+  assign energy_push = state == ENERGY && reserved < 5'(DEPTH);
+  assign energy_release = energy_push && energy_word == 2'd3;
+
   // history reads
-  assign history_push = hist_rd_valid && discard == 3'd0 && !flush;
-  assign in_flight_next = in_flight + 3'(hist_rd_grant) - 3'(hist_rd_valid);
-  assign reserved_next = flush ? 5'd0 : reserved + 5'(hist_rd_grant) + 5'(energy_push) - 5'(pop);
+  assign history_push = hist_rd_valid;
+  assign reserved_next = reserved + 5'(hist_rd_grant) + 5'(energy_push) - 5'(pop);
 
   always_comb begin
     state_next = state;
     history_word_next = history_word + 6'(hist_rd_grant);
-    if (command_start) begin
+    if (queue_pop) begin
       history_word_next = 6'd0;
-      if (command_energy) begin
-        state_next = energy_pending ? ENERGY : IDLE;
-      end
-      else begin
-        state_next = HISTORY;
-      end
-    end
-    else if (flush) begin
-      state_next = IDLE;
+      state_next = queue_energy[0] ? ENERGY : HISTORY;
     end
     else if (state == HISTORY && history_push && returned_count == 5'(WORDS - 1)) begin
       state_next = IDLE;
@@ -178,28 +232,20 @@ module das_readout (
       state <= IDLE;
       hist_rd_req <= 1'b0;
       in_flight <= 3'd0;
-      discard <= 3'd0;
       reserved <= 5'd0;
     end
     else begin
       state <= state_next;
       hist_rd_req <= state_next == HISTORY && history_word_next < 6'(WORDS) && reserved_next < 5'(DEPTH);
-      in_flight <= in_flight_next;
-      // reads still in flight at a flush are dropped on return
-      if (flush) begin
-        discard <= in_flight_next;
-      end
-      else if (hist_rd_valid && discard != 3'd0) begin
-        discard <= discard - 3'd1;
-      end
+      in_flight <= in_flight + 3'(hist_rd_grant) - 3'(hist_rd_valid);
       reserved <= reserved_next;
     end
   end
 
   always_ff @(posedge clk) begin
     history_word <= history_word_next;
-    if (command_start) begin
-      history_slot <= command_slot;
+    if (queue_pop) begin
+      history_slot <= queue_slot[0];
       returned_count <= 5'd0;
       energy_word <= 2'd0;
     end
@@ -220,10 +266,10 @@ module das_readout (
   assign push = history_push || energy_push;
   assign push_data = energy_push ? energy_data : hist_rd_data;
   assign push_last = energy_push ? energy_word == 2'd3 : returned_count == 5'(WORDS - 1);
-  assign pop = fifo_count != 5'd0 && !spare_valid && !flush;
+  assign pop = fifo_count != 5'd0 && !spare_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       fifo_count <= 5'd0;
@@ -262,7 +308,7 @@ module das_readout (
   assign output_held = ro_valid && !ro_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       ro_valid <= 1'b0;
       ro_last <= 1'b0;
       spare_valid <= 1'b0;

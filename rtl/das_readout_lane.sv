@@ -1,5 +1,7 @@
 module das_readout_lane #(
-  parameter int LANE = 0
+  parameter int DOWN = 0,
+  parameter int UP = 0,
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -7,345 +9,291 @@ module das_readout_lane #(
   output logic         ro_cmd_valid,
   output logic         ro_cmd_energy,
   output logic [5:0]   ro_cmd_slot,
-  output logic         ro_flush,
   input  logic         ro_valid,
   output logic         ro_ready,
   input  logic [63:0]  ro_data,
   input  logic         ro_last,
   input  logic         en_pending,
   input  logic         en_drop,
-  input  logic         history_push,
-  input  logic [5:0]   history_slot,
-  input  logic         history_tag,
-  input  logic         energy_push,
-  input  logic         history_cut,
-  input  logic         current_tag,
-  input  logic         slot_pop,
-  input  logic         energy_pop,
-  output logic         slot_ready,
-  output logic         energy_ready,
-  output logic [255:0] slot_beat,
-  output logic [255:0] energy_beat,
+  input  logic         command_valid,
+  input  logic         command_energy,
+  input  logic [5:0]   command_slot,
+  output logic         accepting,
+  input  logic         pop,
+  output logic         beat_ready,
+  output logic [255:0] beat,
   output logic         energy_waiting,
-  output logic         energy_fetched,
   output logic         energy_dropped
 );
 
-  localparam int SLOTS = 3;
-  localparam int WORDS = 4 * SLOTS;
-  localparam logic [2:0] DRAIN = 3'd4;
+  localparam int QUEUE = 4;
+  localparam int FLIGHT = DOWN + UP;
+  localparam int STATUS_UP = UP > 0 ? UP : 1;
+  localparam int HOLD = DOWN + STATUS_UP + 4;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic        word_valid;
-  logic [63:0] word_data;
-  logic        word_last;
-  logic        store;
-  logic        store_history;
-  logic        store_energy;
+  // commands and ready toward the partition, DOWN stages after the first
+  logic              issue_valid [DOWN+1];
+  logic              issue_energy [DOWN+1];
+  logic [5:0]        issue_slot [DOWN+1];
+  logic              issue_ready [DOWN+1];
+  logic              ready_next;
 
-  logic [1:0]  history_count;
-  logic [5:0]  queued_slot [2];
-  logic        queued_tag [2];
-  logic        history_pop;
-  logic        history_drop;
-  logic        energy_queued;
-  logic        energy_go;
-  logic        issue;
-  logic        issue_history;
-  logic        outstanding;
-  logic        outstanding_history;
-  logic        outstanding_tag;
-  logic        flush;
-  logic [2:0]  drain_count;
+  // words toward the merge, UP stages from the pins
+  logic              word_valid [UP+1];
+  logic [63:0]       word_data [UP+1];
+  logic              word_last [UP+1];
+  logic              arrive;
+  logic [63:0]       arrive_data;
+  logic              finished;
 
-  logic [63:0]      words [WORDS];
-  logic [WORDS-1:0] word_clk;
-  logic [1:0]       write_word;
-  logic [1:0]       write_slot;
-  logic [1:0]       read_slot;
-  logic [SLOTS-1:0] slot_full;
-  logic             head_full;
-  logic [1:0]       discard_slots;
-  logic             slot_take;
-  logic [3:0]       slots_left [2];
-  logic [2:0]       full_slots;
-  logic [4:0]       occupancy;
+  // energy status, always through a register at the pins
+  logic              status_pending [STATUS_UP+1];
+  logic              status_drop [STATUS_UP+1];
 
-  logic [63:0]      energy_header;
-  logic [8:0]       energy_position;
-  logic [63:0]      energy_words [8];
-  logic [7:0]       energy_clk;
-  logic [1:0]       energy_count;
-  logic             energy_write;
-  logic             energy_read;
-  logic [1:0]       energy_full;
+  logic              popped;
 
-  // port registers, a word moves when ro_valid and ro_ready are both high
+  logic [FLIGHT:0]   flight;
+  logic [COUNT_BITS:0] held_after;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] write_position;
+  logic [63:0]       words [DEPTH];
+  logic [2:0]        outstanding;
+  logic [3:0]        hold_count;
+
+  // The merge's pop takes effect a cycle later, from a register beside the
+  // buffer, and the head does not count as ready in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      energy_waiting <= 1'b0;
-      energy_dropped <= 1'b0;
+      popped <= 1'b0;
     end
     else begin
-      word_valid <= ro_valid && ro_ready;
-      energy_waiting <= en_pending;
-      energy_dropped <= en_drop;
+      popped <= pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    word_data <= ro_data;
-    word_last <= ro_last;
-  end
-
-  // commands wait here, energy first
-  // The partition takes its next energy record only once this one has left
-  // it, and a history command holds the lane for most of a record, while
-  // history is fetched a record ahead and has time to spare.
-  assign flush = history_cut && outstanding && outstanding_history && outstanding_tag == current_tag;
-  assign history_drop = history_cut && history_count != 2'd0 && queued_tag[0] == current_tag;
-  assign energy_go = energy_queued && !energy_full[energy_write];
-  assign issue = !outstanding && drain_count == 3'd0 && !history_cut && (energy_go || history_count != 2'd0);
-  assign issue_history = issue && !energy_go;
-  assign history_pop = issue_history || history_drop;
+  // ready while one more word fits after those in flight
+  assign held_after = (COUNT_BITS + 1)'(count) - (COUNT_BITS + 1)'(popped ? 4 : 0) + (COUNT_BITS + 1)'(arrive)
+                      + (COUNT_BITS + 1)'($countones(flight));
+  assign ready_next = held_after < (COUNT_BITS + 1)'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_count <= 2'd0;
-      energy_queued <= 1'b0;
+      issue_valid[0] <= 1'b0;
+      issue_ready[0] <= 1'b0;
     end
     else begin
-      history_count <= history_count + 2'(history_push) - 2'(history_pop);
-      if (energy_push) begin
-        energy_queued <= 1'b1;
-      end
-      else if (issue && energy_go) begin
-        energy_queued <= 1'b0;
-      end
-    end
-  end
-
-  // two entries, free ones follow the push inputs, so the late pop only
-  // picks between values ready beforehand
-  always_ff @(posedge clk) begin
-    if (history_pop) begin
-      queued_slot[0] <= history_count == 2'd2 ? queued_slot[1] : history_slot;
-      queued_tag[0] <= history_count == 2'd2 ? queued_tag[1] : history_tag;
-    end
-    else if (history_count == 2'd0) begin
-      queued_slot[0] <= history_slot;
-      queued_tag[0] <= history_tag;
-    end
-    if (history_count != 2'd2 || history_pop) begin
-      queued_slot[1] <= history_slot;
-      queued_tag[1] <= history_tag;
-    end
-  end
-
-  // one command at a time, the next one after ro_last
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= 1'b0;
-      ro_cmd_valid <= 1'b0;
-      ro_flush <= 1'b0;
-      drain_count <= 3'd0;
-    end
-    else begin
-      if (flush) begin
-        outstanding <= 1'b0;
-      end
-      else if (issue) begin
-        outstanding <= 1'b1;
-      end
-      else if (store && word_last) begin
-        outstanding <= 1'b0;
-      end
-      ro_cmd_valid <= issue;
-      ro_flush <= flush;
-      if (flush) begin
-        drain_count <= DRAIN;
-      end
-      else if (drain_count != 3'd0) begin
-        drain_count <= drain_count - 3'd1;
-      end
+      issue_valid[0] <= command_valid;
+      issue_ready[0] <= ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      outstanding_history <= !energy_go;
-      outstanding_tag <= queued_tag[0];
-      ro_cmd_energy <= energy_go;
-      ro_cmd_slot <= queued_slot[0];
-    end
+    issue_energy[0] <= command_energy;
+    issue_slot[0] <= command_slot;
   end
 
-  // words that still arrive from a flushed command are dropped
-  assign store = word_valid && outstanding && drain_count == 3'd0 && !flush;
-  assign store_history = store && outstanding_history;
-  assign store_energy = store && !outstanding_history;
-  assign energy_fetched = store_energy && word_last;
-
-  // history in three slots of four words, one beat each
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      write_word <= 2'd0;
-      write_slot <= 2'd0;
-      read_slot <= 2'd0;
-      slot_full <= '0;
-    end
-    else begin
-      if (store_history) begin
-        write_word <= write_word + 2'd1;
-        if (write_word == 2'd3) begin
-          write_slot <= write_slot == 2'(SLOTS - 1) ? 2'd0 : write_slot + 2'd1;
-        end
-      end
-      if (slot_take) begin
-        read_slot <= read_slot == 2'(SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
-      end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (store_history && write_word == 2'd3 && write_slot == 2'(slot)) begin
-          slot_full[slot] <= 1'b1;
-        end
-        else if (slot_take && read_slot == 2'(slot)) begin
-          slot_full[slot] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
-    logic [63:0] stored;
-
-    das_clock_gate u_word_gate (
-      .clk        (clk),
-      .enable     (store_history && {write_slot, write_word} == 4'(word)),
-      .test_enable(test_mode),
-      .gated_clk  (word_clk[word])
-    );
-
-    always_ff @(posedge word_clk[word]) begin
-      stored <= word_data;
-    end
-
-    assign words[word] = stored;
-  end
-
-  always_comb begin
-    head_full = 1'b0;
-    slot_beat = 256'd0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (read_slot == 2'(slot)) begin
-        head_full = slot_full[slot];
-        slot_beat = {words[4*slot+3], words[4*slot+2], words[4*slot+1], words[4*slot]};
-      end
-    end
-  end
-
-  assign slot_ready = head_full && discard_slots == 2'd0;
-
-  // history left in the slots after a cut
-  // A lane that still runs the cut record is flushed, and one that has not
-  // started it drops the command. A lane that has finished it holds every
-  // remaining word of it, at most three slots, ahead of the next record.
-  assign slot_take = slot_pop || (discard_slots != 2'd0 && head_full);
-
-  for (genvar tag = 0; tag < 2; tag++) begin : g_left
+  for (genvar stage = 1; stage <= DOWN; stage++) begin : g_down
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slots_left[tag] <= 4'd0;
+        issue_valid[stage] <= 1'b0;
+        issue_ready[stage] <= 1'b0;
       end
-      else if (history_push && history_tag == 1'(tag)) begin
-        slots_left[tag] <= 4'd8;
+      else begin
+        issue_valid[stage] <= issue_valid[stage-1];
+        issue_ready[stage] <= issue_ready[stage-1];
       end
-      else if (history_cut && current_tag == 1'(tag)) begin
-        slots_left[tag] <= 4'd0;
+    end
+
+    always_ff @(posedge clk) begin
+      issue_energy[stage] <= issue_energy[stage-1];
+      issue_slot[stage] <= issue_slot[stage-1];
+    end
+  end
+
+  assign ro_cmd_valid = issue_valid[DOWN];
+  assign ro_cmd_energy = issue_energy[DOWN];
+  assign ro_cmd_slot = issue_slot[DOWN];
+  assign ro_ready = issue_ready[DOWN];
+
+  // A word moves when ro_valid and ro_ready are both high. The ready seen at
+  // the pins is this lane's own register, so the first register knows it.
+  assign word_valid[0] = ro_valid && issue_ready[DOWN];
+  assign word_data[0] = ro_data;
+  assign word_last[0] = ro_last;
+
+  for (genvar stage = 1; stage <= UP; stage++) begin : g_up
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_valid[stage] <= 1'b0;
       end
-      else if (slot_pop && current_tag == 1'(tag)) begin
-        slots_left[tag] <= slots_left[tag] - 4'd1;
+      else begin
+        word_valid[stage] <= word_valid[stage-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      word_data[stage] <= word_data[stage-1];
+      word_last[stage] <= word_last[stage-1];
+    end
+  end
+
+  assign arrive = word_valid[UP];
+  assign arrive_data = word_data[UP];
+
+  assign status_pending[0] = en_pending;
+  assign status_drop[0] = en_drop;
+
+  for (genvar stage = 1; stage <= STATUS_UP; stage++) begin : g_status
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        status_pending[stage] <= 1'b0;
+        status_drop[stage] <= 1'b0;
+      end
+      else begin
+        status_pending[stage] <= status_pending[stage-1];
+        status_drop[stage] <= status_drop[stage-1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_slots <= 2'd0;
-    end
-    else if (history_cut && !flush && !history_drop) begin
-      discard_slots <= slots_left[current_tag][1:0];
-    end
-    else if (discard_slots != 2'd0 && head_full) begin
-      discard_slots <= discard_slots - 2'd1;
+  // readies still on their way, beside the one whose word arrives now
+  // Bit 0 stays low, so that a lane without registers on the way counts none.
+  assign flight[0] = 1'b0;
+
+  for (genvar stage = 1; stage <= FLIGHT; stage++) begin : g_flight
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight[stage] <= 1'b0;
+      end
+      else begin
+        flight[stage] <= stage == 1 ? ready_next : flight[stage-1];
+      end
     end
   end
 
-  // energy records, word 0 kept as the record header
-  // Two records are held, so that one fetched just after another never waits
-  // for the first to go out.
-  assign energy_position = 9'(word_data[5:0]) * 9'd6 + 9'(LANE);
-  assign energy_header = {4'd2, 3'(LANE), 9'd1, word_data[63:48], energy_position, word_data[20:16], 18'd0};
-  assign energy_ready = energy_full[energy_read];
+  // word buffer, the head beat in words 0 to 3
+  assign write_position = count - COUNT_BITS'(popped ? 4 : 0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      energy_count <= 2'd0;
-      energy_write <= 1'b0;
-      energy_read <= 1'b0;
-      energy_full <= 2'd0;
+      count <= '0;
     end
     else begin
-      if (store_energy) begin
-        energy_count <= energy_count + 2'd1;
-      end
-      if (energy_fetched) begin
-        energy_write <= !energy_write;
-        energy_full[energy_write] <= 1'b1;
-      end
-      if (energy_pop) begin
-        energy_read <= !energy_read;
-        energy_full[energy_read] <= 1'b0;
-      end
+      count <= write_position + COUNT_BITS'(arrive);
     end
   end
 
-  for (genvar word = 0; word < 8; word++) begin : g_energy
-    logic [63:0] stored;
+  // A buffer of whole beats is a ring, so its words never move and each has
+  // its own write gate. Any other depth shifts by a beat at each pop.
+  if (DEPTH % 4 == 0) begin : g_ring
+    localparam int BEATS = DEPTH / 4;
+    localparam int SLOT_BITS = $clog2(DEPTH);
 
-    das_clock_gate u_energy_gate (
+    logic [SLOT_BITS-1:0] write_slot;
+    logic [SLOT_BITS-1:0] head_slot;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= '0;
+        head_slot <= '0;
+      end
+      else begin
+        if (arrive) begin
+          write_slot <= SLOT_BITS'((int'(write_slot) + 1) % DEPTH);
+        end
+        if (popped) begin
+          head_slot <= SLOT_BITS'((int'(head_slot) + 4) % DEPTH);
+        end
+      end
+    end
+
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+      logic word_clk;
+
+      das_clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     (arrive && write_slot == SLOT_BITS'(word)),
+        .test_enable(test_mode),
+        .gated_clk  (word_clk)
+      );
+
+      logic [63:0] stored;
+
+      always_ff @(posedge word_clk) begin
+        stored <= arrive_data;
+      end
+
+      assign words[word] = stored;
+    end
+
+    always_comb begin
+      beat = {words[3], words[2], words[1], words[0]};
+      for (int half = 1; half < BEATS; half++) begin
+        if (head_slot == SLOT_BITS'(4 * half)) begin
+          beat = {words[4*half+3], words[4*half+2], words[4*half+1], words[4*half]};
+        end
+      end
+    end
+  end
+  else begin : g_shift
+    logic store_clk;
+
+    das_clock_gate u_store_gate (
       .clk        (clk),
-      .enable     (store_energy && {energy_write, energy_count} == 3'(word)),
+      .enable     (popped || arrive),
       .test_enable(test_mode),
-      .gated_clk  (energy_clk[word])
+      .gated_clk  (store_clk)
     );
 
-    if (word % 4 == 0) begin : g_header
-      always_ff @(posedge energy_clk[word]) begin
-        stored <= energy_header;
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+      logic [63:0] stored;
+
+      always_ff @(posedge store_clk) begin
+        if (arrive && write_position == COUNT_BITS'(word)) begin
+          stored <= arrive_data;
+        end
+        else if (popped) begin
+          stored <= words[(word + 4) % DEPTH];
+        end
       end
-    end
-    else begin : g_bands
-      always_ff @(posedge energy_clk[word]) begin
-        stored <= word_data;
-      end
+
+      assign words[word] = stored;
     end
 
-    assign energy_words[word] = stored;
+    assign beat = {words[3], words[2], words[1], words[0]};
   end
 
-  assign energy_beat = energy_read ? {energy_words[7], energy_words[6], energy_words[5], energy_words[4]} : {energy_words[3], energy_words[2], energy_words[1], energy_words[0]};
+  assign beat_ready = count >= COUNT_BITS'(4) && !popped;
 
-  // ready while one more history word fits after those already moving
-  assign full_slots = 3'($countones(slot_full));
-  assign occupancy = {full_slots, 2'b00} + 5'(write_word) + 5'(word_valid) + 5'(ro_ready);
-
+  // commands outstanding until a cycle after their last word arrives
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      ro_ready <= 1'b0;
+    if (!rst_n) begin
+      finished <= 1'b0;
+      outstanding <= 3'd0;
     end
     else begin
-      ro_ready <= drain_count == 3'd0 && ((outstanding && !outstanding_history) || occupancy < 5'(WORDS));
+      finished <= arrive && word_last[UP];
+      outstanding <= outstanding + 3'(command_valid) - 3'(finished);
     end
   end
+
+  assign accepting = outstanding < 3'(QUEUE);
+
+  // the partition's pending flag is stale for a round trip after a command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= 4'd0;
+    end
+    else if (command_valid && command_energy) begin
+      hold_count <= 4'(HOLD);
+    end
+    else if (hold_count != 4'd0) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  assign energy_waiting = status_pending[STATUS_UP] && hold_count == 4'd0;
+  assign energy_dropped = status_drop[STATUS_UP];
 
 endmodule

@@ -1,11 +1,11 @@
 module das_readout_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         test_mode,
   output logic [5:0]   ro_cmd_valid,
   output logic [5:0]   ro_cmd_energy,
   output logic [35:0]  ro_cmd_slot,
-  output logic [5:0]   ro_flush,
   input  logic [5:0]   ro_valid,
   output logic [5:0]   ro_ready,
   input  logic [383:0] ro_data,
@@ -31,116 +31,169 @@ module das_readout_merge (
 );
 
   localparam int LANES = 6;
+  localparam int DEPTH_BASE = 4;
   localparam logic [15:0] SKIP_LAG = 16'd56;
   localparam logic [15:0] CUT_LAG = 16'd60;
+  // the next history record is fetched when this many beats of the current
+  // one are left, which covers the longest lane's round trip and still lets
+  // an energy record that misses it leave within its margin
+  localparam logic [5:0] LEAD = 6'd14;
 
   // lanes
-  logic             history_push;
-  logic [5:0]       history_slot;
-  logic             history_tag;
-  logic [LANES-1:0] energy_push;
-  logic [LANES-1:0] slot_pop;
-  logic [LANES-1:0] energy_pop;
-  logic [LANES-1:0] slot_ready;
-  logic [LANES-1:0] energy_ready;
-  logic [255:0]     slot_beat [LANES];
-  logic [255:0]     energy_beat [LANES];
+  logic [LANES-1:0] command_valid;
+  logic             command_energy;
+  logic [5:0]       command_slot;
+  logic [LANES-1:0] sent_valid;
+  logic             sent_energy;
+  logic [5:0]       sent_slot;
+  logic [LANES-1:0] accepting;
+  logic [LANES-1:0] open_lane;
+  logic [LANES-1:0] pop;
+  logic [LANES-1:0] beat_ready;
+  logic [255:0]     lane_beat [LANES];
   logic [LANES-1:0] energy_waiting;
-  logic [LANES-1:0] energy_fetched;
-  logic             history_cut;
 
-  // history map
+  // completed snapshots and the history map
   logic             done_valid;
   logic [15:0]      done_snapshot;
   logic [63:0]      history_map;
+  logic [63:0]      map_update;
   logic             map_empty;
   logic [15:0]      history_next;
+  logic [15:0]      next_update;
   logic [15:0]      history_newest;
-  logic [15:0]      history_lag;
+  logic [15:0]      newest_update;
+  logic [15:0]      lag_update;
+  logic             next_held;
+  logic             next_late;
   logic             history_skip;
-  logic             history_issue;
 
-  // history records in flight, the current one and one fetched ahead
-  logic [1:0]       record_valid;
-  logic [15:0]      record_snapshot [2];
-  logic             record_tag [2];
-  logic             history_active;
-  logic             current_tag;
-  logic [15:0]      history_snapshot;
+  // fetch
+  logic             fetch_room;
+  logic             energy_fetch;
+  logic             history_fetch;
+  logic [LANES-1:0] energy_fetchable;
+  logic [1:0]       energy_scheduled [LANES];
+  logic [LANES-1:0] energy_due;
+
+  // the next history record, fetched ahead
+  logic             next_valid;
+  logic [15:0]      next_snapshot;
+  logic             next_skipped;
+  logic             next_discard;
+  logic             skip_taken;
+
+  // the record being sent
+  logic             current_history;
+  logic             current_discard;
+  logic [15:0]      current_snapshot;
+  logic [5:0]       beat_count;
+  logic             at_header;
+  logic [2:0]       history_lane;
+  logic [3:0]       lane_beats [LANES];
+  logic [LANES-1:0] lane_finished;
+  logic             discard_finished;
   logic [15:0]      history_behind;
-  logic             record_done;
-  logic             record_write;
   logic             cut_due;
-
-  // energy fetch
-  logic [LANES-1:0] energy_scheduled;
-  logic [LANES-1:0] energy_eligible;
+  logic             history_cut;
+  logic             rank_active;
 
   // assembly
-  logic [5:0]       beat_count;
-  logic [2:0]       history_lane;
-  logic             rank_active;
   logic             boundary;
   logic             rank_turn;
   logic             energy_turn;
-  logic             history_turn;
-  logic [2:0]       last_energy_lane;
-  logic [LANES-1:0] energy_after;
-  logic [LANES-1:0] energy_candidates;
-  logic [2:0]       energy_lane;
-  logic [LANES-1:0] slot_select;
-  logic [LANES-1:0] energy_select;
-  logic             history_available;
-  logic             emit;
+  logic             history_start;
   logic             history_emit;
   logic             history_end;
+  logic [2:0]       last_energy_lane;
+  logic [2:0]       served_next;
+  logic [1:0]       scheduled_next [LANES];
+  logic [LANES-1:0] due_next;
+  logic [LANES-1:0] energy_after;
+  logic [LANES-1:0] energy_candidates;
+  logic [2:0]       energy_pick;
+  logic [2:0]       energy_lane;
+  logic             emit;
   logic [63:0]      history_header;
   logic [63:0]      rank_header;
+  logic [63:0]      energy_header;
+  logic [2:0]       beat_lane;
+  logic [255:0]     lane_words;
+  logic [15:0]      energy_snapshot;
+  logic [4:0]       energy_exponent;
+  logic [5:0]       energy_index;
+  logic [8:0]       energy_position;
   logic             beat_sop;
   logic [255:0]     beat;
   logic             channel_ready;
+  logic             channel_empty;
+  logic [2:0]       credits;
+  logic [2:0]       credits_next;
+  logic             credit_back;
+  logic             channel_busy;
+  logic             channel_clk;
   logic             channel_valid;
   logic [256:0]     channel_data;
-  logic             output_ready;
+  logic             descent_clk;
+  logic             descent_valid;
+  logic [256:0]     descent_data;
+  logic             rise_port;
+  logic             history_port;
+  logic             energy_port;
+  logic             reset_n;
 
+  // reset registered on entry, beside this unit
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // control from the register file, registered beside this unit
+  always_ff @(posedge clk) begin
+    rise_port <= enable_rise;
+    history_port <= hist_enable;
+    energy_port <= energy_enable;
+  end
+
+  // Registers on the way each way grow with a lane's distance from the merge,
+  // above u_part3 and u_part4, and so does its buffer. Buffers of more than
+  // five words are rounded up to two beats.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int DOWN = lane < 2 ? 1 : 0;
+    localparam int UP = lane < 2 ? 2 : (lane == 3 || lane == 4 ? 0 : 1);
+    localparam int NEED = DEPTH_BASE + DOWN + UP;
+
     das_readout_lane #(
-      .LANE(lane)
+      .DOWN (DOWN),
+      .UP   (UP),
+      .DEPTH(NEED > 5 ? 8 : NEED)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .test_mode     (test_mode),
       .ro_cmd_valid  (ro_cmd_valid[lane]),
       .ro_cmd_energy (ro_cmd_energy[lane]),
       .ro_cmd_slot   (ro_cmd_slot[6*lane +: 6]),
-      .ro_flush      (ro_flush[lane]),
       .ro_valid      (ro_valid[lane]),
       .ro_ready      (ro_ready[lane]),
       .ro_data       (ro_data[64*lane +: 64]),
       .ro_last       (ro_last[lane]),
       .en_pending    (en_pending[lane]),
       .en_drop       (en_drop[lane]),
-      .history_push  (history_push),
-      .history_slot  (history_slot),
-      .history_tag   (history_tag),
-      .energy_push   (energy_push[lane]),
-      .history_cut   (history_cut),
-      .current_tag   (current_tag),
-      .slot_pop      (slot_pop[lane]),
-      .energy_pop    (energy_pop[lane]),
-      .slot_ready    (slot_ready[lane]),
-      .energy_ready  (energy_ready[lane]),
-      .slot_beat     (slot_beat[lane]),
-      .energy_beat   (energy_beat[lane]),
+      .command_valid (sent_valid[lane]),
+      .command_energy(sent_energy),
+      .command_slot  (sent_slot),
+      .accepting     (accepting[lane]),
+      .pop           (pop[lane]),
+      .beat_ready    (beat_ready[lane]),
+      .beat          (lane_beat[lane]),
       .energy_waiting(energy_waiting[lane]),
-      .energy_fetched(energy_fetched[lane]),
       .energy_dropped(energy_drop[lane])
     );
   end
 
-  // completed snapshots of u_part0, whose lanes all finish together
+  // completed snapshots of u_part3, whose lanes all finish together
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       done_valid <= 1'b0;
     end
     else begin
@@ -153,152 +206,239 @@ module das_readout_merge (
   end
 
   // history map by slot
-  // The skip does not wait for the record in flight, which is cut by itself
-  // once it falls 60 behind.
-  assign map_empty = history_map == 64'd0;
-  assign history_lag = history_newest - history_next;
-  assign history_skip = hist_enable && history_map[history_next[5:0]] && history_lag >= SKIP_LAG && !history_lag[15];
-  assign history_issue = hist_enable && history_map[history_next[5:0]] && !history_skip && !record_valid[1];
+  // Whether the next snapshot is held, and how far it lags, are registered
+  // from the map's next state, so that the fetch starts from registers.
+  assign history_skip = history_port && next_held && next_late;
+
+  // fetch, every waiting energy record before history
+  // Energy records are fetched only while no history record waits fetched,
+  // so that each lane's words arrive in the order the records are sent. The
+  // next history record is fetched late, so that an energy record that comes
+  // in after it still leaves within its margin.
+  assign fetch_room = !next_valid && (!current_history || current_discard || 6'd49 - beat_count <= LEAD);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      energy_fetchable[lane] = energy_port && energy_waiting[lane] && open_lane[lane] && energy_scheduled[lane] != 2'd2;
+    end
+  end
+
+  // An energy record that turns up in the very cycle of a history fetch
+  // waits behind that record, which still starts within its margin.
+  assign history_fetch = fetch_room && history_port && next_held && !next_late && open_lane == 6'h3F;
+  assign energy_fetch = !next_valid && !history_fetch && energy_fetchable != 6'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      command_valid[lane] = history_fetch || (energy_fetch && energy_fetchable[lane]);
+    end
+  end
+
+  assign command_energy = energy_fetch;
+  assign command_slot = history_next[5:0];
+
+  // Commands reach the lanes through a register here, so the fetch decision
+  // never has to span the lanes. A lane just sent a command takes no other in
+  // the next cycle, while its counts catch up.
+  assign open_lane = accepting & ~sent_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || enable_rise) begin
+    if (!reset_n) begin
+      sent_valid <= '0;
+    end
+    else begin
+      sent_valid <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_energy <= command_energy;
+    sent_slot <= command_slot;
+  end
+
+  always_comb begin
+    map_update = history_map;
+    next_update = history_next;
+    newest_update = history_newest;
+    if (history_skip) begin
+      map_update = 64'd1 << history_newest[5:0];
+      next_update = history_newest;
+    end
+    else if (history_fetch) begin
+      map_update[history_next[5:0]] = 1'b0;
+      next_update = history_next + 16'd1;
+    end
+    else if (!map_empty && !next_held) begin
+      next_update = history_next + 16'd1;
+    end
+    if (done_valid) begin
+      map_update[done_snapshot[5:0]] = 1'b1;
+      newest_update = done_snapshot;
+      if (map_empty) begin
+        next_update = done_snapshot;
+      end
+    end
+  end
+
+  assign lag_update = newest_update - next_update;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || rise_port) begin
       history_map <= 64'd0;
       history_next <= 16'd0;
       history_newest <= 16'd0;
+      map_empty <= 1'b1;
+      next_held <= 1'b0;
+      next_late <= 1'b0;
     end
     else begin
-      if (history_skip) begin
-        history_map <= 64'd1 << history_newest[5:0];
-        history_next <= history_newest;
+      history_map <= map_update;
+      history_next <= next_update;
+      history_newest <= newest_update;
+      map_empty <= map_update == 64'd0;
+      next_held <= map_update[next_update[5:0]];
+      next_late <= lag_update >= SKIP_LAG && !lag_update[15];
+    end
+  end
+
+  // energy records fetched and not yet sent, two at most a lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      energy_due[lane] = energy_scheduled[lane] != 2'd0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      scheduled_next[lane] = energy_scheduled[lane] + 2'(command_valid[lane] && command_energy)
+                             - 2'(energy_turn && energy_lane == 3'(lane) && channel_ready);
+      due_next[lane] = scheduled_next[lane] != 2'd0;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_scheduled
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        energy_scheduled[lane] <= 2'd0;
       end
-      else if (history_issue) begin
-        history_map[history_next[5:0]] <= 1'b0;
-        history_next <= history_next + 16'd1;
-      end
-      else if (!map_empty && !history_map[history_next[5:0]]) begin
-        history_next <= history_next + 16'd1;
-      end
-      if (done_valid) begin
-        history_map[done_snapshot[5:0]] <= 1'b1;
-        history_newest <= done_snapshot;
-        if (map_empty) begin
-          history_next <= done_snapshot;
-        end
+      else begin
+        energy_scheduled[lane] <= scheduled_next[lane];
       end
     end
   end
 
-  assign record_done = history_end || history_cut;
-  assign record_write = record_done ? record_valid[1] : record_valid[0];
+  // the energy lane next in turn, a register so that the beat multiplexer
+  // has registered selects only
+  assign served_next = energy_turn && channel_ready ? energy_lane : last_energy_lane;
+  assign energy_after = due_next & ~((6'd2 << served_next) - 6'd1);
+  assign energy_candidates = energy_after != 6'd0 ? energy_after : due_next;
+
+  always_comb begin
+    energy_pick = 3'd0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (energy_candidates[lane]) begin
+        energy_pick = 3'(lane);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      energy_lane <= 3'd0;
+    end
+    else begin
+      energy_lane <= energy_pick;
+    end
+  end
+
+  // history record fetched ahead
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
       history_overrun <= 1'b0;
-      history_push <= 1'b0;
-      history_tag <= 1'b1;
-      record_valid <= 2'd0;
     end
     else begin
       history_overrun <= history_skip;
-      history_push <= history_issue;
-      if (history_issue) begin
-        history_tag <= !history_tag;
+      if (history_fetch) begin
+        next_valid <= 1'b1;
       end
-      if (record_done) begin
-        record_valid <= {1'b0, record_valid[1]};
-      end
-      if (history_issue) begin
-        record_valid[record_write] <= 1'b1;
+      else if (history_start) begin
+        next_valid <= 1'b0;
       end
     end
   end
 
+  // a record fetched after a skip already counts its overrun, so a cut
+  // ahead of it keeps it
   always_ff @(posedge clk) begin
-    if (record_done) begin
-      record_snapshot[0] <= record_snapshot[1];
-      record_tag[0] <= record_tag[1];
+    if (!reset_n || rise_port) begin
+      skip_taken <= 1'b0;
     end
-    if (history_issue) begin
-      record_snapshot[record_write] <= history_next;
-      record_tag[record_write] <= !history_tag;
-      history_slot <= history_next[5:0];
+    else if (history_skip) begin
+      skip_taken <= 1'b1;
+    end
+    else if (history_fetch) begin
+      skip_taken <= 1'b0;
     end
   end
 
-  assign history_active = record_valid[0];
-  assign history_snapshot = record_snapshot[0];
-  assign current_tag = record_tag[0];
-  assign history_busy = !map_empty || history_active;
-
-  // cut short a history record that falls 60 behind
-  assign history_behind = history_newest - history_snapshot;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cut_due <= 1'b0;
+    if (history_fetch) begin
+      next_snapshot <= history_next;
+      next_skipped <= skip_taken;
     end
-    else begin
-      cut_due <= history_active && !record_done && history_behind >= CUT_LAG && !history_behind[15];
+    if (history_fetch) begin
+      next_discard <= 1'b0;
+    end
+    else if (history_cut && !next_skipped) begin
+      next_discard <= 1'b1;
     end
   end
-
-  assign history_cut = cut_due && history_active;
-
-  // energy records are fetched as soon as the partition holds one
-  assign energy_eligible = energy_enable ? energy_waiting & ~energy_scheduled : 6'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      energy_scheduled <= 6'd0;
-    end
-    else begin
-      energy_scheduled <= (energy_scheduled | energy_eligible) & ~energy_fetched;
-    end
-  end
-
-  assign energy_push = energy_eligible;
 
   // choice at each record boundary: ranking, energy by round robin, history
-  assign boundary = !rank_active && beat_count == 6'd0;
-  assign rank_turn = rank_active || (boundary && rank_pending);
-  assign energy_turn = boundary && !rank_pending && energy_ready != 6'd0;
-  assign history_turn = !rank_turn && !energy_turn && history_active;
+  // A ranking record starts only with two credits, so that its second beat
+  // always follows the first. The energy record next in turn is waited for,
+  // even while another lane's is ready.
+  assign channel_ready = credits != 3'd0;
+  assign channel_empty = credits >= 3'd2;
+  assign channel_busy = channel_ready && (current_history || rank_active || rank_pending || energy_due != 6'd0);
+  assign boundary = !rank_active && !current_history;
+  assign rank_turn = rank_active || (boundary && rank_pending && channel_empty);
+  assign energy_turn = boundary && !rank_pending && energy_due != 6'd0 && beat_ready[energy_lane];
+  assign history_start = boundary && !rank_pending && energy_due == 6'd0 && next_valid;
 
-  assign energy_after = energy_ready & ~((6'd2 << last_energy_lane) - 6'd1);
-  assign energy_candidates = energy_after != 6'd0 ? energy_after : energy_ready;
+  // history beats, beat j from lane (j-1) mod 6
+  assign history_emit = current_history && !current_discard && !history_cut
+                        && (at_header || beat_ready[history_lane]) && channel_ready;
+  assign history_end = history_emit && beat_count == 6'd48;
+  assign emit = ((rank_turn || energy_turn) && channel_ready) || history_emit;
 
   always_comb begin
-    energy_lane = 3'd0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (energy_candidates[lane]) begin
-        energy_lane = 3'(lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_finished[lane] = lane_beats[lane] == 4'd8;
+    end
+  end
+
+  assign discard_finished = current_discard && lane_finished == 6'h3F;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (current_history && current_discard) begin
+        pop[lane] = beat_ready[lane] && !lane_finished[lane];
+      end
+      else begin
+        pop[lane] = (history_emit && !at_header && history_lane == 3'(lane))
+                    || (energy_turn && energy_lane == 3'(lane) && channel_ready);
       end
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      slot_select[lane] = history_turn && beat_count != 6'd0 && history_lane == 3'(lane);
-      energy_select[lane] = energy_turn && energy_lane == 3'(lane);
-    end
-  end
-
-  assign history_available = beat_count == 6'd0 || (slot_select & slot_ready) != 6'd0;
-  assign history_emit = history_turn && !history_cut && history_available && channel_ready;
-  assign history_end = history_emit && beat_count == 6'd48;
-  assign emit = (rank_turn || energy_turn || history_emit) && channel_ready;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      energy_pop[lane] = energy_select[lane] && channel_ready;
-      slot_pop[lane] = slot_select[lane] && history_emit;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rank_active <= 1'b0;
       last_energy_lane <= 3'd5;
+      current_history <= 1'b0;
+      current_discard <= 1'b0;
     end
     else begin
       if (rank_turn && channel_ready) begin
@@ -307,78 +447,163 @@ module das_readout_merge (
       if (energy_turn && channel_ready) begin
         last_energy_lane <= energy_lane;
       end
+      if (history_start) begin
+        current_history <= 1'b1;
+        current_discard <= next_discard;
+      end
+      else if (history_end || discard_finished) begin
+        current_history <= 1'b0;
+        current_discard <= 1'b0;
+      end
+      else if (history_cut) begin
+        current_discard <= 1'b1;
+      end
     end
   end
 
   assign rank_sent = rank_active && channel_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || record_done) begin
+    if (history_start) begin
+      current_snapshot <= next_snapshot;
+    end
+  end
+
+  // at_header mirrors beat_count == 0, so that the beat selects come
+  // straight from registers
+  always_ff @(posedge clk) begin
+    if (!reset_n || history_start) begin
       beat_count <= 6'd0;
+      at_header <= 1'b1;
       history_lane <= 3'd0;
     end
     else if (history_emit) begin
       beat_count <= beat_count + 6'd1;
-      if (beat_count != 6'd0) begin
+      at_header <= 1'b0;
+      if (!at_header) begin
         history_lane <= history_lane == 3'd5 ? 3'd0 : history_lane + 3'd1;
       end
     end
   end
 
-  // beats
-  assign history_header = {4'd1, 3'd0, 9'd49, history_snapshot, 32'd0};
-  assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
-
-  assign beat_sop = rank_turn ? !rank_active : energy_turn || beat_count == 6'd0;
-
-  always_comb begin
-    beat = 256'd0;
-    if (rank_turn && !rank_active) begin
-      beat = {rank_entries[191:0], rank_header};
-    end
-    if (rank_active) begin
-      beat = beat | rank_entries[447:192];
-    end
-    if (history_turn && beat_count == 6'd0) begin
-      beat = beat | {192'd0, history_header};
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (slot_select[lane]) begin
-        beat = beat | slot_beat[lane];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_progress
+    always_ff @(posedge clk) begin
+      if (!reset_n || history_start) begin
+        lane_beats[lane] <= 4'd0;
       end
-      if (energy_select[lane]) begin
-        beat = beat | energy_beat[lane];
+      else if (current_history && pop[lane]) begin
+        lane_beats[lane] <= lane_beats[lane] + 4'd1;
       end
     end
   end
 
-  // channel stage and pin stage
-  das_skid_buffer #(
-    .WIDTH(257)
-  ) u_channel (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .in_valid (emit),
-    .in_ready (channel_ready),
-    .in_data  ({beat_sop, beat}),
-    .out_valid(channel_valid),
-    .out_ready(output_ready),
-    .out_data (channel_data)
+  // cut short a history record that falls 60 behind
+  assign history_behind = history_newest - current_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cut_due <= 1'b0;
+    end
+    else begin
+      cut_due <= current_history && !current_discard && !history_end && !history_start
+                 && history_behind >= CUT_LAG && !history_behind[15];
+    end
+  end
+
+  assign history_cut = cut_due && current_history && !current_discard;
+  assign history_busy = !map_empty || next_valid || current_history;
+
+  // beats
+  assign history_header = {4'd1, 3'd0, 9'd49, current_snapshot, 32'd0};
+  assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
+  // The beat follows registered state only, and the late emit decides just
+  // whether it goes. Between history records the lane is the energy turn.
+  assign beat_lane = current_history ? history_lane : energy_lane;
+  assign lane_words = lane_beat[beat_lane];
+
+  // energy header from the record's first word
+  assign energy_snapshot = lane_beat[energy_lane][63:48];
+  assign energy_exponent = lane_beat[energy_lane][20:16];
+  assign energy_index = lane_beat[energy_lane][5:0];
+  assign energy_position = 9'(energy_index) * 9'd6 + 9'(energy_lane);
+  assign energy_header = {4'd2, energy_lane, 9'd1, energy_snapshot, energy_position, energy_exponent, 18'd0};
+
+  assign beat_sop = rank_active ? 1'b0 : !current_history || at_header;
+
+  always_comb begin
+    if (rank_active) begin
+      beat = rank_entries[447:192];
+    end
+    else if (!current_history && rank_pending) begin
+      beat = {rank_entries[191:0], rank_header};
+    end
+    else if (!current_history) begin
+      beat = {lane_words[255:64], energy_header};
+    end
+    else if (at_header) begin
+      beat = {192'd0, history_header};
+    end
+    else begin
+      beat = lane_words;
+    end
+  end
+
+  // beat registers at the merge and halfway down, credited by the pins
+  // A credit goes round in five cycles: the beat passes the two registers,
+  // lands at the pins, leaves, and its credit comes back through a register
+  // at the pins. Five entries there keep a beat going every cycle.
+  always_comb begin
+    credits_next = credits + 3'(credit_back) - 3'(emit);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= 3'd5;
+      channel_valid <= 1'b0;
+      descent_valid <= 1'b0;
+    end
+    else begin
+      credits <= credits_next;
+      channel_valid <= emit;
+      descent_valid <= channel_valid;
+    end
+  end
+
+  das_clock_gate u_channel_gate (
+    .clk        (clk),
+    .enable     (channel_busy),
+    .test_enable(test_mode),
+    .gated_clk  (channel_clk)
   );
 
-  // rd_ready gates the pin register itself, because the beat must hold in the
+  always_ff @(posedge channel_clk) begin
+    channel_data <= {beat_sop, beat};
+  end
+
+  das_clock_gate u_descent_gate (
+    .clk        (clk),
+    .enable     (channel_valid),
+    .test_enable(test_mode),
+    .gated_clk  (descent_clk)
+  );
+
+  always_ff @(posedge descent_clk) begin
+    descent_data <= channel_data;
+  end
+
+  // rd_ready moves the pin register itself, because the beat must hold in the
   // very cycle that ready falls
   das_skid_buffer #(
     .WIDTH      (257),
+    .DEPTH      (5),
     .RESET_WIDTH(1)
   ) u_output (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (pin_rst_n),
     .test_mode(test_mode),
-    .in_valid (channel_valid),
-    .in_ready (output_ready),
-    .in_data  (channel_data),
+    .in_valid (descent_valid),
+    .in_data  (descent_data),
+    .credit   (credit_back),
     .out_valid(rd_valid),
     .out_ready(rd_ready),
     .out_data ({rd_sop, rd_data})

@@ -26,8 +26,10 @@ module das_reg_file
   input  logic                bist_busy,
   input  logic                bist_done,
   input  logic                bist_fail_any,
-  input  logic [6*NMACRO-1:0] bist_fail,
-  input  logic [447:0]        rank_entries,
+  output logic [1:0]          fail_read_word,
+  input  logic [31:0]         fail_word,
+  output logic [3:0]          rank_read_index,
+  input  logic [27:0]         rank_entry,
   input  logic                snapshot_start,
   input  logic                history_overrun,
   input  logic [5:0]          energy_drop,
@@ -44,8 +46,6 @@ module das_reg_file
   localparam logic [15:0] FLAG_POS = 16'h0010;
   localparam logic [15:0] BIST_CMD = 16'h0014;
   localparam logic [15:0] BIST_FAIL0 = 16'h0018;
-  localparam logic [15:0] BIST_FAIL1 = 16'h001C;
-  localparam logic [15:0] BIST_FAIL2 = 16'h0020;
   localparam logic [15:0] BIST_FAIL3 = 16'h0024;
   localparam logic [15:0] HIST_OVERRUNS = 16'h0028;
   localparam logic [15:0] ENERGY_DROPS = 16'h002C;
@@ -62,16 +62,26 @@ module das_reg_file
   localparam logic [7:0] CTRL_MIRROR = 8'h05;
   localparam logic [7:0] COEF = 8'h10;
 
-  localparam int FAIL_WIDTH = 6 * NMACRO > 128 ? 6 * NMACRO : 128;
+  // The front beside the port captures a request and returns its result; the
+  // body performs it a cycle later. A read selects each group of values
+  // where it lies and comes back through a register at each end, so the
+  // result is ready eight cycles after the start. The register port is far
+  // slower.
+  localparam int STEPS = 8;
 
+  // front
   logic                  request_synced;
   logic                  access_start;
   logic                  access_busy;
-  logic                  access_valid;
-  logic                  access_commit;
   logic                  access_write;
   logic [15:0]           access_address;
   logic [31:0]           access_data;
+  logic [STEPS:1]        step;
+
+  // body
+  logic                  body_write;
+  logic [15:0]           body_address;
+  logic [31:0]           body_data;
   logic                  write_strobe;
   logic                  hit_ctrl;
   logic                  hit_status;
@@ -80,6 +90,7 @@ module das_reg_file
   logic                  hit_overruns;
   logic                  hit_energy_drops;
   logic                  hit_rank_drops;
+  logic                  hit_fail;
   logic                  ctrl_write;
   logic                  status_write;
   logic                  enable_accepted;
@@ -89,8 +100,25 @@ module das_reg_file
   logic [3:0]            coef_index;
   logic                  pcfg_write;
   logic                  rank_hit;
-  logic [3:0]            rank_index;
-  logic [31:0]           read_value;
+  logic [31:0]           control_value;
+  logic [31:0]           config_value;
+  logic [31:0]           control_group;
+  logic [31:0]           config_group;
+  logic [31:0]           remote_group;
+  logic [31:0]           read_result;
+
+  // status from the other units, a register at this end
+  logic                  sticky_stage;
+  logic [8:0]            position_stage;
+  logic                  bist_busy_stage;
+  logic                  bist_done_stage;
+  logic                  bist_fail_any_stage;
+  logic [31:0]           fail_stage;
+  logic [27:0]           rank_stage;
+  logic                  overrun_stage;
+  logic [5:0]            energy_drop_stage;
+  logic                  rank_drop_stage;
+  logic                  snapshot_stage;
 
   logic                  bist_refused_status;
   logic                  enable_refused_status;
@@ -100,7 +128,6 @@ module das_reg_file
   logic [16:0]           energy_drop_sum;
   logic [15:0]           rank_drops;
   logic [15:0]           snap_count;
-  logic [FAIL_WIDTH-1:0] fail_bits;
 
   logic [15:0]           pwr_floor;
   logic [15:0]           inner_floor;
@@ -122,8 +149,7 @@ module das_reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_busy <= 1'b0;
-      access_valid <= 1'b0;
-      access_commit <= 1'b0;
+      step <= '0;
       acknowledge <= 1'b0;
     end
     else begin
@@ -133,9 +159,8 @@ module das_reg_file
       else if (acknowledge && !request_synced) begin
         access_busy <= 1'b0;
       end
-      access_valid <= access_start;
-      access_commit <= access_valid;
-      if (access_commit) begin
+      step <= {step[STEPS-1:1], access_start};
+      if (step[STEPS]) begin
         acknowledge <= 1'b1;
       end
       else if (!request_synced) begin
@@ -153,28 +178,73 @@ module das_reg_file
     end
   end
 
-  // decode, a cycle before the access commits
   always_ff @(posedge clk) begin
-    hit_ctrl <= access_address == CTRL;
-    hit_status <= access_address == STATUS;
-    hit_flag_width <= access_address == FLAG_WIDTH;
-    hit_bist_cmd <= access_address == BIST_CMD;
-    hit_overruns <= access_address == HIST_OVERRUNS;
-    hit_energy_drops <= access_address == ENERGY_DROPS;
-    hit_rank_drops <= access_address == RANK_DROPS;
-    pcfg_hit <= access_address >= PCFG && access_address < PCFG + 16'h0400;
-    pcfg_index <= 8'(access_address[15:2] - PCFG[15:2]);
-    rank_hit <= access_address >= RANK && access_address < RANK + 16'h0040;
+    if (step[STEPS]) begin
+      read_data <= read_result;
+    end
   end
 
-  assign write_strobe = access_commit && access_write;
+  // body
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      body_write <= access_write;
+      body_address <= access_address;
+      body_data <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_stage <= 1'b0;
+      energy_drop_stage <= 6'd0;
+      rank_drop_stage <= 1'b0;
+      snapshot_stage <= 1'b0;
+    end
+    else begin
+      overrun_stage <= history_overrun;
+      energy_drop_stage <= energy_drop;
+      rank_drop_stage <= rank_drop;
+      snapshot_stage <= snapshot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sticky_stage <= flag_sticky;
+    position_stage <= flag_position;
+    bist_busy_stage <= bist_busy;
+    bist_done_stage <= bist_done;
+    bist_fail_any_stage <= bist_fail_any;
+    fail_stage <= fail_word;
+    rank_stage <= rank_entry;
+  end
+
+  // remote reads are selected where the values lie
+  assign rank_read_index = body_address[5:2];
+  assign fail_read_word = 2'(body_address[3:2] - BIST_FAIL0[3:2]);
+
+  // decode
+  always_ff @(posedge clk) begin
+    hit_ctrl <= body_address == CTRL;
+    hit_status <= body_address == STATUS;
+    hit_flag_width <= body_address == FLAG_WIDTH;
+    hit_bist_cmd <= body_address == BIST_CMD;
+    hit_overruns <= body_address == HIST_OVERRUNS;
+    hit_energy_drops <= body_address == ENERGY_DROPS;
+    hit_rank_drops <= body_address == RANK_DROPS;
+    hit_fail <= body_address >= BIST_FAIL0 && body_address <= BIST_FAIL3;
+    pcfg_hit <= body_address >= PCFG && body_address < PCFG + 16'h0400;
+    pcfg_index <= 8'(body_address[15:2] - PCFG[15:2]);
+    rank_hit <= body_address >= RANK && body_address < RANK + 16'h0040;
+  end
+
+  // writes take effect four cycles after the start
+  assign write_strobe = step[4] && body_write;
   assign ctrl_write = write_strobe && hit_ctrl;
   assign status_write = write_strobe && hit_status;
-  assign enable_accepted = access_data[0] && !bist_busy;
+  assign enable_accepted = body_data[0] && !bist_busy_stage;
   assign coef_hit = pcfg_index >= COEF && pcfg_index < COEF + 8'(BANDS);
   assign coef_index = 4'(pcfg_index - COEF);
   assign pcfg_write = write_strobe && pcfg_hit;
-  assign rank_index = access_address[5:2];
 
   // control and status
   always_ff @(posedge clk) begin
@@ -193,26 +263,26 @@ module das_reg_file
     else begin
       if (ctrl_write) begin
         ctrl_enable <= enable_accepted;
-        ctrl_hist_en <= access_data[1];
-        ctrl_rank_en <= access_data[2];
-        ctrl_energy_en <= access_data[3];
+        ctrl_hist_en <= body_data[1];
+        ctrl_rank_en <= body_data[2];
+        ctrl_energy_en <= body_data[3];
       end
       enable_rise <= ctrl_write && enable_accepted && !ctrl_enable;
       if (write_strobe && hit_flag_width) begin
-        flag_width <= access_data[7:0];
+        flag_width <= body_data[7:0];
       end
-      sticky_clear <= status_write && access_data[0];
-      bist_request <= write_strobe && hit_bist_cmd && access_data[0];
+      sticky_clear <= status_write && body_data[0];
+      bist_request <= write_strobe && hit_bist_cmd && body_data[0];
       if (bist_refused) begin
         bist_refused_status <= 1'b1;
       end
-      else if (status_write && access_data[4]) begin
+      else if (status_write && body_data[4]) begin
         bist_refused_status <= 1'b0;
       end
-      if (ctrl_write && access_data[0] && bist_busy) begin
+      if (ctrl_write && body_data[0] && bist_busy_stage) begin
         enable_refused_status <= 1'b1;
       end
-      else if (status_write && access_data[5]) begin
+      else if (status_write && body_data[5]) begin
         enable_refused_status <= 1'b0;
       end
     end
@@ -230,11 +300,11 @@ module das_reg_file
       snap_count <= 16'd0;
     end
     else begin
-      energy_drop_count <= 3'($countones(energy_drop));
+      energy_drop_count <= 3'($countones(energy_drop_stage));
       if (write_strobe && hit_overruns) begin
         hist_overruns <= 16'd0;
       end
-      else if (history_overrun && hist_overruns != 16'hFFFF) begin
+      else if (overrun_stage && hist_overruns != 16'hFFFF) begin
         hist_overruns <= hist_overruns + 16'd1;
       end
       if (write_strobe && hit_energy_drops) begin
@@ -249,10 +319,10 @@ module das_reg_file
       if (write_strobe && hit_rank_drops) begin
         rank_drops <= 16'd0;
       end
-      else if (rank_drop && rank_drops != 16'hFFFF) begin
+      else if (rank_drop_stage && rank_drops != 16'hFFFF) begin
         rank_drops <= rank_drops + 16'd1;
       end
-      if (snapshot_start) begin
+      if (snapshot_stage) begin
         snap_count <= snap_count + 16'd1;
       end
     end
@@ -269,11 +339,11 @@ module das_reg_file
     end
     else if (pcfg_write) begin
       case (pcfg_index)
-        PWR_FLOOR: pwr_floor <= access_data[15:0];
-        INNER_FLOOR: inner_floor <= access_data[15:0];
-        POL_THRESHOLD: pol_threshold <= access_data[15:0];
-        SHIFTS: shifts <= access_data[7:0];
-        BAND_EN: band_en <= access_data[BANDS-1:0];
+        PWR_FLOOR: pwr_floor <= body_data[15:0];
+        INNER_FLOOR: inner_floor <= body_data[15:0];
+        POL_THRESHOLD: pol_threshold <= body_data[15:0];
+        SHIFTS: shifts <= body_data[7:0];
+        BAND_EN: band_en <= body_data[BANDS-1:0];
         default: ;
       endcase
     end
@@ -285,7 +355,7 @@ module das_reg_file
         coef[band] <= COEF_RESET[band];
       end
       else if (pcfg_write && pcfg_index == COEF + 8'(band)) begin
-        coef[band] <= access_data[15:0];
+        coef[band] <= body_data[15:0];
       end
     end
   end
@@ -303,65 +373,77 @@ module das_reg_file
   always_ff @(posedge clk) begin
     if (ctrl_write) begin
       cfg_index <= CTRL_MIRROR;
-      cfg_data <= {28'd0, access_data[3:1], enable_accepted};
+      cfg_data <= {28'd0, body_data[3:1], enable_accepted};
     end
     else if (pcfg_write) begin
       cfg_index <= pcfg_index;
-      cfg_data <= access_data;
+      cfg_data <= body_data;
     end
   end
 
-  // read mux
-  assign fail_bits = FAIL_WIDTH'(bist_fail);
+  // read groups, each selected beside its registers
+  always_comb begin
+    case (body_address)
+      ID: control_value = {16'h4844, 8'h01, 8'(BANDS)};
+      CTRL: control_value = {28'd0, ctrl_energy_en, ctrl_rank_en, ctrl_hist_en, ctrl_enable};
+      STATUS: control_value = {26'd0, enable_refused_status, bist_refused_status, bist_fail_any_stage, bist_done_stage, bist_busy_stage, sticky_stage};
+      FLAG_WIDTH: control_value = {24'd0, flag_width};
+      FLAG_POS: control_value = {sticky_stage, 22'd0, position_stage};
+      HIST_OVERRUNS: control_value = {16'd0, hist_overruns};
+      ENERGY_DROPS: control_value = {16'd0, energy_drops};
+      RANK_DROPS: control_value = {16'd0, rank_drops};
+      SNAP_COUNT: control_value = {16'd0, snap_count};
+      default: control_value = 32'd0;
+    endcase
+  end
 
   always_comb begin
-    read_value = 32'd0;
-    if (rank_hit) begin
-      read_value = {4'd0, rank_entries[28*rank_index +: 28]};
-    end
-    else if (pcfg_hit) begin
-      if (coef_hit) begin
-        for (int band = 0; band < BANDS; band++) begin
-          if (coef_index == 4'(band)) begin
-            read_value = {16'd0, coef[band]};
-          end
+    config_value = 32'd0;
+    if (coef_hit) begin
+      for (int band = 0; band < BANDS; band++) begin
+        if (coef_index == 4'(band)) begin
+          config_value = {16'd0, coef[band]};
         end
-      end
-      else begin
-        case (pcfg_index)
-          PWR_FLOOR: read_value = {16'd0, pwr_floor};
-          INNER_FLOOR: read_value = {16'd0, inner_floor};
-          POL_THRESHOLD: read_value = {16'd0, pol_threshold};
-          SHIFTS: read_value = {24'd0, shifts};
-          BAND_EN: read_value = 32'(band_en);
-          CTRL_MIRROR: read_value = {28'd0, ctrl_energy_en, ctrl_rank_en, ctrl_hist_en, ctrl_enable};
-          default: read_value = 32'd0;
-        endcase
       end
     end
     else begin
-      case (access_address)
-        ID: read_value = {16'h4844, 8'h01, 8'(BANDS)};
-        CTRL: read_value = {28'd0, ctrl_energy_en, ctrl_rank_en, ctrl_hist_en, ctrl_enable};
-        STATUS: read_value = {26'd0, enable_refused_status, bist_refused_status, bist_fail_any, bist_done, bist_busy, flag_sticky};
-        FLAG_WIDTH: read_value = {24'd0, flag_width};
-        FLAG_POS: read_value = {flag_sticky, 22'd0, flag_position};
-        BIST_FAIL0: read_value = fail_bits[31:0];
-        BIST_FAIL1: read_value = fail_bits[63:32];
-        BIST_FAIL2: read_value = fail_bits[95:64];
-        BIST_FAIL3: read_value = fail_bits[127:96];
-        HIST_OVERRUNS: read_value = {16'd0, hist_overruns};
-        ENERGY_DROPS: read_value = {16'd0, energy_drops};
-        RANK_DROPS: read_value = {16'd0, rank_drops};
-        SNAP_COUNT: read_value = {16'd0, snap_count};
-        default: read_value = 32'd0;
+      case (pcfg_index)
+        PWR_FLOOR: config_value = {16'd0, pwr_floor};
+        INNER_FLOOR: config_value = {16'd0, inner_floor};
+        POL_THRESHOLD: config_value = {16'd0, pol_threshold};
+        SHIFTS: config_value = {24'd0, shifts};
+        BAND_EN: config_value = 32'(band_en);
+        CTRL_MIRROR: config_value = {28'd0, ctrl_energy_en, ctrl_rank_en, ctrl_hist_en, ctrl_enable};
+        default: config_value = 32'd0;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_commit) begin
-      read_data <= read_value;
+    if (step[4]) begin
+      control_group <= control_value;
+      config_group <= pcfg_hit ? config_value : 32'd0;
+    end
+  end
+
+  // result, with the remote values staged here
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      remote_group <= rank_hit ? {4'd0, rank_stage} : fail_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[7]) begin
+      if (rank_hit || hit_fail) begin
+        read_result <= remote_group;
+      end
+      else if (pcfg_hit) begin
+        read_result <= config_group;
+      end
+      else begin
+        read_result <= control_group;
+      end
     end
   end
 

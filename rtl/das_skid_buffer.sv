@@ -1,75 +1,75 @@
 module das_skid_buffer #(
   parameter int WIDTH = 257,
+  parameter int DEPTH = 4,
   parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
   input  logic             in_valid,
-  output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
+  output logic             credit,
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
 
+  // The sender holds a credit for each free entry and gets one back, a
+  // register later, for each word that leaves, so no ready travels back.
+  // Entry 0 is the output register.
   localparam logic [WIDTH-1:0] RESET_MASK = ~({WIDTH{1'b1}} >> RESET_WIDTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic             in_fire;
-  logic             out_free;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             out_clk;
-  logic             skid_clk;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic                  leave;
+  logic [COUNT_BITS-1:0] write_position;
+  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [DEPTH-1:0]      entry_clk;
 
-  // in_ready comes from a flop, so the word sent as it falls waits in the skid
-  assign in_ready = !skid_valid;
-  assign in_fire = in_valid && !skid_valid;
-  assign out_free = !out_valid || out_ready;
+  assign leave = out_valid && out_ready;
+  assign write_position = count - COUNT_BITS'(leave);
+  assign count_next = write_position + COUNT_BITS'(in_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count <= '0;
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end
-    else if (out_free) begin
-      out_valid <= skid_valid || in_fire;
-      skid_valid <= 1'b0;
-    end
-    else if (in_fire) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  // The gates follow only registered state and out_ready, so a free register
-  // takes whatever comes, valid or not, and the late in_valid never reaches a
-  // gate enable.
-  das_clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (out_free || (RESET_WIDTH != 0 && !rst_n)),
-    .test_enable(test_mode),
-    .gated_clk  (out_clk)
-  );
-
-  das_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (!skid_valid),
-    .test_enable(test_mode),
-    .gated_clk  (skid_clk)
-  );
-
-  // the upper RESET_WIDTH bits are control and known after reset
-  always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_data <= (skid_valid ? skid_data : in_data) & ~RESET_MASK;
+      credit <= 1'b0;
     end
     else begin
-      out_data <= skid_valid ? skid_data : in_data;
+      count <= count_next;
+      out_valid <= count_next != '0;
+      credit <= leave;
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  // each entry moves up at a leave or takes the arriving word
+  for (genvar place = 0; place < DEPTH; place++) begin : g_entry
+    das_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (leave || in_valid || (RESET_WIDTH != 0 && place == 0 && !rst_n)),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk[place])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[place]) begin
+      if (in_valid && write_position == COUNT_BITS'(place)) begin
+        stored <= in_data;
+      end
+      else if (leave && place < DEPTH - 1) begin
+        stored <= entry[(place + 1) % DEPTH];
+      end
+      if (place == 0 && !rst_n) begin
+        stored <= stored & ~RESET_MASK;
+      end
+    end
+
+    assign entry[place] = stored;
   end
+
+  assign out_data = entry[0];
 
 endmodule

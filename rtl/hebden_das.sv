@@ -31,6 +31,10 @@ module hebden_das
   // resets
   logic                core_reset_n;
   logic                reg_reset_n;
+  logic                south_reset_n;
+  logic                north_reset_n;
+  logic [1:0]          half_reset_n;
+  logic [5:0]          part_reset_n;
 
   // partition ports, lane p in the p-th field
   logic                pos_valid;
@@ -45,14 +49,14 @@ module hebden_das
   logic [5:0]          ro_cmd_valid;
   logic [5:0]          ro_cmd_energy;
   logic [35:0]         ro_cmd_slot;
-  logic [5:0]          ro_flush;
   logic [5:0]          ro_valid;
   logic [5:0]          ro_ready;
   logic [383:0]        ro_data;
   logic [5:0]          ro_last;
   logic [5:0]          en_pending;
   logic [5:0]          en_drop;
-  // every partition completes a snapshot in the same cycle, u_part0 stands for all
+  // every partition completes a snapshot in the same cycle, u_part3 beside
+  // the merge stands for all
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]          hist_done;
   logic [95:0]         hist_snap;
@@ -91,28 +95,30 @@ module hebden_das
   logic                bist_busy;
   logic                bist_complete;
   logic                bist_fail_any;
-  logic [6*NMACRO-1:0] bist_fail_bits;
+  logic                bist_go;
+  logic [1:0]          fail_read_word;
+  logic [31:0]         fail_word;
   logic                history_busy;
   logic                history_overrun;
   logic [5:0]          energy_drop;
 
+
   // ranking
-  // all lanes open and close together, lane 0 paces the merge
+  // the lists open and close together, the western one paces the merge
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]          list_opened;
-  logic [5:0]          list_closed;
+  logic [1:0]          list_opened;
+  logic [1:0]          list_closed;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]          head_valid;
-  logic [35:0]         head_index;
-  logic [95:0]         head_activity;
-  logic                rank_merging;
-  logic [5:0]          rank_pop;
-  logic [447:0]        rank_entries;
+  logic [1:0]          list_credit;
+  logic [1:0]          list_send;
+  logic [51:0]         list_entry;
   logic                rank_pending;
   logic [15:0]         rank_snapshot;
   logic [447:0]        rank_record;
   logic                rank_sent;
   logic                rank_drop;
+  logic [3:0]          rank_read_index;
+  logic [27:0]         rank_entry;
 
   assign scan_out[56:48] = 9'd0;
 
@@ -130,9 +136,21 @@ module hebden_das
     .sync_rst_n(reg_reset_n)
   );
 
+  // reset distribution
+  // The readout and flag pins take the synchronizer's output itself, so they
+  // are low from the first cycle of a reset. Everything else gets a register
+  // near each unit group and partition. A reset lasts 16 cycles or more, and
+  // every group shares at least 13 of them.
+  always_ff @(posedge core_clk) begin
+    south_reset_n <= core_reset_n;
+    north_reset_n <= core_reset_n;
+    half_reset_n <= {2{core_reset_n}};
+    part_reset_n <= {{3{half_reset_n[1]}}, {3{half_reset_n[0]}}};
+  end
+
   das_snapshot_input u_snapshot (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (south_reset_n),
     .enable        (ctrl_enable),
     .snap_valid    (snap_valid),
     .snap_sop      (snap_sop),
@@ -145,7 +163,8 @@ module hebden_das
 
   das_flag u_flag (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (south_reset_n),
+    .pin_rst_n    (core_reset_n),
     .evt_valid    (evt_valid),
     .evt_index    (evt_index),
     .flag_width   (flag_width),
@@ -155,63 +174,62 @@ module hebden_das
     .flag_position(flag_position)
   );
 
-  // ranking
-  for (genvar lane = 0; lane < 6; lane++) begin : g_rank
-    das_rank_lane u_lane (
-      .clk          (core_clk),
-      .rst_n        (core_reset_n),
-      .test_mode    (test_mode),
-      .act_valid    (act_valid[lane]),
-      .act_sop      (act_sop[lane]),
-      .act_index    (act_index[6*lane +: 6]),
-      .act_value    (act_value[16*lane +: 16]),
-      .merging      (rank_merging),
-      .pop          (rank_pop[lane]),
-      .opened       (list_opened[lane]),
-      .closed       (list_closed[lane]),
-      .head_valid   (head_valid[lane]),
-      .head_index   (head_index[6*lane +: 6]),
-      .head_activity(head_activity[16*lane +: 16])
+  // ranking, a list for each three partitions
+  for (genvar list = 0; list < 2; list++) begin : g_rank
+    das_rank_lane #(
+      .LIST(list)
+    ) u_list (
+      .clk       (core_clk),
+      .rst_n     (north_reset_n),
+      .test_mode (test_mode),
+      .act_valid (act_valid[3*list +: 3]),
+      .act_sop   (act_sop[3*list +: 3]),
+      .act_index (act_index[18*list +: 18]),
+      .act_value (act_value[48*list +: 48]),
+      .opened    (list_opened[list]),
+      .closed    (list_closed[list]),
+      .credit    (list_credit[list]),
+      .send_valid(list_send[list]),
+      .send_entry(list_entry[26*list +: 26])
     );
   end
 
   das_rank_merge u_rank_merge (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (north_reset_n),
     .test_mode      (test_mode),
     .enable_rise    (enable_rise),
     .rank_enable    (ctrl_rank_en),
     .list_opened    (list_opened[0]),
     .list_closed    (list_closed[0]),
-    .head_valid     (head_valid),
-    .head_index     (head_index),
-    .head_activity  (head_activity),
-    .merge_active   (rank_merging),
-    .pop            (rank_pop),
-    .rank_entries   (rank_entries),
+    .send_valid     (list_send),
+    .send_entry     (list_entry),
+    .credit         (list_credit),
     .record_pending (rank_pending),
     .record_snapshot(rank_snapshot),
     .record_entries (rank_record),
     .record_sent    (rank_sent),
-    .rank_drop      (rank_drop)
+    .rank_drop      (rank_drop),
+    .read_index     (rank_read_index),
+    .read_entry     (rank_entry)
   );
 
   das_readout_merge u_readout (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (north_reset_n),
+    .pin_rst_n      (core_reset_n),
     .test_mode      (test_mode),
     .ro_cmd_valid   (ro_cmd_valid),
     .ro_cmd_energy  (ro_cmd_energy),
     .ro_cmd_slot    (ro_cmd_slot),
-    .ro_flush       (ro_flush),
     .ro_valid       (ro_valid),
     .ro_ready       (ro_ready),
     .ro_data        (ro_data),
     .ro_last        (ro_last),
     .en_pending     (en_pending),
     .en_drop        (en_drop),
-    .hist_done      (hist_done[0]),
-    .hist_snap      (hist_snap[15:0]),
+    .hist_done      (hist_done[3]),
+    .hist_snap      (hist_snap[63:48]),
     .rd_valid       (rd_valid),
     .rd_sop         (rd_sop),
     .rd_data        (rd_data),
@@ -248,7 +266,7 @@ module hebden_das
 
   das_reg_file u_reg_file (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (south_reset_n),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
@@ -269,8 +287,10 @@ module hebden_das
     .bist_busy      (bist_busy),
     .bist_done      (bist_complete),
     .bist_fail_any  (bist_fail_any),
-    .bist_fail      (bist_fail_bits),
-    .rank_entries   (rank_entries),
+    .fail_read_word (fail_read_word),
+    .fail_word      (fail_word),
+    .rank_read_index(rank_read_index),
+    .rank_entry     (rank_entry),
     .snapshot_start (snapshot_start),
     .history_overrun(history_overrun),
     .energy_drop    (energy_drop),
@@ -281,36 +301,40 @@ module hebden_das
   );
 
   das_cfg_bus u_cfg_bus (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .write_valid(cfg_write_valid),
-    .write_index(cfg_write_index),
-    .write_data (cfg_write_data),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata)
+    .clk         (core_clk),
+    .rst_n       (north_reset_n),
+    .write_valid (cfg_write_valid),
+    .write_index (cfg_write_index),
+    .write_data  (cfg_write_data),
+    .bist_request(bist_go),
+    .cfg_valid   (cfg_valid),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .bist_start  (bist_start)
   );
 
   das_bist_control u_bist (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (north_reset_n),
     .request         (bist_request),
     .extractor_enable(ctrl_enable),
     .history_busy    (history_busy),
-    .bist_start      (bist_start),
+    .start           (bist_go),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .busy            (bist_busy),
     .done            (bist_complete),
     .fail_any        (bist_fail_any),
-    .fail_bits       (bist_fail_bits),
+    .read_word       (fail_read_word),
+    .fail_word       (fail_word),
     .refused         (bist_refused)
   );
 
   // partitions, west to east
+
   das_partition u_part0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[0]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[79:0]),
@@ -323,7 +347,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[0]),
     .ro_cmd_energy(ro_cmd_energy[0]),
     .ro_cmd_slot  (ro_cmd_slot[5:0]),
-    .ro_flush     (ro_flush[0]),
     .ro_valid     (ro_valid[0]),
     .ro_ready     (ro_ready[0]),
     .ro_data      (ro_data[63:0]),
@@ -337,7 +360,7 @@ module hebden_das
     .cfg_wdata    (cfg_wdata[31:0]),
     .bist_start   (bist_start[0]),
     .bist_done    (bist_done[0]),
-    .bist_fail    (bist_fail[NMACRO-1:0]),
+    .bist_fail    (bist_fail[NMACRO*0 +: NMACRO]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[7:0]),
@@ -346,7 +369,7 @@ module hebden_das
 
   das_partition u_part1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[1]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[159:80]),
@@ -359,7 +382,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[1]),
     .ro_cmd_energy(ro_cmd_energy[1]),
     .ro_cmd_slot  (ro_cmd_slot[11:6]),
-    .ro_flush     (ro_flush[1]),
     .ro_valid     (ro_valid[1]),
     .ro_ready     (ro_ready[1]),
     .ro_data      (ro_data[127:64]),
@@ -382,7 +404,7 @@ module hebden_das
 
   das_partition u_part2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[2]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[239:160]),
@@ -395,7 +417,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[2]),
     .ro_cmd_energy(ro_cmd_energy[2]),
     .ro_cmd_slot  (ro_cmd_slot[17:12]),
-    .ro_flush     (ro_flush[2]),
     .ro_valid     (ro_valid[2]),
     .ro_ready     (ro_ready[2]),
     .ro_data      (ro_data[191:128]),
@@ -418,7 +439,7 @@ module hebden_das
 
   das_partition u_part3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[3]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[319:240]),
@@ -431,7 +452,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[3]),
     .ro_cmd_energy(ro_cmd_energy[3]),
     .ro_cmd_slot  (ro_cmd_slot[23:18]),
-    .ro_flush     (ro_flush[3]),
     .ro_valid     (ro_valid[3]),
     .ro_ready     (ro_ready[3]),
     .ro_data      (ro_data[255:192]),
@@ -454,7 +474,7 @@ module hebden_das
 
   das_partition u_part4 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[4]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[399:320]),
@@ -467,7 +487,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[4]),
     .ro_cmd_energy(ro_cmd_energy[4]),
     .ro_cmd_slot  (ro_cmd_slot[29:24]),
-    .ro_flush     (ro_flush[4]),
     .ro_valid     (ro_valid[4]),
     .ro_ready     (ro_ready[4]),
     .ro_data      (ro_data[319:256]),
@@ -490,7 +509,7 @@ module hebden_das
 
   das_partition u_part5 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (part_reset_n[5]),
     .pos_valid    (pos_valid),
     .pos_sop      (pos_sop),
     .pos_data     (pos_data[479:400]),
@@ -503,7 +522,6 @@ module hebden_das
     .ro_cmd_valid (ro_cmd_valid[5]),
     .ro_cmd_energy(ro_cmd_energy[5]),
     .ro_cmd_slot  (ro_cmd_slot[35:30]),
-    .ro_flush     (ro_flush[5]),
     .ro_valid     (ro_valid[5]),
     .ro_ready     (ro_ready[5]),
     .ro_data      (ro_data[383:320]),
