@@ -167,8 +167,8 @@ RC counter cleared in the cycle it counts   The clear wins; the count is lost.
 oldest unsent snapshot to fall 56 behind    complete snapshot and counts an
                                             overrun; a record in progress that
                                             falls 60 behind is cut short.
-a second energy record while one waits      The new record is dropped and
-in its partition                            counted in ENERGY_DROPS.
+a third energy record while two wait in     The new record is dropped and
+its partition                               counted in ENERGY_DROPS.
 a ranking record while one waits            The new record is dropped (RANK
                                             registers still update) and counted
                                             in RANK_DROPS.
@@ -226,16 +226,15 @@ act_valid       N      out    1      activity of an accepted position
 act_sop         N      out    1      first activity of a snapshot
 act_index       N      out    6      local index
 act_value       N      out    16     new activity
-ro_cmd_valid    N      in     1      start a readout command
-ro_cmd_energy   N      in     1      1: send the pending energy record;
+ro_cmd_valid    N      in     1      queue a readout command
+ro_cmd_energy   N      in     1      1: send the oldest held energy record;
                                      0: send the history of ro_cmd_slot
 ro_cmd_slot     N      in     6      snapshot slot (S mod 64)
-ro_flush        N      in     1      abandon the command and empty the FIFO
 ro_valid        N      out    1      readout word valid
 ro_ready        N      in     1      top takes the word
 ro_data         N      out    64     readout word
 ro_last         N      out    1      last word of the command
-en_pending      N      out    1      an energy record waits
+en_pending      N      out    1      a held energy record has no command yet
 en_drop         N      out    1      an energy record was dropped (pulse)
 hist_done       N      out    1      a snapshot's history is complete (pulse)
 hist_snap       N      out    16     its count S
@@ -251,8 +250,13 @@ scan_in         N      in     8      scan chain inputs
 scan_out        N      out    8      scan chain outputs
 ==============  =====  =====  =====  ============================================
 
-An energy command returns four words: word 0 is ``{S[15:0], 27'b0,
-e[4:0], 10'b0, index[5:0]}`` and words 1 to 3 hold the energies of bands 0
-to 11, four 16-bit energies a word from bit 0 up. A history command returns
-the 32 words of slot's snapshot in order of w. ``ro_last`` marks the final
-word of each.
+A partition holds two energy records and queues up to four commands, which
+it serves in order. The top never has more than four commands outstanding in
+a partition. A history command returns the 32 words of slot's snapshot in
+order of w. An energy command returns four words: word 0 is ``{S[15:0],
+27'b0, e[4:0], 10'b0, index[5:0]}`` and words 1 to 3 hold the energies of
+bands 0 to 11, four 16-bit energies a word from bit 0 up. ``ro_last`` marks
+the final word of each command. A word moves on a rising edge with
+``ro_valid`` and ``ro_ready`` high, and ``ro_valid`` and ``ro_data`` hold
+while ``ro_ready`` is low. An energy record that finds both places full is
+dropped and reported on ``en_drop``.

@@ -295,8 +295,9 @@ t+16   memories written; energy capture and exponent
 t+27   energy record complete (BANDS = 7)
 =====  ======================================================================
 
-The top adds a collection register (edge 11) and the ``pol_flag`` register
-(edge 12), so the flag latency, from the sampling edge of the position to the
+The top adds collection registers (edge 11), one between each three
+partitions' event pins and the flag, and the ``pol_flag`` register (edge 12),
+so the flag latency, from the sampling edge of the position to the
 first edge at which ``pol_flag`` is high, is 12 cycles. It may not exceed 15
 at RTL freeze, so that timing fixes can add stages, and the requirements bound
 it at 18. The band memories are read one cycle before the phase step leaves
@@ -382,11 +383,17 @@ Arbitration and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A record is sent whole, and the next one is chosen only at a record boundary,
-in this order: a pending ranking record, then pending energy records in
+in this order: a pending ranking record, then fetched energy records in
 round-robin order of lanes starting after the last lane served, then the
-oldest unsent complete snapshot's history. Each partition holds one energy
-record and the top one ranking record; a record that finds its buffer full is
-dropped and counted (ENERGY_DROPS, RANK_DROPS).
+fetched history record. Each partition delivers its words in the order of the
+top's commands, so energy and history records are fetched from the partitions
+before they are sent, in the order in which they will go. An energy record is
+fetched as soon as its partition holds it, and the oldest unsent complete
+snapshot's history when the record being sent has 14 beats left. An energy
+record that arrives after that fetch follows the history record, which then
+starts within about 16 cycles. Each partition holds two energy records and
+the top one ranking record. A record that finds its buffer full is dropped and
+counted (ENERGY_DROPS, RANK_DROPS).
 
 History is sent in order of S. Snapshots that never completed (cut short)
 are passed over. When the newest complete snapshot is 56 or more ahead of
@@ -394,25 +401,28 @@ the next one to send, the stream skips to the newest and counts one overrun
 (HIST_OVERRUNS). When the snapshot being sent falls 60 behind the newest
 complete one, the record is cut short, which the receiver sees as an
 ``rd_sop`` before the record's length, and the skip follows. The top alone
-decides a skip: it flushes all six lanes and starts them on one snapshot.
+decides a skip. The words of a record cut short, and of a history record
+fetched before the skip, are still read from the partitions and dropped, so
+that all six lanes start on one snapshot.
 
 Ranking
 ~~~~~~~
 
 Each partition sends ``{act_index, act_value}`` for every accepted position,
 with ``act_sop`` on the first of a snapshot. The top keeps a sorted list of
-the 16 highest activities of each lane; the list closes after index 63 or at
-the next ``act_sop``. Within 16 cycles of closing, the six lists are merged
-into the global top 16, published in the RANK registers and, with
-CTRL.rank_en, as a ranking record. Equal activities rank the lower global
-position first. Fewer than 16 positions leave the later entries invalid
-(all zero).
+the 16 highest activities of each three lanes (``u_part0`` to ``u_part2`` and
+``u_part3`` to ``u_part5``), which insert the three positions of a cycle
+together. The lists close after index 63 or at the next ``act_sop``. Within 20
+cycles of closing, the two lists are merged into the global top 16, published
+in the RANK registers and, with CTRL.rank_en, as a ranking record. Equal
+activities rank the lower global position first. Fewer than 16 positions leave
+the later entries invalid (all zero).
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
 
 The top ORs the six partitions' events. ``pol_flag`` is high from the cycle
-after the collection register holds an event until FLAG_WIDTH cycles after the
+after a collection register holds an event until FLAG_WIDTH cycles after the
 last event (at least one cycle). The first event after the sticky status is
 cleared records its global position (lowest lane first within a cycle). A
 clear that meets a new event in the same cycle leaves the status set with the
@@ -452,6 +462,13 @@ synchronizer, released synchronously, and bypassed while ``test_mode`` is
 high. Everywhere else resets are synchronous, because no ASAP7 scan flop has
 an asynchronous reset. Datapath registers have no reset; valid bits and
 control do.
+
+The synchronized core reset goes straight to the readout and ``pol_flag`` pin
+registers, so that both pins are low from the first cycle of a reset. It
+reaches the south units (snapshot input, register file, flag collection)
+through one register, and the north units and every partition through two, the
+second beside the unit or inside the partition. The units therefore share at
+least 13 of the 16 cycles of the shortest reset.
 
 Full scan covers every flop but the synchronizers. Each partition has 8
 chains wired straight to top pins; the top has 8 ``core_clk`` chains and one
@@ -512,9 +529,33 @@ At SS, 0.63 V, 100 C a stage has 709 ps less 21 ps uncertainty, 5% derate,
 clock-to-output and setup, about 570 ps. Macros have typical views only and
 carry a 10% derate, and their clock-to-output is about 240 ps, so every macro
 output is registered before any logic. Each partition port is registered
-inside, with 40% of the period for the path outside on each side. The top's
-distribution and readout paths across up to 350 um of channel have one
-register stage each.
+inside, with 40% of the period for the path outside on each side. Buffered
+wire in the channels costs about 1 ps per um, so no top path between
+registers crosses more than about 250 um. The top's long paths have these
+registers:
+
+==========================  ==================================================
+path                        registers
+==========================  ==================================================
+snapshot data               at the pins, and near each partition
+readout lane, words         beside the partition's north pins, and on the way
+                            for ``u_part0`` and ``u_part1``; ``u_part3`` and
+                            ``u_part4`` write the merge's buffer directly
+readout lane, commands      at the merge, and near the pins of ``u_part0``
+                            and ``u_part1``
+readout beat                at the merge, halfway down, and five entries at
+                            the ``rd_*`` pins, which return a credit for each
+                            beat that leaves
+ranking                     beside each partition's pins, at each list, and
+                            three places a list at the merge
+flag events                 between each three partitions and the flag
+configuration and BIST      in the vertical channel, at a hub in the north
+start                       channel, and between each two partitions
+BIST status                 between each two partitions, and at the control
+register reads              at the unit that holds the value, and at the
+                            register file
+core reset                  one or two, as in Clocks, resets and test
+==========================  ==================================================
 
 The clock's insertion delay is bounded as well, because the output budgets
 count from the ``core_clk`` pin. ``pol_flag`` must be valid 709 - 21 - 390 =
