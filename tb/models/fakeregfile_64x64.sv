@@ -26,17 +26,33 @@ module fakeregfile_64x64 (
     return key;
   endfunction
 
+  // each level of part in order, with any levels between them
   function automatic bit path_contains(string path, string part);
     string path_key;
-    string part_key;
+    string level_key;
+    int from;
+    int level_start;
+    bit found;
     path_key = name_key(path);
-    part_key = name_key(part);
-    for (int start = 0; start + part_key.len() <= path_key.len(); start++) begin
-      if (path_key.substr(start, start + part_key.len() - 1) == part_key) begin
-        return 1'b1;
+    from = 0;
+    level_start = 0;
+    for (int index = 0; index <= part.len(); index++) begin
+      if (index == part.len() || part[index] == ".") begin
+        level_key = name_key(part.substr(level_start, index - 1));
+        found = 1'b0;
+        for (int start = from; start + level_key.len() <= path_key.len(); start++) begin
+          if (!found && path_key.substr(start, start + level_key.len() - 1) == level_key) begin
+            found = 1'b1;
+            from = start + level_key.len();
+          end
+        end
+        if (!found) begin
+          return 1'b0;
+        end
+        level_start = index + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // stuck-at fault by plusarg
