@@ -18,9 +18,9 @@ clean:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-equiv
 
-ci: ci-function ci-flow ci-early check-floorplan equiv
+ci: ci-function ci-flow ci-early check-floorplan ci-equiv
 
 ci-function:
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(PARTITION)_function
@@ -36,3 +36,9 @@ ci-flow: place views
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
+
+# An unproved level may land only while signoff/pending lists it, and a
+# listed level that proves fails, so that its row is removed.
+ci-equiv: equiv-$(PARTITION)
+	if $(MAKE) equiv-$(TOP); then ! grep -q '^equiv_$(TOP) ' signoff/pending; \
+	else grep -q '^equiv_$(TOP) ' signoff/pending; fi
