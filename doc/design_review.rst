@@ -10,7 +10,11 @@ second reading of the plan, and the sections named in the table are those of
 the Hebden-DAS specification unless the Hebden-DAS interface is named. A row
 is closed when the run that covers it passes: the testbench runs passed on
 both levels at commit c9ca453 (sign-off's bench check), and the synthesis
-counts are those of runs/synth_first.rst.
+counts are those of runs/synth_first.rst. The top's readout, ranking and
+register paths were restructured after the first placement (two energy
+records and a command queue in each partition, fewer top buffers, a register
+at each end of every long path); that change has not had a review of its
+own yet, and the bench runs named here passed on it.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +196,7 @@ counts are those of runs/synth_first.rst.
        time, about 9,900 bits.
      - high
      - History is sent as one record per snapshot (49 beats). Records are
-       chosen at record boundaries, each partition buffers one energy record
+       chosen at record boundaries, each partition holds two energy records
        and the top one ranking record, and a record that finds its buffer full
        is dropped and counted (section Arbitration and overrun).
      - ``+test=workload`` and ``+test=virus`` expect no drops with
@@ -215,9 +219,10 @@ counts are those of runs/synth_first.rst.
        overrun a snapshot apart resumed on different banks, and one record
        joined words of two snapshots.
      - medium
-     - The top alone decides a skip. It flushes all six lanes and starts them
-       on one snapshot through the partition ports ``ro_cmd_valid``,
-       ``ro_cmd_slot`` and ``ro_flush`` (section Arbitration and overrun, and
+     - The top alone decides a skip and starts all six lanes on one snapshot
+       through the partition ports ``ro_cmd_valid`` and ``ro_cmd_slot``. Words
+       of a record cut short are still read from the lanes and dropped, so
+       that every lane stays in step (section Arbitration and overrun, and
        the Hebden-DAS interface, section Partition ports).
      - ``+test=pauses``
      - closed: the run passes
