@@ -14,7 +14,9 @@ counts are those of runs/synth_first.rst. The top's readout, ranking and
 register paths were restructured after the first placement (two energy
 records and a command queue in each partition, fewer top buffers, a register
 at each end of every long path); that change has not had a review of its
-own yet, and the bench runs named here passed on it.
+own yet, and the bench runs named here passed on it. Rows 18 to 24 come from
+a reading of the restructured specification and interface by a reviewer who
+had no part in them, and are open.
 
 .. list-table::
    :header-rows: 1
@@ -239,4 +241,86 @@ own yet, and the bench runs named here passed on it.
        any leaf) are set before a partition is hardened, shared between the
        partition's tree and the top's, and checked with a trial tree.
      - The top's clock tree run and sign-off timing, neither run yet.
+     - open
+   * - 18
+     - A backlog of 8 snapshots or more cannot drain. Snapshots X and X+8
+       share bank X mod 8, and while X is read during the writes of X+8 a
+       lane gets at most half a word a cycle, against the two words every
+       three beats that a record needs. The record stretches to about 57
+       to 64 beats, so with energy and ranking beats the stream needs 64
+       or more cycles a snapshot, and the lag settles near 8 until a
+       skip.
+     - medium
+     - Proposed: spread each snapshot over all banks (bank (S[2:0] +
+       w[2:0]) mod 8), so that a read meets the written bank one time in
+       eight.
+     - A bench run that builds a backlog of 20 snapshots and checks that
+       it drains; not written yet.
+     - open
+   * - 19
+     - History still unsent when CTRL.enable is cleared and set again is
+       not specified. The partitions restart S at 0, so the newest-minus-
+       next count goes negative (65526 in 16 bits) and forces a skip and
+       an overrun, or headers step back from 20 to 0 and a new snapshot
+       overwrites an unsent slot.
+     - medium
+     - Proposed: discard the readout's history state when enable rises,
+       or refuse the enable while history is pending, and add the case to
+       the interface's table of requests that meet.
+     - Not written yet.
+     - open
+   * - 20
+     - Registered ready inputs can take a beat twice. If ``rd_ready`` is
+       registered at the pin, the output register learns of a transfer
+       one edge late and shows the same beat again; ``ro_ready`` between
+       the lanes and the merge has the same risk, and the five-entry pin
+       buffer has no margin over a five-cycle credit loop.
+     - medium
+     - Proposed: ``rd_ready`` drives the pin register's enables directly
+       (as the RTL does), the lane link is specified as credit-based with
+       skid space of at least its round trip, and the pin buffer holds
+       seven.
+     - The bench's readout hold check passes; the credit margin is not
+       tested.
+     - open
+   * - 21
+     - ``pos_valid`` and ``pos_sop`` go from one pin register straight to
+       all six partitions, whose pins are up to 577 um apart, so one is
+       at least 288 um away (about 338 ps with clock-to-output), above
+       the 40% budget outside a partition port.
+     - medium
+     - Proposed: a control register near each partition beside the data
+       register, which makes the flag latency 13 (bound 15).
+     - The top's placement timing (runs/), which still misses setup.
+     - open
+   * - 22
+     - The register read path spans the die: RANK, the drop counters and
+       the BIST status lie in the north channel, the register file in the
+       south, 273 um or more apart with no register listed between.
+     - low
+     - Proposed: a register each way in a vertical channel, within the
+       eight-cycle read, or a multicycle exception with its reason (data
+       held through the handshake).
+     - The top's placement timing (runs/).
+     - open
+   * - 23
+     - RANK0 to RANK15 cannot be read as one set: sixteen handshakes take
+       about 450 core cycles, in which about seven rankings are
+       published, and nothing shows a torn set.
+     - low
+     - Proposed: a read of RANK0 latches RANK1 to RANK15 with the
+       snapshot count.
+     - Not written yet.
+     - open
+   * - 24
+     - Two statements are ambiguous: a synchronous reset lets
+       ``rd_valid`` stay high until the first edge after ``core_rst_n``
+       falls, and the history fetch rule (when the current record has 14
+       beats left) never fires while the stream is idle or sends short
+       records.
+     - low
+     - Proposed: the reset takes effect at that first edge, and a fetch
+       also starts at once when no long record is in progress.
+     - The bench's reset and pause runs pass; the wording is not fixed
+       yet.
      - open
