@@ -6,20 +6,23 @@ the slow corner (SS) unless a fast one (FF) is named, in ps; overflow is the
 global router's, in tracks; DRC is the router's violation count; area is the
 utilization of the level's core, cells and macros included.
 
-=========================  =========  =============  ============  ========  ==========  =========  =========  =====  ======
-record                     commit     level          stage         WNS       TNS         hold       overflow   DRC    area
-=========================  =========  =============  ============  ========  ==========  =========  =========  =====  ======
-synth_first                152cceb    das_partition  synthesis     +17 (1)   0           not run    not run    -      (2)
-synth_first                152cceb    hebden_das     synthesis     +2 (1)    0           not run    not run    -      (2)
-das_partition_place        af4ec8e    das_partition  placement     0         0           not run    6 (3)      -      61.5%
-hebden_das_place           f7bd53c    hebden_das     placement     -1,044    -438,255    not run    240,827    -      (4)
-das_partition_route        f7824ac    das_partition  GDS           +9.7      0           +6.7 FF    0          0      64.1%
-=========================  =========  =============  ============  ========  ==========  =========  =========  =====  ======
+===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
+record                       commit   level          stage      WNS      TNS       hold     overflow    DRC    area
+===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
+synth_first                  152cceb  das_partition  synthesis  +17 (1)  0         not run  not run     -      (2)
+synth_first                  152cceb  hebden_das     synthesis  +2 (1)   0         not run  not run     -      (2)
+das_partition_place          af4ec8e  das_partition  placement  0        0         not run  6 (3)       -      61.5%
+hebden_das_place             f7bd53c  hebden_das     placement  -1,044   -438,255  not run  240,827     -      (4)
+das_partition_route          f7824ac  das_partition  GDS        +9.7     0         +6.7 FF  0           0      64.1%
+das_partition_signoff_first  c9ca453  das_partition  sign-off   +14.1    0         +2.9 FF  0           0      63.9%
+hebden_das_place_slim        2e331b4  hebden_das     placement  -607     -75,254   not run  56,245 (5)  -      (4)
+===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
 um2 in the partition and 6,088 um2 in the top, before scan. (3) A trial global
 route, on six edges of the datapath column. (4) The top's cells fill 47% of
-the channel rows.
+the channel rows in the first placement. (5) A trial global route on the same
+RTL, outside the CI run.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
