@@ -137,7 +137,8 @@ Polarization change
 
 ``d = L(Pc) + L(Pp) - L2`` is computed signed (15 bits and sign). The exact
 value is never negative, but the table approximation is, by up to the error
-bounds above (an unchanged matrix with xx = yy = 300 gives -0.125 in log2).
+bounds above (an unchanged matrix with xx = yy = 300 and the other entries
+zero gives d = -2).
 The clamped change ``dc`` (16 bits unsigned) is
 
 * 0 when ``L(Pc) < PWR_FLOOR`` or ``L(Pp) < PWR_FLOOR``;
@@ -256,7 +257,9 @@ the 64-bit word ``{step(2w+1), step(2w)}``, written to history bank
 ``S[2:0]`` at address ``{S[5:3], w}`` when position 2w+1 is written. Eight
 banks of 256 words therefore hold the last 64 snapshots, and snapshot S is
 overwritten by snapshot S+64. Consecutive snapshots lie in different banks,
-so the readout of one snapshot never waits for the writes of the next. A pair that misses a position writes the word
+so the readout of one snapshot does not wait for the writes of the next. A
+readout that has fallen eight or more snapshots behind shares its bank with
+the writes and gets half the read rate. A pair that misses a position writes the word
 with the missing half as zero. The write of pair 31 completes the snapshot
 and pulses ``hist_done`` with ``hist_snap = S``.
 
