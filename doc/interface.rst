@@ -126,6 +126,7 @@ address  name            access  reset       fields
 RC counters clear when written (any data). Fail bit NF p + m is macro m of
 partition p (numbering in the specification's Memories section), with
 NF = BANDS + 10 macros a partition: 102 fail bits at BANDS = 7, the rest 0.
+The four registers hold 128 fail bits, enough for BANDS up to 11.
 
 Partition configuration (PCFG, index a):
 
