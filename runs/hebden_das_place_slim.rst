@@ -34,7 +34,10 @@ trial global-route overflow (tracks)       240,827       56,245
 
 The slimmed figures of WNS and TNS are those of the CI run at commit
 2e331b4; the overflow is that of a trial global route on the same RTL.
-Placed WNS varied from -141 to -374 ps without the scan-port paths over
+In the same CI run the floorplan check passed every item, the cell density
+under the snapshot span included (22.9% against at most 30%), so its pending
+row was removed. Placed WNS varied from -141 to -374 ps without the scan-port
+paths over
 placements that differed only by small logic changes, so single runs are not
 a good measure of a change.
 
