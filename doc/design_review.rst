@@ -236,10 +236,11 @@ had no part in them, and are open.
        inputs, whose minimum input delay is 0, also need hold delay to match
        the latency.
      - high
-     - Proposed, and open until the clock trees are built. Latency limits
-       from the ``core_clk`` pin (about 210 ps at port registers and 330 ps at
-       any leaf) are set before a partition is hardened, shared between the
-       partition's tree and the top's, and checked with a trial tree.
+     - The premise does not hold at sign-off, which counts port budgets
+       from the mean clock arrival at the port registers, not from the pin.
+       The trees are held to skew instead: port registers within 30 ps of
+       their mean, 60 ps inside a partition and 120 ps across a partition's
+       edge (specification, section Timing budget).
      - The top's clock tree run and sign-off timing, neither run yet.
      - open
    * - 18
@@ -251,9 +252,9 @@ had no part in them, and are open.
        or more cycles a snapshot, and the lag settles near 8 until a
        skip.
      - medium
-     - Proposed: spread each snapshot over all banks (bank (S[2:0] +
-       w[2:0]) mod 8), so that a read meets the written bank one time in
-       eight.
+     - Each snapshot is spread over all banks (bank (S[2:0] + w[2:0])
+       mod 8), so that a read meets the written bank about one time in
+       eight (specification, section History).
      - A bench run that builds a backlog of 20 snapshots and checks that
        it drains; not written yet.
      - open
@@ -264,9 +265,9 @@ had no part in them, and are open.
        an overrun, or headers step back from 20 to 0 and a new snapshot
        overwrites an unsent slot.
      - medium
-     - Proposed: discard the readout's history state when enable rises,
-       or refuse the enable while history is pending, and add the case to
-       the interface's table of requests that meet.
+     - An enable while history is pending is refused and sets
+       STATUS.enable_refused (specification, section Arbitration and
+       overrun; interface, Requests that meet).
      - Not written yet.
      - open
    * - 20
@@ -276,10 +277,10 @@ had no part in them, and are open.
        the lanes and the merge has the same risk, and the five-entry pin
        buffer has no margin over a five-cycle credit loop.
      - medium
-     - Proposed: ``rd_ready`` drives the pin register's enables directly
-       (as the RTL does), the lane link is specified as credit-based with
-       skid space of at least its round trip, and the pin buffer holds
-       seven.
+     - ``rd_ready`` drives the pin register directly, every link across
+       a channel runs on credits with buffer space for its round trip, and
+       the pin buffer holds seven beats (specification, section Record
+       types).
      - The bench's readout hold check passes; the credit margin is not
        tested.
      - open
@@ -289,8 +290,9 @@ had no part in them, and are open.
        at least 288 um away (about 338 ps with clock-to-output), above
        the 40% budget outside a partition port.
      - medium
-     - Proposed: a control register near each partition beside the data
-       register, which makes the flag latency 13 (bound 15).
+     - A control register near each partition beside the data register;
+       the flag latency becomes 13 (bound 15; specification, section
+       Pipeline).
      - The top's placement timing (runs/), which still misses setup.
      - open
    * - 22
@@ -298,9 +300,8 @@ had no part in them, and are open.
        the BIST status lie in the north channel, the register file in the
        south, 273 um or more apart with no register listed between.
      - low
-     - Proposed: a register each way in a vertical channel, within the
-       eight-cycle read, or a multicycle exception with its reason (data
-       held through the handshake).
+     - A register each way in a vertical channel (specification, section
+       Timing budget).
      - The top's placement timing (runs/).
      - open
    * - 23
@@ -308,8 +309,9 @@ had no part in them, and are open.
        about 450 core cycles, in which about seven rankings are
        published, and nothing shows a torn set.
      - low
-     - Proposed: a read of RANK0 latches RANK1 to RANK15 with the
-       snapshot count.
+     - A read of RANK0 holds RANK1 to RANK15 and the ranking's snapshot
+       count (RANK_SNAP) for the reads that follow (interface,
+       Registers).
      - Not written yet.
      - open
    * - 24
@@ -319,8 +321,10 @@ had no part in them, and are open.
        beats left) never fires while the stream is idle or sends short
        records.
      - low
-     - Proposed: the reset takes effect at that first edge, and a fetch
-       also starts at once when no long record is in progress.
+     - The reset takes effect at that first edge, and a fetch starts at
+       once while no history record is being sent or fetched
+       (interface, Readout; specification, section Arbitration and
+       overrun).
      - The bench's reset and pause runs pass; the wording is not fixed
        yet.
      - open

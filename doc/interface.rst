@@ -57,8 +57,8 @@ Readout
 
 A beat transfers on a rising edge with ``rd_valid`` and ``rd_ready`` high.
 While ``rd_valid`` is high and ``rd_ready`` low, ``rd_valid``, ``rd_sop`` and
-``rd_data`` hold. ``rd_valid`` stays low during a core reset and for at least
-one cycle after it. ``rd_ready`` may change in any cycle. A record cut short by
+``rd_data`` hold. ``rd_valid`` is low from the first ``core_clk`` edge after
+``core_rst_n`` falls until at least one cycle after the reset ends. ``rd_ready`` may change in any cycle. A record cut short by
 a reset or a skip ends at the next ``rd_sop``.
 
 Register port
@@ -80,9 +80,10 @@ reset. A request is not acknowledged while ``reg_rst_n`` is low, and
 Polarization flag
 ~~~~~~~~~~~~~~~~~
 
-``pol_flag`` is high from 12 cycles (at most 15) after the input register
+``pol_flag`` is high from 13 cycles (at most 15) after the input register
 samples a position that raises an event until FLAG_WIDTH cycles after the last
-event. It is low during a core reset.
+event. It is low from the first ``core_clk`` edge after ``core_rst_n`` falls
+until the reset ends.
 
 Registers
 ---------
@@ -116,6 +117,8 @@ address  name            access  reset       fields
 0x002C   ENERGY_DROPS    RC      0           [15:0] saturating count
 0x0030   RANK_DROPS      RC      0           [15:0] saturating count
 0x0034   SNAP_COUNT      RO      0           [15:0] snapshots accepted
+0x0038   RANK_SNAP       RO      0           [15:0] snapshot count S of the
+                                             ranking held for RANK1-RANK15
 0x0040   RANK0-RANK15    RO      0           [27:0] ranking entry i at
                                              0x0040 + 4i
 0x0100   PCFG            RW      per table   partition configuration at
@@ -123,7 +126,11 @@ address  name            access  reset       fields
                                              partitions
 =======  ==============  ======  ==========  ===================================
 
-RC counters clear when written (any data). Fail bit NF p + m is macro m of
+RC counters clear when written (any data). A read of RANK0 returns the
+newest ranking's first entry and copies its other 15 entries and its snapshot
+count into a held set, which reads of RANK1 to RANK15 and RANK_SNAP return
+until the next read of RANK0. Reading RANK0 first therefore gives one whole
+ranking, however many rankings are published during the reads. Fail bit NF p + m is macro m of
 partition p (numbering in the specification's Memories section), with
 NF = BANDS + 10 macros a partition: 102 fail bits at BANDS = 7, the rest 0.
 The four registers hold 128 fail bits, enough for BANDS up to 11.
@@ -158,6 +165,10 @@ register write during traffic               Takes effect in every partition
                                             value (order free).
 CTRL.enable set while BIST runs             Refused: enable stays clear and
                                             STATUS.enable_refused is set.
+CTRL.enable set while the readout holds     Refused: enable stays clear and
+a pending or unfinished history record      STATUS.enable_refused is set.
+                                            Clearing CTRL.enable lets the
+                                            stream drain.
 BIST start while enabled, or with a         Refused: STATUS.bist_refused is
 pending or unfinished history record        set, BIST does not run.
 BIST start while BIST runs                  Ignored; the running test goes on.
@@ -218,9 +229,9 @@ port            edge   dir    width  function
 ==============  =====  =====  =====  ============================================
 core_clk        S      in     1      core clock
 core_rst_n      S      in     1      core reset, synchronized at the top
-pos_valid       S      in     1      a position next cycle
+pos_valid       S      in     1      a position in this cycle
 pos_sop         S      in     1      that position starts a snapshot
-pos_data        S      in     80     position word, one cycle after pos_valid
+pos_data        S      in     80     position word, with pos_valid
 evt_valid       S      out    1      a transient event
 evt_index       S      out    6      its local index
 act_valid       N      out    1      activity of an accepted position

@@ -253,30 +253,33 @@ History
 ~~~~~~~
 
 When CTRL.hist_en is set, the step words of local positions 2w and 2w+1 form
-the 64-bit word ``{step(2w+1), step(2w)}``, written to history bank
-``S[2:0]`` at address ``{S[5:3], w}`` when position 2w+1 is written. Eight
-banks of 256 words therefore hold the last 64 snapshots, and snapshot S is
-overwritten by snapshot S+64. Consecutive snapshots lie in different banks,
-so the readout of one snapshot does not wait for the writes of the next. A
-readout that has fallen eight or more snapshots behind shares its bank with
-the writes and gets half the read rate. A pair that misses a position writes the word
-with the missing half as zero. The write of pair 31 completes the snapshot
-and pulses ``hist_done`` with ``hist_snap = S``.
+the 64-bit word ``{step(2w+1), step(2w)}``, written when position 2w+1 is
+written to history bank ``(S[2:0] + w[2:0]) mod 8`` at address
+``{S[5:3], w}``. Eight banks of 256 words therefore hold the last 64
+snapshots, and snapshot S is overwritten by snapshot S+64. Each snapshot is
+spread over all eight banks, four words in each, so a readout of any older
+snapshot meets the bank being written in about one read of eight, whatever
+its lag. A write takes every second cycle at most, so a readout keeps more
+than 90% of the read slots against the two words every three beats that a
+record needs, and a backlog drains at any lag. A pair that misses a position
+writes the word with the missing half as zero. The write of pair 31 completes
+the snapshot and pulses ``hist_done`` with ``hist_snap = S``.
 
 Pipeline
 --------
 
 Cycle 0 is the cycle in which the top's input register samples a position.
-The top sends ``pos_valid`` and ``pos_sop`` from that register straight to
-the partitions, which register them at edge 1 (t below), and ``pos_data``
-through one register near each partition, so that the data is registered at
-edge 2.
+The top sends ``pos_valid``, ``pos_sop`` and ``pos_data`` through one
+register near each partition, because the partitions' pins lie up to 577 um
+apart. The partitions register all three at edge 2 (t below) and the
+position word once more at t+1, so that control leads the data by a cycle
+inside the partition.
 
 =====  ======================================================================
 edge   step in the partition
 =====  ======================================================================
-t      ``pos_valid``, ``pos_sop`` port registers
-t+1    ``pos_data`` port register; accept, index, prime, arrival maps;
+t      ``pos_valid``, ``pos_sop`` and ``pos_data`` port registers
+t+1    position word registered; accept, index, prime, arrival maps;
        statistics read address sampled
 t+2    statistics read data registered; statistics word 0 written
 t+3    16 products and 16 squares
@@ -298,10 +301,10 @@ t+16   memories written; energy capture and exponent
 t+27   energy record complete (BANDS = 7)
 =====  ======================================================================
 
-The top adds collection registers (edge 11), one between each three
-partitions' event pins and the flag, and the ``pol_flag`` register (edge 12),
+The top adds collection registers (edge 12), one between each three
+partitions' event pins and the flag, and the ``pol_flag`` register (edge 13),
 so the flag latency, from the sampling edge of the position to the
-first edge at which ``pol_flag`` is high, is 12 cycles. It may not exceed 15
+first edge at which ``pol_flag`` is high, is 13 cycles. It may not exceed 15
 at RTL freeze, so that timing fixes can add stages, and the requirements bound
 it at 18. The band memories are read one cycle before the phase step leaves
 the CORDIC, so their states are not carried down the pipeline. Read to
@@ -326,8 +329,8 @@ macro           kit cell             contents
 stats 0         fakeregfile_64x64    [63:0] of the statistics word
 stats 1         fakeregfile_64x64    [127:64] of the statistics word
 band k          fakeregfile_64x64    {s1[31:0], s2[31:0]} of band k
-history 0-7     fakeram_256x64       packed step words, 8 snapshots a bank
-                                     (bank S[2:0])
+history 0-7     fakeram_256x64       packed step words, four of each
+                                     snapshot a bank (bank (S + w) mod 8)
 ==============  ===================  =========================================
 
 The statistics word is ``{flags[15:0], b[15:0], a[15:0], matrix[79:0]}``,
@@ -382,6 +385,14 @@ needs no buffering beyond the lanes' own. Per snapshot (64 cycles) the
 stream carries at most 49 history beats, 6 energy beats and 2 ranking beats,
 57 of 64.
 
+Every link of the stream that crosses a channel runs on credits: the sender
+counts the words it has sent and not yet seen leave the receiver's buffer,
+and sends only into free space, so no ready signal is registered on its way
+back and no word can be taken twice. Each receiver's buffer covers the round
+trip of its credits. The beat buffer at the ``rd_*`` pins holds seven beats,
+two more than the five cycles of its credit loop, and ``rd_ready`` moves its
+output register directly.
+
 Arbitration and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -391,8 +402,9 @@ round-robin order of lanes starting after the last lane served, then the
 fetched history record. Each partition delivers its words in the order of the
 top's commands, so energy and history records are fetched from the partitions
 before they are sent, in the order in which they will go. An energy record is
-fetched as soon as its partition holds it, and the oldest unsent complete
-snapshot's history when the record being sent has 14 beats left. An energy
+fetched as soon as its partition holds it. The oldest unsent complete
+snapshot's history is fetched when the history record being sent has 14 beats
+left, and at once while no history record is being sent or fetched. An energy
 record that arrives after that fetch follows the history record, which then
 starts within about 16 cycles. Each partition holds two energy records and
 the top one ranking record. A record that finds its buffer full is dropped and
@@ -407,6 +419,15 @@ complete one, the record is cut short, which the receiver sees as an
 decides a skip. The words of a record cut short, and of a history record
 fetched before the skip, are still read from the partitions and dropped, so
 that all six lanes start on one snapshot.
+
+Clearing CTRL.enable stops the intake at once. A snapshot in progress is then
+cut short, and the readout goes on sending the complete snapshots it holds.
+Setting CTRL.enable restarts every partition's snapshot count at 0, which
+would make unsent slots look newer than the new snapshots and let those
+overwrite them. A write that sets CTRL.enable while the readout holds a
+pending or unfinished history record is therefore refused (enable stays
+clear) and sets STATUS.enable_refused. Software waits for the stream to
+drain, or resets the core.
 
 Ranking
 ~~~~~~~
@@ -450,7 +471,8 @@ the run ends when the 256-word banks finish. BIST starts only while
 CTRL.enable is clear and the readout holds no pending or unfinished history
 record; any other start is refused and sets STATUS.bist_refused. A write that
 sets CTRL.enable while BIST runs is refused (enable stays clear) and sets
-STATUS.enable_refused. BIST leaves the memories' contents undefined; the
+STATUS.enable_refused, as is one while history is still unsent (section
+Arbitration and overrun). BIST leaves the memories' contents undefined; the
 first snapshot after BIST, reset or enable only primes, and each position's
 first energy record waits for its first full block.
 
@@ -540,13 +562,13 @@ registers:
 ==========================  ==================================================
 path                        registers
 ==========================  ==================================================
-snapshot data               at the pins, and near each partition
+snapshot data and control   at the pins, and near each partition
 readout lane, words         beside the partition's north pins, and on the way
                             for ``u_part0`` and ``u_part1``; ``u_part3`` and
                             ``u_part4`` write the merge's buffer directly
 readout lane, commands      at the merge, and near the pins of ``u_part0``
                             and ``u_part1``
-readout beat                at the merge, halfway down, and five entries at
+readout beat                at the merge, halfway down, and seven entries at
                             the ``rd_*`` pins, which return a credit for each
                             beat that leaves
 ranking                     beside each partition's pins, at each list, and
@@ -555,24 +577,24 @@ flag events                 between each three partitions and the flag
 configuration and BIST      in the vertical channel, at a hub in the north
 start                       channel, and between each two partitions
 BIST status                 between each two partitions, and at the control
-register reads              at the unit that holds the value, and at the
-                            register file
+register reads              at the unit that holds the value, in a vertical
+                            channel on the way south, and at the register
+                            file
 core reset                  one or two, as in Clocks, resets and test
 ==========================  ==================================================
 
-The clock's insertion delay is bounded as well, because the output budgets
-count from the ``core_clk`` pin. ``pol_flag`` must be valid 709 - 21 - 390 =
-298 ps after the pin's edge at SS, so its register, with about 80 ps of
-clock-to-output and output buffer, must be clocked within about 210 ps of the
-pin. The partitions' registers may lie up to 120 ps later (the skew limit
-across the hierarchy), so no leaf may be clocked later than about 330 ps. The
-two limits are shared between the top's tree and each partition's tree: the
-top's trunk to the partition's clock pin and the partition's own insertion
-delay add up to at most 330 ps at any partition leaf, and the top's port
-registers see at most 210 ps. The 482 snapshot inputs, with a minimum input
-delay of 0, need hold delay of the same order as that latency, in the south
-channel that is kept sparse. These limits are checked on the first trial
-tree of each level and by sign-off's timing of the port budgets.
+Port budgets count from the mean clock arrival at the registers on port
+paths, and those registers must lie within 30 ps of that mean, so the
+insertion delay from the ``core_clk`` pin does not enter a port budget. What
+the trees must meet is skew: 60 ps inside a partition and 120 ps between
+registers that exchange data across a partition's edge. Each partition's
+port registers are clocked about 240 to 280 ps after its clock pin, so the
+top clocks its own registers beside a partition, such as the position and
+readout registers, near the same arrival, and its pin registers at their own
+mean. The pipeline registers between the pins and the partitions take up the
+difference in steps of at most the skew limit. With the pin registers at
+their mean arrival, the 482 snapshot inputs, whose minimum input delay is 0,
+need only a few picoseconds of hold delay.
 
 Power
 ~~~~~
