@@ -77,9 +77,9 @@ module das_capture (
     held_pair <= index[5:1];
   end
 
-  // history word, bank S[2:0], address {S[5:3], w}
+  // history word w, bank S + w modulo 8, address {S[5:3], w}
   always_ff @(posedge write_clk) begin
-    wr_bank <= snapshot[2:0];
+    wr_bank <= snapshot[2:0] + pair[2:0];
     wr_addr <= {snapshot[5:3], pair};
     wr_data <= odd ? {phase, change, held_step} : {32'd0, held_step};
     hist_snap <= snapshot;

@@ -10,6 +10,10 @@ module das_history (
   input  logic [2:0]     rd_bank,
   input  logic [7:0]     rd_addr,
   output logic           rd_grant,
+  input  logic           rd_next_req,
+  input  logic [2:0]     rd_next_bank,
+  input  logic [7:0]     rd_next_addr,
+  output logic           rd_next_grant,
   output logic           rd_valid,
   output logic [63:0]    rd_data,
   input  logic           bist_mode,
@@ -28,6 +32,7 @@ module das_history (
   logic [63:0] write_data;
   logic        write_data_clk;
 
+  logic        write_hit;
   logic        read_issue;
   logic [2:0]  read_bank;
   logic [7:0]  read_address;
@@ -46,8 +51,12 @@ module das_history (
   logic [63:0]      bank_rdata [BANKS];
   logic [63:0]      captured [BANKS];
 
-  // a write always wins
-  assign rd_grant = rd_req && !bist_mode && !(wr_valid && wr_bank == rd_bank);
+  // A write always wins. The next word lies in another bank, so it takes the
+  // slot that the write denied. In order alone, a read that meets the write
+  // follows it from bank to bank at one word in two cycles.
+  assign write_hit = wr_valid && wr_bank == rd_bank;
+  assign rd_grant = rd_req && !bist_mode && !write_hit;
+  assign rd_next_grant = rd_req && rd_next_req && !bist_mode && write_hit && wr_bank != rd_next_bank;
 
   // request registers
   always_ff @(posedge clk) begin
@@ -57,15 +66,15 @@ module das_history (
     end
     else begin
       write_valid <= wr_valid;
-      read_issue <= rd_grant;
+      read_issue <= rd_grant || rd_next_grant;
     end
   end
 
   always_ff @(posedge clk) begin
     write_bank <= wr_bank;
     write_address <= wr_addr;
-    read_bank <= rd_bank;
-    read_address <= rd_addr;
+    read_bank <= rd_grant ? rd_bank : rd_next_bank;
+    read_address <= rd_grant ? rd_addr : rd_next_addr;
   end
 
   das_clock_gate u_write_data_gate (

@@ -123,6 +123,10 @@ module das_partition
   logic [2:0]          hist_rd_bank;
   logic [7:0]          hist_rd_addr;
   logic                hist_rd_grant;
+  logic                hist_rd_next_req;
+  logic [2:0]          hist_rd_next_bank;
+  logic [7:0]          hist_rd_next_addr;
+  logic                hist_rd_next_grant;
   logic                hist_rd_valid;
   logic [63:0]         hist_rd_data;
 
@@ -430,51 +434,59 @@ module das_partition
   );
 
   das_history u_history (
-    .clk        (core_clk),
-    .rst_n      (reset_n),
-    .test_mode  (test_mode),
-    .wr_valid   (hist_wr_valid),
-    .wr_bank    (hist_wr_bank),
-    .wr_addr    (hist_wr_addr),
-    .wr_data    (hist_wr_data),
-    .rd_req     (hist_rd_req),
-    .rd_bank    (hist_rd_bank),
-    .rd_addr    (hist_rd_addr),
-    .rd_grant   (hist_rd_grant),
-    .rd_valid   (hist_rd_valid),
-    .rd_data    (hist_rd_data),
-    .bist_mode  (bist_mode),
-    .bist_en    (hb_en),
-    .bist_we    (hb_we),
-    .bist_addr  (hb_addr),
-    .bist_wdata (hb_wdata),
-    .bist_rdata (hb_rdata)
-  );
-
-  das_readout u_readout (
     .clk           (core_clk),
     .rst_n         (reset_n),
     .test_mode     (test_mode),
-    .ro_cmd_valid  (ro_cmd_valid),
-    .ro_cmd_energy (ro_cmd_energy),
-    .ro_cmd_slot   (ro_cmd_slot),
-    .ro_valid      (ro_valid),
-    .ro_ready      (ro_ready),
-    .ro_data       (ro_data),
-    .ro_last       (ro_last),
-    .en_pending    (en_pending),
-    .en_drop       (en_drop),
-    .en_rec_valid  (en_rec_valid),
-    .en_rec_snap   (en_rec_snap),
-    .en_rec_exp    (en_rec_exp),
-    .en_rec_index  (en_rec_index),
-    .en_rec_energy (en_rec_energy),
-    .hist_rd_req   (hist_rd_req),
-    .hist_rd_bank  (hist_rd_bank),
-    .hist_rd_addr  (hist_rd_addr),
-    .hist_rd_grant (hist_rd_grant),
-    .hist_rd_valid (hist_rd_valid),
-    .hist_rd_data  (hist_rd_data)
+    .wr_valid      (hist_wr_valid),
+    .wr_bank       (hist_wr_bank),
+    .wr_addr       (hist_wr_addr),
+    .wr_data       (hist_wr_data),
+    .rd_req        (hist_rd_req),
+    .rd_bank       (hist_rd_bank),
+    .rd_addr       (hist_rd_addr),
+    .rd_grant      (hist_rd_grant),
+    .rd_next_req   (hist_rd_next_req),
+    .rd_next_bank  (hist_rd_next_bank),
+    .rd_next_addr  (hist_rd_next_addr),
+    .rd_next_grant (hist_rd_next_grant),
+    .rd_valid      (hist_rd_valid),
+    .rd_data       (hist_rd_data),
+    .bist_mode     (bist_mode),
+    .bist_en       (hb_en),
+    .bist_we       (hb_we),
+    .bist_addr     (hb_addr),
+    .bist_wdata    (hb_wdata),
+    .bist_rdata    (hb_rdata)
+  );
+
+  das_readout u_readout (
+    .clk                (core_clk),
+    .rst_n              (reset_n),
+    .test_mode          (test_mode),
+    .ro_cmd_valid       (ro_cmd_valid),
+    .ro_cmd_energy      (ro_cmd_energy),
+    .ro_cmd_slot        (ro_cmd_slot),
+    .ro_valid           (ro_valid),
+    .ro_ready           (ro_ready),
+    .ro_data            (ro_data),
+    .ro_last            (ro_last),
+    .en_pending         (en_pending),
+    .en_drop            (en_drop),
+    .en_rec_valid       (en_rec_valid),
+    .en_rec_snap        (en_rec_snap),
+    .en_rec_exp         (en_rec_exp),
+    .en_rec_index       (en_rec_index),
+    .en_rec_energy      (en_rec_energy),
+    .hist_rd_req        (hist_rd_req),
+    .hist_rd_bank       (hist_rd_bank),
+    .hist_rd_addr       (hist_rd_addr),
+    .hist_rd_grant      (hist_rd_grant),
+    .hist_rd_next_req   (hist_rd_next_req),
+    .hist_rd_next_bank  (hist_rd_next_bank),
+    .hist_rd_next_addr  (hist_rd_next_addr),
+    .hist_rd_next_grant (hist_rd_next_grant),
+    .hist_rd_valid      (hist_rd_valid),
+    .hist_rd_data       (hist_rd_data)
   );
 
 endmodule

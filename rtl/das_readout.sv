@@ -20,12 +20,17 @@ module das_readout (
   output logic [2:0]   hist_rd_bank,
   output logic [7:0]   hist_rd_addr,
   input  logic         hist_rd_grant,
+  output logic         hist_rd_next_req,
+  output logic [2:0]   hist_rd_next_bank,
+  output logic [7:0]   hist_rd_next_addr,
+  input  logic         hist_rd_next_grant,
   input  logic         hist_rd_valid,
   input  logic [63:0]  hist_rd_data
 );
 
-  // Reads get every second cycle at worst. Sixteen words keep the top's lane,
-  // which takes four words in six cycles, busy across a command boundary.
+  // A read loses a cycle to a write only where it cannot take the next word
+  // instead. Sixteen words keep the top's lane, which takes four words in six
+  // cycles, busy across a command boundary.
   localparam int DEPTH = 16;
   localparam int WORDS = 32;
   localparam int QUEUE = 4;
@@ -47,9 +52,20 @@ module das_readout (
 
   state_t           state;
   state_t           state_next;
-  logic [5:0]       history_slot;
+  logic [5:3]       history_slot;
   logic [5:0]       history_word;
   logic [5:0]       history_word_next;
+  logic             history_ahead;
+  logic             history_ahead_next;
+  logic [2:0]       history_bank;
+  logic [1:0]       history_step;
+  logic [1:0]       claim;
+  logic [3:0]       grant_entry;
+  logic [1:0]       grant_count;
+  logic             grant_last;
+  logic [3:0]       return_entry [4];
+  logic [1:0]       return_count [4];
+  logic             return_last [4];
   logic [4:0]       returned_count;
   logic [2:0]       in_flight;
   logic [4:0]       reserved;
@@ -73,10 +89,12 @@ module das_readout (
   logic [191:0]     record_bands [2];
 
   logic             push;
+  logic [3:0]       push_entry;
   logic [63:0]      push_data;
   logic             push_last;
+  logic [1:0]       push_count;
   logic             pop;
-  logic [3:0]       write_pointer;
+  logic [3:0]       issue_pointer;
   logic [3:0]       read_pointer;
   logic [4:0]       fifo_count;
   logic [DEPTH-1:0] entry_clk;
@@ -209,14 +227,20 @@ module das_readout (
   assign energy_release = energy_push && energy_word == 2'd3;
 
   // history reads
+  // Word v is the lowest word not yet read. Where the write denies its bank,
+  // word v+1 is read first (ahead), and word v follows into the entry before it.
   assign history_push = hist_rd_valid;
-  assign reserved_next = reserved + 5'(hist_rd_grant) + 5'(energy_push) - 5'(pop);
+  assign history_step = hist_rd_grant ? (history_ahead ? 2'd2 : 2'd1) : 2'd0;
+  assign claim = hist_rd_next_grant ? 2'd2 : 2'(hist_rd_grant && !history_ahead);
+  assign reserved_next = reserved + 5'(claim) + 5'(energy_push) - 5'(pop);
 
   always_comb begin
     state_next = state;
-    history_word_next = history_word + 6'(hist_rd_grant);
+    history_word_next = history_word + 6'(history_step);
+    history_ahead_next = hist_rd_next_grant || (history_ahead && !hist_rd_grant);
     if (queue_pop) begin
       history_word_next = 6'd0;
+      history_ahead_next = 1'b0;
       state_next = queue_energy[0] ? ENERGY : HISTORY;
     end
     else if (state == HISTORY && history_push && returned_count == 5'(WORDS - 1)) begin
@@ -231,25 +255,30 @@ module das_readout (
     if (!rst_n) begin
       state <= IDLE;
       hist_rd_req <= 1'b0;
+      hist_rd_next_req <= 1'b0;
       in_flight <= 3'd0;
       reserved <= 5'd0;
     end
     else begin
       state <= state_next;
-      hist_rd_req <= state_next == HISTORY && history_word_next < 6'(WORDS) && reserved_next < 5'(DEPTH);
-      in_flight <= in_flight + 3'(hist_rd_grant) - 3'(hist_rd_valid);
+      hist_rd_req <= state_next == HISTORY && history_word_next < 6'(WORDS) && (history_ahead_next || reserved_next < 5'(DEPTH));
+      hist_rd_next_req <= state_next == HISTORY && !history_ahead_next && history_word_next < 6'(WORDS - 1) && reserved_next < 5'(DEPTH - 1);
+      in_flight <= in_flight + 3'(hist_rd_grant || hist_rd_next_grant) - 3'(hist_rd_valid);
       reserved <= reserved_next;
     end
   end
 
   always_ff @(posedge clk) begin
     history_word <= history_word_next;
+    history_ahead <= history_ahead_next;
     if (queue_pop) begin
-      history_slot <= queue_slot[0];
+      history_slot <= queue_slot[0][5:3];
+      history_bank <= queue_slot[0][2:0];
       returned_count <= 5'd0;
       energy_word <= 2'd0;
     end
     else begin
+      history_bank <= history_bank + 3'(history_step);
       if (history_push) begin
         returned_count <= returned_count + 5'd1;
       end
@@ -259,32 +288,54 @@ module das_readout (
     end
   end
 
-  assign hist_rd_bank = history_slot[2:0];
+  // word v of slot s lies in bank (s + v) mod 8 at {s[5:3], v}
+  assign hist_rd_bank = history_bank;
   assign hist_rd_addr = {history_slot[5:3], history_word[4:0]};
+  assign hist_rd_next_bank = history_bank + 3'd1;
+  assign hist_rd_next_addr = {history_slot[5:3], history_word[4:0] + 5'd1};
+
+  // fifo entry of each granted word, carried to its return four cycles later
+  // Word v+1 read ahead is counted only when word v lands before it.
+  assign grant_entry = hist_rd_grant ? issue_pointer : issue_pointer + 4'd1;
+  assign grant_count = history_step;
+  assign grant_last = hist_rd_grant ? history_word == 6'(WORDS - 1) : history_word == 6'(WORDS - 2);
+
+  always_ff @(posedge clk) begin
+    return_entry[0] <= grant_entry;
+    return_count[0] <= grant_count;
+    return_last[0] <= grant_last;
+    for (int stage = 1; stage < 4; stage++) begin
+      return_entry[stage] <= return_entry[stage - 1];
+      return_count[stage] <= return_count[stage - 1];
+      return_last[stage] <= return_last[stage - 1];
+    end
+  end
 
   // word fifo
   assign push = history_push || energy_push;
+  assign push_entry = energy_push ? issue_pointer : return_entry[3];
   assign push_data = energy_push ? energy_data : hist_rd_data;
-  assign push_last = energy_push ? energy_word == 2'd3 : returned_count == 5'(WORDS - 1);
+  assign push_last = energy_push ? energy_word == 2'd3 : return_last[3];
+  assign push_count = energy_push ? 2'd1 : history_push ? return_count[3] : 2'd0;
   assign pop = fifo_count != 5'd0 && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
+      issue_pointer <= 4'd0;
       read_pointer <= 4'd0;
       fifo_count <= 5'd0;
     end
     else begin
-      write_pointer <= write_pointer + 4'(push);
+      issue_pointer <= issue_pointer + 4'(history_step) + 4'(energy_push);
       read_pointer <= read_pointer + 4'(pop);
-      fifo_count <= fifo_count + 5'(push) - 5'(pop);
+      fifo_count <= fifo_count + 5'(push_count) - 5'(pop);
     end
   end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     das_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (push && write_pointer == 4'(entry)),
+      .enable     (push && push_entry == 4'(entry)),
       .test_enable(test_mode),
       .gated_clk  (entry_clk[entry])
     );
