@@ -83,3 +83,6 @@ CTS_ARGS := -max_skew 50
 # hooks of the layout stages
 PRE_CTS_TCL := tools/estimates.tcl
 PRE_GLOBAL_ROUTE_TCL := tools/estimates.tcl
+
+# gate-level simulation checks
+include tools/sim.mk
