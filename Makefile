@@ -14,11 +14,13 @@ include flow/flow.mk
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
-# every level from its sources, then the whole sign-off, partition first
+# every level from its sources, then the whole sign-off, partition first, and
+# the gate-level simulations of the final netlists
 signoff: place views gds-$(PARTITION)
 	status=0; \
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k gate-checks || status=1; \
 	exit $$status
 
 # checks run on every landing
