@@ -38,6 +38,7 @@ module das_readout_merge (
   // one are left, which covers the longest lane's round trip and still lets
   // an energy record that misses it leave within its margin
   localparam logic [5:0] LEAD = 6'd14;
+  localparam int OUTPUT_DEPTH = 7;
 
   // lanes
   logic [LANES-1:0] command_valid;
@@ -551,14 +552,15 @@ module das_readout_merge (
   // beat registers at the merge and halfway down, credited by the pins
   // A credit goes round in five cycles: the beat passes the two registers,
   // lands at the pins, leaves, and its credit comes back through a register
-  // at the pins. Five entries there keep a beat going every cycle.
+  // at the pins. Seven entries there keep a beat going every cycle with two
+  // to spare.
   always_comb begin
     credits_next = credits + 3'(credit_back) - 3'(emit);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits <= 3'd5;
+      credits <= 3'(OUTPUT_DEPTH);
       channel_valid <= 1'b0;
       descent_valid <= 1'b0;
     end
@@ -595,7 +597,7 @@ module das_readout_merge (
   // very cycle that ready falls
   das_skid_buffer #(
     .WIDTH      (257),
-    .DEPTH      (5),
+    .DEPTH      (OUTPUT_DEPTH),
     .RESET_WIDTH(1)
   ) u_output (
     .clk      (clk),
