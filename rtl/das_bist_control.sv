@@ -12,8 +12,10 @@ module das_bist_control
   output logic                busy,
   output logic                done,
   output logic                fail_any,
-  input  logic [1:0]          read_word,
-  output logic [31:0]         fail_word,
+  input  logic                remote_request,
+  input  logic [5:0]          remote_address,
+  output logic                remote_done,
+  output logic [31:0]         remote_data,
   output logic                refused
 );
 
@@ -28,7 +30,9 @@ module das_bist_control
   logic [3:0]            wait_count;
   logic                  accepted;
   logic [FAIL_WIDTH-1:0] fail_padded;
-  logic [1:0]            read_word_port;
+  logic                  read_port;
+  logic [5:0]            address_port;
+  logic [1:0]            fail_index;
   logic                  request_port;
   logic                  enable_port;
   logic                  history_port;
@@ -121,10 +125,23 @@ module das_bist_control
     end
   end
 
-  // BIST_FAIL read for the register file, a stage each way
+  // BIST_FAIL reads, a stage each way
   always_ff @(posedge clk) begin
-    read_word_port <= read_word;
-    fail_word <= fail_padded[32*read_word_port +: 32];
+    if (!reset_n) begin
+      read_port <= 1'b0;
+      remote_done <= 1'b0;
+    end
+    else begin
+      read_port <= remote_request;
+      remote_done <= read_port && address_port >= 6'd6 && address_port <= 6'd9;
+    end
+  end
+
+  assign fail_index = 2'(address_port - 6'd6);
+
+  always_ff @(posedge clk) begin
+    address_port <= remote_address;
+    remote_data <= fail_padded[32*fail_index +: 32];
   end
 
 endmodule

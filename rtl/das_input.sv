@@ -21,6 +21,7 @@ module das_input (
 
   logic        control_valid;
   logic        control_sop;
+  logic [79:0] port_data;
   logic        started;
   logic        complete;
   logic [63:0] arrived_current;
@@ -39,6 +40,10 @@ module das_input (
       control_valid <= pos_valid;
       control_sop <= pos_sop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= pos_data;
   end
 
   // accept decision
@@ -83,7 +88,7 @@ module das_input (
     end
   end
 
-  // data port register and position tags
+  // position word and tags, a cycle behind the port
   das_clock_gate input_gate (
     .clk         (clk),
     .enable      (accept),
@@ -92,7 +97,7 @@ module das_input (
   );
 
   always_ff @(posedge input_clk) begin
-    matrix <= pos_data;
+    matrix <= port_data;
     sop <= control_sop;
     first <= control_sop & ~started;
     prime <= ~previous_arrived;

@@ -14,8 +14,10 @@ module das_rank_merge (
   output logic [447:0] record_entries,
   input  logic         record_sent,
   output logic         rank_drop,
-  input  logic [3:0]   read_index,
-  output logic [27:0]  read_entry
+  input  logic         remote_request,
+  input  logic [5:0]   remote_address,
+  output logic         remote_done,
+  output logic [31:0]  remote_data
 );
 
   localparam int LISTS = 2;
@@ -50,9 +52,23 @@ module das_rank_merge (
   logic [LISTS-1:0] winner;
   logic [25:0]      winner_head;
   logic [ENTRIES-1:0] entry_clk;
-  logic [3:0]       read_index_port;
-  logic [27:0]      read_quarter [4];
-  logic [1:0]       read_index_late;
+  logic [15:0]      published_snapshot;
+  logic             writing;
+  logic             request_port;
+  logic [5:0]       address_port;
+  logic             copy_request;
+  logic             copy_wait;
+  logic             copy;
+  logic             held_clk;
+  logic [419:0]     held_upper;
+  logic [447:0]     held_entries;
+  logic [15:0]      held_snapshot;
+  logic             held_read;
+  logic             held_late;
+  logic [27:0]      held_quarter [4];
+  logic             snapshot_late;
+  logic [1:0]       quarter_late;
+  logic [31:0]      held_value;
   logic             rise_port;
   logic             rank_port;
   logic             reset_n;
@@ -266,20 +282,110 @@ module das_rank_merge (
     assign record_entries[28*entry +: 28] = held;
   end
 
+  // A deferred record takes the count of the ranking it holds, which the
+  // next close may already have moved on in merge_snapshot.
   always_ff @(posedge clk) begin
-    if (record_load || (last_write && through)) begin
+    if (record_load) begin
+      record_snapshot <= published_snapshot;
+    end
+    else if (last_write && through) begin
       record_snapshot <= merge_snapshot;
     end
   end
 
-  // RANK read for the register file, selected in two steps of four
   always_ff @(posedge clk) begin
-    read_index_port <= read_index;
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      read_quarter[quarter] <= rank_entries[28*(4*quarter+int'(read_index_port[1:0])) +: 28];
+    if (!reset_n) begin
+      published_snapshot <= 16'd0;
     end
-    read_index_late <= read_index_port[3:2];
-    read_entry <= read_quarter[read_index_late];
+    else if (last_write) begin
+      published_snapshot <= merge_snapshot;
+    end
+  end
+
+  // register reads, a port register beside this unit
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_port <= 1'b0;
+    end
+    else begin
+      request_port <= remote_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_port <= remote_address;
+  end
+
+  // A read of RANK0 copies the newest ranking into the held set, which
+  // serves RANK1 to RANK15 and RANK_SNAP. The copy waits while the RANK
+  // registers are being written, so that it never takes two rankings.
+  assign writing = begin_round || merging || result_write;
+  assign copy_request = request_port && address_port == 6'd16;
+  assign copy = (copy_request || copy_wait) && !writing;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copy_wait <= 1'b0;
+    end
+    else begin
+      copy_wait <= (copy_request || copy_wait) && writing;
+    end
+  end
+
+  das_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (!reset_n || copy),
+    .test_enable(test_mode),
+    .gated_clk  (held_clk)
+  );
+
+  // entry 0 is read live and never held
+  always_ff @(posedge held_clk) begin
+    if (!reset_n) begin
+      held_upper <= '0;
+      held_snapshot <= 16'd0;
+    end
+    else begin
+      held_upper <= rank_entries[447:28];
+      held_snapshot <= published_snapshot;
+    end
+  end
+
+  assign held_entries = {held_upper, 28'd0};
+
+  // held values selected in two steps of four
+  assign held_read = request_port && (address_port == 6'd14 || (address_port > 6'd16 && address_port < 6'd32));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_late <= 1'b0;
+    end
+    else begin
+      held_late <= held_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      held_quarter[quarter] <= held_entries[28*(4*quarter+int'(address_port[1:0])) +: 28];
+    end
+    quarter_late <= address_port[3:2];
+    snapshot_late <= address_port == 6'd14;
+  end
+
+  assign held_value = snapshot_late ? {16'd0, held_snapshot} : {4'd0, held_quarter[quarter_late]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      remote_done <= 1'b0;
+    end
+    else begin
+      remote_done <= copy || held_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remote_data <= copy ? {4'd0, rank_entries[27:0]} : held_value;
   end
 
 endmodule

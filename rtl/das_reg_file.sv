@@ -26,10 +26,11 @@ module das_reg_file
   input  logic                bist_busy,
   input  logic                bist_done,
   input  logic                bist_fail_any,
-  output logic [1:0]          fail_read_word,
-  input  logic [31:0]         fail_word,
-  output logic [3:0]          rank_read_index,
-  input  logic [27:0]         rank_entry,
+  output logic                remote_request,
+  output logic [5:0]          remote_address,
+  input  logic                remote_done,
+  input  logic [31:0]         remote_data,
+  input  logic                history_busy,
   input  logic                snapshot_start,
   input  logic                history_overrun,
   input  logic [5:0]          energy_drop,
@@ -51,6 +52,7 @@ module das_reg_file
   localparam logic [15:0] ENERGY_DROPS = 16'h002C;
   localparam logic [15:0] RANK_DROPS = 16'h0030;
   localparam logic [15:0] SNAP_COUNT = 16'h0034;
+  localparam logic [15:0] RANK_SNAP = 16'h0038;
   localparam logic [15:0] RANK = 16'h0040;
   localparam logic [15:0] PCFG = 16'h0100;
 
@@ -63,10 +65,11 @@ module das_reg_file
   localparam logic [7:0] COEF = 8'h10;
 
   // The front beside the port captures a request and returns its result; the
-  // body performs it a cycle later. A read selects each group of values
-  // where it lies and comes back through a register at each end, so the
-  // result is ready eight cycles after the start. The register port is far
-  // slower.
+  // body performs it a cycle later. A read of values held here is ready
+  // eight cycles after the start. RANK, RANK_SNAP and BIST_FAIL lie in the
+  // north channel and are asked for there, and their read ends when the
+  // answer comes back, which a RANK0 read can hold off while a ranking is
+  // being written. The register port is far slower.
   localparam int STEPS = 8;
 
   // front
@@ -77,6 +80,10 @@ module das_reg_file
   logic [15:0]           access_address;
   logic [31:0]           access_data;
   logic [STEPS:1]        step;
+  logic                  remote_hit;
+  logic                  remote_wait;
+  logic                  remote_stage;
+  logic [31:0]           remote_stage_data;
 
   // body
   logic                  body_write;
@@ -90,7 +97,6 @@ module das_reg_file
   logic                  hit_overruns;
   logic                  hit_energy_drops;
   logic                  hit_rank_drops;
-  logic                  hit_fail;
   logic                  ctrl_write;
   logic                  status_write;
   logic                  enable_accepted;
@@ -99,12 +105,10 @@ module das_reg_file
   logic                  coef_hit;
   logic [3:0]            coef_index;
   logic                  pcfg_write;
-  logic                  rank_hit;
   logic [31:0]           control_value;
   logic [31:0]           config_value;
   logic [31:0]           control_group;
   logic [31:0]           config_group;
-  logic [31:0]           remote_group;
   logic [31:0]           read_result;
 
   // status from the other units, a register at this end
@@ -113,8 +117,7 @@ module das_reg_file
   logic                  bist_busy_stage;
   logic                  bist_done_stage;
   logic                  bist_fail_any_stage;
-  logic [31:0]           fail_stage;
-  logic [27:0]           rank_stage;
+  logic                  history_busy_stage;
   logic                  overrun_stage;
   logic [5:0]            energy_drop_stage;
   logic                  rank_drop_stage;
@@ -150,6 +153,7 @@ module das_reg_file
     if (!rst_n) begin
       access_busy <= 1'b0;
       step <= '0;
+      remote_wait <= 1'b0;
       acknowledge <= 1'b0;
     end
     else begin
@@ -160,7 +164,13 @@ module das_reg_file
         access_busy <= 1'b0;
       end
       step <= {step[STEPS-1:1], access_start};
-      if (step[STEPS]) begin
+      if (step[2]) begin
+        remote_wait <= remote_hit;
+      end
+      else if (remote_stage) begin
+        remote_wait <= 1'b0;
+      end
+      if ((step[STEPS] && !remote_wait) || (remote_wait && remote_stage)) begin
         acknowledge <= 1'b1;
       end
       else if (!request_synced) begin
@@ -179,7 +189,10 @@ module das_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (step[STEPS]) begin
+    if (remote_wait && remote_stage) begin
+      read_data <= remote_stage_data;
+    end
+    else if (step[STEPS]) begin
       read_data <= read_result;
     end
   end
@@ -199,12 +212,14 @@ module das_reg_file
       energy_drop_stage <= 6'd0;
       rank_drop_stage <= 1'b0;
       snapshot_stage <= 1'b0;
+      remote_stage <= 1'b0;
     end
     else begin
       overrun_stage <= history_overrun;
       energy_drop_stage <= energy_drop;
       rank_drop_stage <= rank_drop;
       snapshot_stage <= snapshot_start;
+      remote_stage <= remote_done;
     end
   end
 
@@ -214,13 +229,29 @@ module das_reg_file
     bist_busy_stage <= bist_busy;
     bist_done_stage <= bist_done;
     bist_fail_any_stage <= bist_fail_any;
-    fail_stage <= fail_word;
-    rank_stage <= rank_entry;
+    history_busy_stage <= history_busy;
+    remote_stage_data <= remote_data;
   end
 
-  // remote reads are selected where the values lie
-  assign rank_read_index = body_address[5:2];
-  assign fail_read_word = 2'(body_address[3:2] - BIST_FAIL0[3:2]);
+  // remote reads are asked for where the values lie
+  assign remote_hit = !body_write && ((body_address >= BIST_FAIL0 && body_address <= BIST_FAIL3)
+                                      || body_address == RANK_SNAP
+                                      || (body_address >= RANK && body_address < RANK + 16'h0040));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remote_request <= 1'b0;
+    end
+    else begin
+      remote_request <= step[2] && remote_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      remote_address <= body_address[7:2];
+    end
+  end
 
   // decode
   always_ff @(posedge clk) begin
@@ -231,17 +262,18 @@ module das_reg_file
     hit_overruns <= body_address == HIST_OVERRUNS;
     hit_energy_drops <= body_address == ENERGY_DROPS;
     hit_rank_drops <= body_address == RANK_DROPS;
-    hit_fail <= body_address >= BIST_FAIL0 && body_address <= BIST_FAIL3;
     pcfg_hit <= body_address >= PCFG && body_address < PCFG + 16'h0400;
     pcfg_index <= 8'(body_address[15:2] - PCFG[15:2]);
-    rank_hit <= body_address >= RANK && body_address < RANK + 16'h0040;
   end
 
   // writes take effect four cycles after the start
   assign write_strobe = step[4] && body_write;
   assign ctrl_write = write_strobe && hit_ctrl;
   assign status_write = write_strobe && hit_status;
-  assign enable_accepted = body_data[0] && !bist_busy_stage;
+  // An enable is refused while BIST runs, and also while history is unsent
+  // unless the extractor is already enabled, because only a rising enable
+  // restarts the snapshot counts.
+  assign enable_accepted = body_data[0] && !bist_busy_stage && (ctrl_enable || !history_busy_stage);
   assign coef_hit = pcfg_index >= COEF && pcfg_index < COEF + 8'(BANDS);
   assign coef_index = 4'(pcfg_index - COEF);
   assign pcfg_write = write_strobe && pcfg_hit;
@@ -279,7 +311,7 @@ module das_reg_file
       else if (status_write && body_data[4]) begin
         bist_refused_status <= 1'b0;
       end
-      if (ctrl_write && body_data[0] && bist_busy_stage) begin
+      if (ctrl_write && body_data[0] && !enable_accepted) begin
         enable_refused_status <= 1'b1;
       end
       else if (status_write && body_data[5]) begin
@@ -426,19 +458,10 @@ module das_reg_file
     end
   end
 
-  // result, with the remote values staged here
-  always_ff @(posedge clk) begin
-    if (step[6]) begin
-      remote_group <= rank_hit ? {4'd0, rank_stage} : fail_stage;
-    end
-  end
-
+  // result of a read held here
   always_ff @(posedge clk) begin
     if (step[7]) begin
-      if (rank_hit || hit_fail) begin
-        read_result <= remote_group;
-      end
-      else if (pcfg_hit) begin
+      if (pcfg_hit) begin
         read_result <= config_group;
       end
       else begin

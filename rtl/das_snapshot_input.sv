@@ -5,13 +5,15 @@ module das_snapshot_input (
   input  logic         snap_valid,
   input  logic         snap_sop,
   input  logic [479:0] snap_data,
-  output logic         pos_valid,
-  output logic         pos_sop,
+  output logic [5:0]   pos_valid,
+  output logic [5:0]   pos_sop,
   output logic [479:0] pos_data,
   output logic         snapshot_start
 );
 
   logic         input_enable;
+  logic         input_valid;
+  logic         input_sop;
   logic [479:0] input_data;
 
   // enable copy beside the pins
@@ -24,15 +26,15 @@ module das_snapshot_input (
     end
   end
 
-  // pin registers, control straight on to every partition
+  // pin registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pos_valid <= 1'b0;
-      pos_sop <= 1'b0;
+      input_valid <= 1'b0;
+      input_sop <= 1'b0;
     end
     else begin
-      pos_valid <= snap_valid && input_enable;
-      pos_sop <= snap_sop;
+      input_valid <= snap_valid && input_enable;
+      input_sop <= snap_sop;
     end
   end
 
@@ -40,7 +42,18 @@ module das_snapshot_input (
     input_data <= snap_data;
   end
 
-  // distribution register near each partition
+  // distribution registers near each partition, control beside the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pos_valid <= 6'd0;
+      pos_sop <= 6'd0;
+    end
+    else begin
+      pos_valid <= {6{input_valid}};
+      pos_sop <= {6{input_sop}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     pos_data <= input_data;
   end
@@ -51,7 +64,7 @@ module das_snapshot_input (
       snapshot_start <= 1'b0;
     end
     else begin
-      snapshot_start <= pos_valid && pos_sop;
+      snapshot_start <= input_valid && input_sop;
     end
   end
 

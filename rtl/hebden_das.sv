@@ -37,8 +37,8 @@ module hebden_das
   logic [5:0]          part_reset_n;
 
   // partition ports, lane p in the p-th field
-  logic                pos_valid;
-  logic                pos_sop;
+  logic [5:0]          pos_valid;
+  logic [5:0]          pos_sop;
   logic [479:0]        pos_data;
   logic [5:0]          evt_valid;
   logic [35:0]         evt_index;
@@ -96,12 +96,35 @@ module hebden_das
   logic                bist_complete;
   logic                bist_fail_any;
   logic                bist_go;
-  logic [1:0]          fail_read_word;
-  logic [31:0]         fail_word;
   logic                history_busy;
   logic                history_overrun;
   logic [5:0]          energy_drop;
+  logic                remote_request;
+  logic [5:0]          remote_address;
+  logic                rank_done;
+  logic [31:0]         rank_data;
+  logic                fail_done;
+  logic [31:0]         fail_data;
 
+  // register traffic in the vertical channel
+  logic                channel_enable;
+  logic                channel_hist_en;
+  logic                channel_rank_en;
+  logic                channel_energy_en;
+  logic                channel_enable_rise;
+  logic                channel_bist_request;
+  logic                channel_request;
+  logic [5:0]          channel_address;
+  logic                channel_bist_busy;
+  logic                channel_bist_done;
+  logic                channel_bist_fail_any;
+  logic                channel_bist_refused;
+  logic                channel_history_busy;
+  logic                channel_overrun;
+  logic [5:0]          channel_energy_drop;
+  logic                channel_rank_drop;
+  logic                channel_done;
+  logic [31:0]         channel_data;
 
   // ranking
   // the lists open and close together, the western one paces the merge
@@ -117,8 +140,6 @@ module hebden_das
   logic [447:0]        rank_record;
   logic                rank_sent;
   logic                rank_drop;
-  logic [3:0]          rank_read_index;
-  logic [27:0]         rank_entry;
 
   assign scan_out[56:48] = 9'd0;
 
@@ -146,6 +167,44 @@ module hebden_das
     north_reset_n <= core_reset_n;
     half_reset_n <= {2{core_reset_n}};
     part_reset_n <= {{3{half_reset_n[1]}}, {3{half_reset_n[0]}}};
+  end
+
+  // register traffic, a register each way in the vertical channel between
+  // the register file in the south and the units in the north
+  always_ff @(posedge core_clk) begin
+    if (!south_reset_n) begin
+      channel_enable_rise <= 1'b0;
+      channel_bist_request <= 1'b0;
+      channel_request <= 1'b0;
+      channel_bist_refused <= 1'b0;
+      channel_overrun <= 1'b0;
+      channel_energy_drop <= 6'd0;
+      channel_rank_drop <= 1'b0;
+      channel_done <= 1'b0;
+    end
+    else begin
+      channel_enable_rise <= enable_rise;
+      channel_bist_request <= bist_request;
+      channel_request <= remote_request;
+      channel_bist_refused <= bist_refused;
+      channel_overrun <= history_overrun;
+      channel_energy_drop <= energy_drop;
+      channel_rank_drop <= rank_drop;
+      channel_done <= rank_done || fail_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    channel_enable <= ctrl_enable;
+    channel_hist_en <= ctrl_hist_en;
+    channel_rank_en <= ctrl_rank_en;
+    channel_energy_en <= ctrl_energy_en;
+    channel_address <= remote_address;
+    channel_bist_busy <= bist_busy;
+    channel_bist_done <= bist_complete;
+    channel_bist_fail_any <= bist_fail_any;
+    channel_history_busy <= history_busy;
+    channel_data <= rank_done ? rank_data : fail_data;
   end
 
   das_snapshot_input u_snapshot (
@@ -198,8 +257,8 @@ module hebden_das
     .clk            (core_clk),
     .rst_n          (north_reset_n),
     .test_mode      (test_mode),
-    .enable_rise    (enable_rise),
-    .rank_enable    (ctrl_rank_en),
+    .enable_rise    (channel_enable_rise),
+    .rank_enable    (channel_rank_en),
     .list_opened    (list_opened[0]),
     .list_closed    (list_closed[0]),
     .send_valid     (list_send),
@@ -210,8 +269,10 @@ module hebden_das
     .record_entries (rank_record),
     .record_sent    (rank_sent),
     .rank_drop      (rank_drop),
-    .read_index     (rank_read_index),
-    .read_entry     (rank_entry)
+    .remote_request (channel_request),
+    .remote_address (channel_address),
+    .remote_done    (rank_done),
+    .remote_data    (rank_data)
   );
 
   das_readout_merge u_readout (
@@ -234,9 +295,9 @@ module hebden_das
     .rd_sop         (rd_sop),
     .rd_data        (rd_data),
     .rd_ready       (rd_ready),
-    .enable_rise    (enable_rise),
-    .hist_enable    (ctrl_hist_en),
-    .energy_enable  (ctrl_energy_en),
+    .enable_rise    (channel_enable_rise),
+    .hist_enable    (channel_hist_en),
+    .energy_enable  (channel_energy_en),
     .rank_pending   (rank_pending),
     .rank_snapshot  (rank_snapshot),
     .rank_entries   (rank_record),
@@ -283,18 +344,19 @@ module hebden_das
     .flag_sticky    (flag_sticky),
     .flag_position  (flag_position),
     .bist_request   (bist_request),
-    .bist_refused   (bist_refused),
-    .bist_busy      (bist_busy),
-    .bist_done      (bist_complete),
-    .bist_fail_any  (bist_fail_any),
-    .fail_read_word (fail_read_word),
-    .fail_word      (fail_word),
-    .rank_read_index(rank_read_index),
-    .rank_entry     (rank_entry),
+    .bist_refused   (channel_bist_refused),
+    .bist_busy      (channel_bist_busy),
+    .bist_done      (channel_bist_done),
+    .bist_fail_any  (channel_bist_fail_any),
+    .remote_request (remote_request),
+    .remote_address (remote_address),
+    .remote_done    (channel_done),
+    .remote_data    (channel_data),
+    .history_busy   (channel_history_busy),
     .snapshot_start (snapshot_start),
-    .history_overrun(history_overrun),
-    .energy_drop    (energy_drop),
-    .rank_drop      (rank_drop),
+    .history_overrun(channel_overrun),
+    .energy_drop    (channel_energy_drop),
+    .rank_drop      (channel_rank_drop),
     .cfg_valid      (cfg_write_valid),
     .cfg_index      (cfg_write_index),
     .cfg_data       (cfg_write_data)
@@ -316,8 +378,8 @@ module hebden_das
   das_bist_control u_bist (
     .clk             (core_clk),
     .rst_n           (north_reset_n),
-    .request         (bist_request),
-    .extractor_enable(ctrl_enable),
+    .request         (channel_bist_request),
+    .extractor_enable(channel_enable),
     .history_busy    (history_busy),
     .start           (bist_go),
     .bist_done       (bist_done),
@@ -325,8 +387,10 @@ module hebden_das
     .busy            (bist_busy),
     .done            (bist_complete),
     .fail_any        (bist_fail_any),
-    .read_word       (fail_read_word),
-    .fail_word       (fail_word),
+    .remote_request  (channel_request),
+    .remote_address  (channel_address),
+    .remote_done     (fail_done),
+    .remote_data     (fail_data),
     .refused         (bist_refused)
   );
 
@@ -335,8 +399,8 @@ module hebden_das
   das_partition u_part0 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[0]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[0]),
+    .pos_sop      (pos_sop[0]),
     .pos_data     (pos_data[79:0]),
     .evt_valid    (evt_valid[0]),
     .evt_index    (evt_index[5:0]),
@@ -370,8 +434,8 @@ module hebden_das
   das_partition u_part1 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[1]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[1]),
+    .pos_sop      (pos_sop[1]),
     .pos_data     (pos_data[159:80]),
     .evt_valid    (evt_valid[1]),
     .evt_index    (evt_index[11:6]),
@@ -405,8 +469,8 @@ module hebden_das
   das_partition u_part2 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[2]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[2]),
+    .pos_sop      (pos_sop[2]),
     .pos_data     (pos_data[239:160]),
     .evt_valid    (evt_valid[2]),
     .evt_index    (evt_index[17:12]),
@@ -440,8 +504,8 @@ module hebden_das
   das_partition u_part3 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[3]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[3]),
+    .pos_sop      (pos_sop[3]),
     .pos_data     (pos_data[319:240]),
     .evt_valid    (evt_valid[3]),
     .evt_index    (evt_index[23:18]),
@@ -475,8 +539,8 @@ module hebden_das
   das_partition u_part4 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[4]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[4]),
+    .pos_sop      (pos_sop[4]),
     .pos_data     (pos_data[399:320]),
     .evt_valid    (evt_valid[4]),
     .evt_index    (evt_index[29:24]),
@@ -510,8 +574,8 @@ module hebden_das
   das_partition u_part5 (
     .core_clk     (core_clk),
     .core_rst_n   (part_reset_n[5]),
-    .pos_valid    (pos_valid),
-    .pos_sop      (pos_sop),
+    .pos_valid    (pos_valid[5]),
+    .pos_sop      (pos_sop[5]),
     .pos_data     (pos_data[479:400]),
     .evt_valid    (evt_valid[5]),
     .evt_index    (evt_index[35:30]),
