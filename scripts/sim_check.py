@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -50,6 +52,22 @@ def judge(text, returncode, pass_line, expects):
     return problems
 
 
+def run(command, timeout):
+    """output and exit code of a command, in a session of its own so that a time-out ends all it started"""
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   errors="replace", start_new_session=True)
+    except OSError as error:
+        return "", None, [f"cannot start the simulator: {error}"]
+    try:
+        text, _ = process.communicate(timeout=timeout)
+        return text, process.returncode, []
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        text, _ = process.communicate()
+        return text, None, [f"timed out after {timeout:.0f} s"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="run a simulation and judge its log")
     parser.add_argument("--name", required=True)
@@ -81,19 +99,7 @@ def main():
         name = run_name(plusargs)
         log = log_dir / f"{name}.log"
         start = time.monotonic()
-        try:
-            finished = subprocess.run(command + plusargs, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                      text=True, errors="replace", timeout=options.timeout)
-            text, returncode = finished.stdout, finished.returncode
-            problems = []
-        except FileNotFoundError as error:
-            text, returncode = "", None
-            problems = [f"cannot start the simulator: {error}"]
-        except subprocess.TimeoutExpired as error:
-            output = error.stdout or ""
-            text = output.decode(errors="replace") if isinstance(output, bytes) else output
-            returncode = None
-            problems = [f"timed out after {options.timeout:.0f} s"]
+        text, returncode, problems = run(command + plusargs, options.timeout)
         seconds = time.monotonic() - start
         log.write_text(f"# {' '.join(command + plusargs)}\n{text}")
         if returncode is not None:
