@@ -39,7 +39,8 @@ def judge(text, returncode, pass_line, expects):
     lines = text.splitlines()
     problems = []
     if returncode != 0:
-        problems.append(f"exit code {returncode}")
+        errors = [line.strip() for line in lines if "error" in line.lower()] or [line.strip() for line in lines[-1:]]
+        problems.append(f"exit code {returncode}" + (f", {errors[0][:160]}" if errors else ""))
     passes = sum(1 for line in lines if line.strip() == pass_line)
     if passes != 1:
         problems.append(f"{passes} lines '{pass_line}'")
