@@ -85,39 +85,111 @@ foreach bterm [$scan_block getBTerms] {
 }
 set scan_free [lsort -integer $scan_free]
 
-# Chains of one clock split the block across its longer side into stripes
-# of equal count, and run through each stripe in rows 2.16 um apart, turning
-# at each row end.
+# Every scan port lies on one edge of the block. Positions are taken as
+# along that edge and across it, away from it.
 set die [$scan_block getDieArea]
-set scan_long [expr {[$die dx] >= [$die dy] ? 1 : 2}]
-set scan_short [expr {3 - $scan_long}]
+proc scan_port_place {name} {
+  global scan_block die
+  set bterm [$scan_block findBTerm $name]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    error "scan: $name is not placed"
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] == [$die yMin]} {
+    return [list south $x $y]
+  } elseif {[$box yMax] == [$die yMax]} {
+    return [list north $x [expr {[$die yMax] - $y}]]
+  } elseif {[$box xMin] == [$die xMin]} {
+    return [list west $y $x]
+  } elseif {[$box xMax] == [$die xMax]} {
+    return [list east $y [expr {[$die xMax] - $x}]]
+  }
+  error "scan: $name lies on no edge"
+}
+
+set scan_edge ""
+foreach port $scan_free {
+  foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+    set edge [lindex [scan_port_place $name] 0]
+    if {$scan_edge eq ""} {
+      set scan_edge $edge
+    } elseif {$edge ne $scan_edge} {
+      error "scan: $name is on the $edge edge, other scan ports on the $scan_edge edge"
+    }
+  }
+}
+
+# flops as {inst along across}
+proc scan_toward_edge {flop} {
+  global scan_edge die
+  lassign $flop inst x y
+  switch $scan_edge {
+    south {return [list $inst $x $y]}
+    north {return [list $inst $x [expr {[$die yMax] - $y}]]}
+    west {return [list $inst $y $x]}
+    east {return [list $inst $y [expr {[$die xMax] - $x}]]}
+  }
+}
+
+# One leg of a chain: rows 2.16 um apart, from the edge inwards, each run
+# along the edge and turning at its end. The first row starts on the side
+# given by ascending.
 set scan_row [expr {round(2.16 * $scan_micron)}]
+proc scan_leg {flops ascending} {
+  global scan_row
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 2] / $scan_row}] $flop
+  }
+  set ordered {}
+  foreach row [lsort -integer [dict keys $rows]] {
+    set along [lsort -integer -index 1 [dict get $rows $row]]
+    if {!$ascending} {
+      set along [lreverse $along]
+    }
+    lappend ordered {*}[lmap flop $along {lindex $flop 0}]
+    set ascending [expr {!$ascending}]
+  }
+  return $ordered
+}
+
+# The flops of one clock are cut along the edge into stripes of equal count,
+# one a chain, and each stripe goes to the ports that lie nearest it. A chain
+# runs away from the edge through one half of its stripe, beginning at its
+# scan_in pin, and back through the other half to its scan_out pin, so that
+# both port paths stay short.
 set scan_order {}
 dict for {clock count} $::scan_chains {
   if {![dict exists $scan_flops $clock]} {
     continue
   }
-  set flops [lsort -integer -index $scan_long [dict get $scan_flops $clock]]
+  if {[llength $scan_free] < $count} {
+    error "scan: [llength $scan_free] free scan ports left for $count chains of $clock"
+  }
+  set ports {}
+  foreach port [lrange $scan_free 0 $count-1] {
+    set in [lindex [scan_port_place "scan_in\[$port\]"] 1]
+    set out [lindex [scan_port_place "scan_out\[$port\]"] 1]
+    lappend ports [list $port $in $out]
+  }
+  set scan_free [lrange $scan_free $count end]
+  set ports [lsort -integer -index 1 $ports]
+
+  set flops [lsort -integer -index 1 [lmap flop [dict get $scan_flops $clock] {scan_toward_edge $flop}]]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    if {![llength $scan_free]} {
-      error "scan: no free scan port left for chain $chain of $clock"
-    }
-    set scan_free [lassign $scan_free port]
+    lassign [lindex $ports $chain] port in out
     set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set rows [dict create]
-    foreach flop $stripe {
-      dict lappend rows [expr {[lindex $flop $scan_short] / $scan_row}] $flop
-    }
-    set ordered {}
-    set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set along [lsort -integer -index $scan_long [dict get $rows $row]]
-      if {$turn} {
-        set along [lreverse $along]
-      }
-      lappend ordered {*}[lmap flop $along {lindex $flop 0}]
-      set turn [expr {!$turn}]
+    set half [expr {([llength $stripe] + 1) / 2}]
+    set low [lrange $stripe 0 $half-1]
+    set high [lrange $stripe $half end]
+    if {$in <= $out} {
+      set ordered [concat [scan_leg $low 1] [lreverse [scan_leg $high 0]]]
+    } else {
+      set ordered [concat [scan_leg $high 0] [lreverse [scan_leg $low 1]]]
     }
     lappend scan_order [list $port $clock $ordered]
   }
@@ -179,11 +251,24 @@ foreach chain $scan_order {
 
 # Scan enable tree: each SE and each buffer gets its driver from clusters of
 # at most scan_enable_fanout loads, level by level, up to the scan_en port.
+# Loads already on scan_en, such as the partitions' enable pins at the top,
+# join the tree.
 set scan_enable_master [$scan_db findMaster BUFx4_ASAP7_75t_R]
 set loads {}
 foreach chain $scan_order {
   foreach flop [lindex $chain 2] {
     lappend loads [list [$flop findITerm SE] {*}[scan_center $flop]]
+  }
+}
+set enable [$scan_block findBTerm scan_en]
+set net [$enable getNet]
+if {$net ne "NULL"} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      $iterm disconnect
+    }
   }
 }
 set level 0
@@ -209,7 +294,6 @@ while {[llength $loads] > $::scan_enable_fanout} {
   set loads $drivers
   incr level
 }
-set enable [$scan_block findBTerm scan_en]
 set net [$enable getNet]
 if {$net eq "NULL"} {
   set net [odb::dbNet_create $scan_block scan_en]
