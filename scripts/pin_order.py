@@ -20,9 +20,6 @@ def scan_pins(chains):
 
 
 def south_pins():
-    west_chains = list(range(0, 3 * PARTITION_CHAINS)) + [TOP_REGISTER_CHAIN]
-    east_chains = list(range(3 * PARTITION_CHAINS, LANES * PARTITION_CHAINS)) + list(TOP_CORE_CHAINS)
-
     # equalizer order: pin k carries lane k mod 6, bit k div 6
     snapshot = [f"snap_data[{LANE_BITS * (k % LANES) + k // LANES}]" for k in range(LANES * LANE_BITS)]
     middle = len(snapshot) // 2
@@ -31,13 +28,17 @@ def south_pins():
     register = ["reg_clk", "reg_rst_n", "reg_req", "reg_we"]
     register += bus("reg_addr", 16) + bus("reg_wdata", 32) + ["reg_ack"] + bus("reg_rdata", 32)
 
-    groups = [
-        ("test_west", ["test_mode", "scan_en"] + scan_pins(west_chains)),
-        ("register", register),
+    # each partition's chains beside that partition, the top's own spread
+    # along the edge, and the register chain with the register port
+    groups = [("test", ["test_mode", "scan_en"] + scan_pins([TOP_REGISTER_CHAIN]))]
+    groups += [("register", register)]
+    groups += [(f"scan_part{lane}", scan_pins(range(PARTITION_CHAINS * lane, PARTITION_CHAINS * (lane + 1))))
+               for lane in range(LANES)]
+    groups += [
         ("snapshot", snapshot),
-        ("readout", ["rd_ready", "rd_valid", "rd_sop"] + bus("rd_data", 256)),
         ("clock", ["core_clk", "core_rst_n"]),
-        ("test_east", scan_pins(east_chains)),
+        ("readout", ["rd_ready", "rd_valid", "rd_sop"] + bus("rd_data", 256)),
+        ("scan_top", scan_pins(TOP_CORE_CHAINS)),
     ]
     return groups
 
@@ -48,7 +49,7 @@ def main():
     if len(names) != len(set(names)):
         sys.exit("pin_order: a pin is listed twice")
 
-    lines = ["# south edge of hebden_das, west to east, written by scripts/pin_order.py"]
+    lines = ["# south pins of hebden_das by group, each group west to east, written by scripts/pin_order.py"]
     lines += [f"{pin} {group}" for group, pins in groups for pin in pins]
     path = sys.argv[1] if len(sys.argv) > 1 else "flow/hebden_das/south_pins.txt"
     with open(path, "w") as out:

@@ -33,9 +33,6 @@ for {set lane 0} {$lane < 6} {incr lane} {
 source flow/common/scan_swap.tcl
 
 # south pins in the order of the pin list
-# The snapshot group runs from the foot of the channel east of u_part1 to the
-# foot of the channel east of u_part3, so pol_flag lands under the middle
-# channel, and the readout group starts there.
 set groups {}
 foreach line [split [read [open flow/hebden_das/south_pins.txt]] "\n"] {
   if {[string match "#*" $line] || $line eq ""} {
@@ -50,29 +47,114 @@ if {[lsort $listed] ne $ports} {
   error "the south pin list and the ports of hebden_das differ"
 }
 
-proc place_group {pins start step} {
-  set x $start
-  foreach pin $pins {
-    set track [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $pin -layer M5 -location [list $track 0.042]
-    set x [expr {$x + $step}]
+# Pins stand on M5 tracks (0.048 um), at least four tracks apart, and no
+# group is laid within another's span. A pin whose track is taken moves on
+# to the next free one in the direction of its group.
+proc track_of {x} {
+  return [expr {round(($x - 0.012) / 0.048)}]
+}
+
+proc reserve {xs} {
+  global blocked
+  set first [track_of [tcl::mathfunc::min {*}$xs]]
+  set last [track_of [tcl::mathfunc::max {*}$xs]]
+  for {set track [expr {$first - 3}]} {$track <= $last + 3} {incr track} {
+    set blocked($track) 1
   }
 }
 
+# A group with a negative step is laid from its east end westwards, so that
+# the list stays in west to east order.
+proc place_group {pins start step} {
+  global blocked
+  set direction [expr {$step < 0 ? -1 : 1}]
+  if {$step < 0} {
+    set pins [lreverse $pins]
+  }
+  set x $start
+  set placed {}
+  foreach pin $pins {
+    set track [track_of $x]
+    while {[info exists blocked($track)]} {
+      incr track $direction
+    }
+    for {set near -3} {$near <= 3} {incr near} {
+      set blocked([expr {$track + $near}]) 1
+    }
+    set location [expr {0.012 + $track * 0.048}]
+    place_pin -pin_name $pin -layer M5 -location [list $location 0.042]
+    lappend placed $location
+    if {abs($location - $x) > 0.025} {
+      set x $location
+    }
+    set x [expr {$x + $step}]
+  }
+  reserve $placed
+  return $placed
+}
+
+# The snapshot group runs from the foot of the channel east of u_part1 to the
+# foot of the channel east of u_part3, so pol_flag lands under the middle
+# channel. The clock pins follow it, and then the readout group.
 set foot_1 [expr {$margin + 2 * $pitch - $channel / 2}]
 set foot_3 [expr {$margin + 4 * $pitch - $channel / 2}]
-set snapshot [dict get $groups snapshot]
-set snapshot_step [expr {($foot_3 - $foot_1) / ([llength $snapshot] - 1)}]
 set step 0.48
-place_group $snapshot $foot_1 $snapshot_step
-place_group [dict get $groups readout] [expr {$foot_3 + $step}] $step
-set register [dict get $groups register]
-place_group $register [expr {$foot_1 - [llength $register] * $step}] $step
-set clock_start [expr {$foot_3 + ([llength [dict get $groups readout]] + 8) * $step}]
-place_group [dict get $groups clock] $clock_start $step
-place_group [dict get $groups test_west] $margin $step
-set test_east [dict get $groups test_east]
-place_group $test_east [expr {$width - $margin - [llength $test_east] * $step}] $step
+set west_of_span [expr {$foot_1 - 1.0}]
+set east_of_span [expr {$foot_3 + 4 * $step}]
+
+# Each partition's chains have their pins under the partition's own scan
+# pins. Where these would lie within the snapshot group, they move to its
+# nearer end, beyond the clock pins and the first readout pin in the east.
+set master [[ord::get_db] findMaster das_partition]
+for {set lane 0} {$lane < 6} {incr lane} {
+  set xs {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    foreach kind {scan_in scan_out} {
+      set box [[$master findMTerm "$kind\[$chain\]"] getBBox]
+      lappend xs [expr {$margin + $lane * $pitch + ([$box xMin] + [$box xMax]) / 2000.0}]
+    }
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set center [expr {($west + $east) / 2}]
+  if {$east >= $west_of_span && $west <= $east_of_span} {
+    if {$center - $foot_1 < $foot_3 - $center} {
+      set xs [lmap x $xs {expr {$x - $east + $west_of_span}}]
+    } else {
+      set xs [lmap x $xs {expr {$x - $west + $east_of_span}}]
+    }
+  }
+  set placed {}
+  foreach pin [dict get $groups scan_part$lane] x $xs {
+    lappend placed {*}[place_group [list $pin] $x 1]
+  }
+  reserve $placed
+}
+
+# The top's own core chains spread along the edge, each pair beside the
+# stripe of flops that its chain takes, and clear of the snapshot group.
+set top_chains [dict get $groups scan_top]
+set pairs [expr {[llength $top_chains] / 2}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set x [expr {($pair + 0.5) * $width / $pairs}]
+  set pins [lrange $top_chains [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  if {$x < $west_of_span - $step || $x > $east_of_span} {
+    place_group $pins $x $step
+  } elseif {$x - $foot_1 < $foot_3 - $x} {
+    place_group $pins [expr {$west_of_span - $step}] -$step
+  } else {
+    place_group $pins $east_of_span $step
+  }
+}
+
+set snapshot [dict get $groups snapshot]
+place_group $snapshot $foot_1 [expr {($foot_3 - $foot_1) / ([llength $snapshot] - 1)}]
+place_group [dict get $groups clock] [expr {$foot_3 + $step}] $step
+place_group [dict get $groups readout] [expr {$foot_3 + 3 * $step}] $step
+
+# register port west of the snapshot group, its test pins west of it
+set register [place_group [dict get $groups register] $west_of_span -$step]
+place_group [dict get $groups test] [expr {[tcl::mathfunc::min {*}$register] - 2 * $step}] -$step
 
 # rows and taps
 tapcell -distance 25 \
