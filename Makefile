@@ -10,17 +10,20 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
-# every level from its sources, then the whole sign-off, partition first, and
-# the gate-level simulations of the final netlists
+# every level from its sources, then the whole sign-off, partition first, the
+# gate-level simulations of the final netlists and the project's own timing
+# and floorplan checks
 signoff: place views gds-$(PARTITION)
 	status=0; \
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
+	$(MAKE) -k flat-timing clock-skew utilization vt-share || status=1; \
 	exit $$status
 
 # checks run on every landing
