@@ -45,6 +45,15 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The memories have typical views only. Their 10% derate stands in the
+# partition's constraints, which a flat run of the top does not read.
+if {$level eq "hebden_das"} {
+  foreach memory {fakeregfile_64x64 fakeram_256x64} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+  }
+}
 read_parasitics
 
 # Drivers that the files leave bare. One whose net has no load, such as an
