@@ -15,9 +15,9 @@ if {![info exists ::env(CHECK_CORNER)]} {
       set misses 0
       set stream [open $log]
       foreach line [split [read $stream] "\n"] {
-        if {[regexp {^(ok|FAIL) } $line -> verdict]} {
+        if {[regexp {^(ok|FAIL|info) } $line -> verdict]} {
           puts $line
-          incr items
+          incr items [expr {$verdict ne "info"}]
           incr misses [expr {$verdict eq "FAIL"}]
         }
       }
@@ -52,12 +52,30 @@ proc item {passed text} {
 
 item [expr {[llength $bare_loaded] == 0}] [string trim "[llength $bare_loaded] loaded drivers without parasitics [lrange $bare_loaded 0 2]"]
 
-# A slack of a microsecond or more means that no path was timed.
+# Paths between registers, clock gates included, are judged here. Port paths
+# are only reported, because their budgets count from the mean clock arrival
+# at the registers, which a flat run takes over the partitions' flops as well
+# and sign-off over the level's own.
+set launch [all_registers -clock_pins]
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set capture [concat [all_registers -data_pins] [get_pins -quiet -of_objects $gates -filter "name == ENA"]]
 foreach {check side} {setup max hold min} {
-  set worst [sta::worst_slack -$side]
-  set total [sta::total_negative_slack -$side]
-  set timed [expr {abs($worst) < 1e6}]
-  item [expr {$timed && $worst >= 0}] [format "%-5s WNS %.1f ps, TNS %.1f ps" $check $worst $total]
+  set worst [lmap end [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1] {get_property $end slack}]
+  set failing [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set total [tcl::mathop::+ 0.0 {*}[lmap end $failing {get_property $end slack}]]
+  if {[llength $worst] == 0} {
+    item 0 "$check: no path between registers was timed"
+    continue
+  }
+  set worst [tcl::mathfunc::min {*}$worst]
+  item [expr {$worst >= 0}] [format "%-5s WNS %.1f ps, TNS %.1f ps, %d failing endpoints between registers" $check $worst $total [llength $failing]]
+
+  set ports {}
+  foreach {option objects label} [list -from [all_inputs] "from the inputs" -to [all_outputs] "to the outputs"] {
+    set slacks [lmap end [find_timing_paths $option $objects -path_delay $side -group_path_count 1] {get_property $end slack}]
+    lappend ports [expr {[llength $slacks] ? [format "%.1f ps %s" [tcl::mathfunc::min {*}$slacks] $label] : "no path $label"}]
+  }
+  puts [format "%-8s %-6s %-8s %-5s at the ports %s" info $mode $corner $check [join $ports ", "]]
 }
 
 set report $out/flat_timing_${mode}_$corner.rpt
