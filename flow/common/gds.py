@@ -9,7 +9,7 @@ parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS, with 
 parser.add_argument("--def", dest="def_file", required=True, help="routed and filled DEF")
 parser.add_argument("--tech", required=True, help="KLayout technology file, for the layer map and reader settings")
 parser.add_argument("--lef", action="append", default=[], help="technology and cell LEF, technology first")
-parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
+parser.add_argument("--gds", action="append", default=[], help="layouts of the cells and of hardened partitions")
 parser.add_argument("--allow-empty", action="append", default=[], help="pattern of cells that have no layout")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -30,9 +30,13 @@ if len(layout.top_cells()) != 1:
     sys.exit(f"gds: {args.def_file} gives {len(layout.top_cells())} top cells")
 top = layout.top_cell()
 
-# cells take their layouts from the libraries
+# Cells take their layouts from the libraries, in the order given. A cell
+# that an earlier layout already drew, such as a kit cell inside a routed
+# partition, keeps that drawing.
+library_options = db.LoadLayoutOptions()
+library_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
-    layout.read(path)
+    layout.read(path, library_options)
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
