@@ -6,17 +6,23 @@ foreach vt {R L SL} {
   lappend lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lefs $kit/lef/fakeregfile_64x64.lef $kit/lef/fakeram_256x64.lef {*}$::env(CHECK_LEFS)
+proc stop {message} {
+  puts "FAIL     $message"
+  puts FAIL
+  exit 1
+}
+
 foreach file [concat $lefs $def] {
   if {![file exists $file]} {
-    puts "FAIL     missing input $file"
-    puts FAIL
-    exit 1
+    stop "missing input $file"
   }
 }
 foreach lef $lefs {
   read_lef $lef
 }
-read_def $def
+if {[catch {read_def $def} message]} {
+  stop "$def: $message"
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
