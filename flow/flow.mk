@@ -70,7 +70,7 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CORNER_SCRIPTS := flow/common/corners.tcl
 
 .PHONY: route
-route: route-$(PARTITION)
+route: route-$(PARTITION) route-$(TOP)
 
 define routing_stages
 .PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
@@ -98,7 +98,8 @@ $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.def $(BUILD)/$(1)/5_final.v $(BU
 # the memories have no layout in the kit and stay empty cells
 $(BUILD)/$(1)/5_final.gds: $(BUILD)/$(1)/5_final.def flow/common/gds.py
 	python3 flow/common/gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
-	  $$(addprefix --lef ,$(KIT_LEFS)) $$(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake*' --out $$@ \
+	  $$(addprefix --lef ,$(KIT_LEFS) $$(GDS_LEFS)) $$(addprefix --gds ,$(KIT_GDS) $$(GDS_LAYOUTS)) \
+	  --allow-empty 'fake*' --out $$@ \
 	  > $(BUILD)/$(1)/5_final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_final_gds.log; false)
 
 # the routed picture, shrunk to a small palette
@@ -108,7 +109,18 @@ runs/$(1)_route.png: $(BUILD)/$(1)/5_final.def flow/common/picture.tcl
 	  || (tail -20 $(BUILD)/$(1)/route_picture.log; false)
 	magick $$@ -resize 60% -colors 64 PNG8:$$@
 endef
-$(eval $(call routing_stages,$(PARTITION)))
+$(foreach level,$(LEVELS),$(eval $(call routing_stages,$(level))))
+
+# The top's stages time the partitions by their views, and its GDS takes in
+# the routed partition's.
+TOP_STAGE_SCRIPTS := flow/$(TOP)/clock_report.tcl
+$(BUILD)/$(TOP)/3_cts.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
+$(BUILD)/$(TOP)/4_route.odb: $(PARTITION_VIEWS)
+$(BUILD)/$(TOP)/5_final.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
+$(BUILD)/$(TOP)/5_final.gds: $(BUILD)/$(PARTITION)/5_final.gds $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+$(BUILD)/$(TOP)/5_final.gds: GDS_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+$(BUILD)/$(TOP)/5_final.gds: GDS_LAYOUTS = $(BUILD)/$(PARTITION)/5_final.gds
+runs/$(TOP)_route.png: PICTURE_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 
 # views of the routed partition also need its parasitics
 $(PARTITION_VIEWS): $(if $(filter 5_final,$(PARTITION_VIEW_STAGE)),$(BUILD)/$(PARTITION)/5_final.spef)
