@@ -38,12 +38,21 @@ ci-function:
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(PARTITION)_function
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(TOP)_function
 
-ci-flow: place views
+# Until the top first routes, it goes as far as it can: its routing may
+# fail only while signoff/pending lists it, and a listed level that routes
+# fails, so that its row is removed.
+ci-flow: place views cts-$(TOP)
 	python3 scripts/check_slack.py $(PARTITION) place $(BUILD)/$(PARTITION)/2_place.log
 	python3 scripts/check_slack.py $(PARTITION) cts $(BUILD)/$(PARTITION)/3_cts.log
 	python3 scripts/check_slack.py $(PARTITION) route $(BUILD)/$(PARTITION)/4_route.log
 	python3 scripts/check_slack.py $(PARTITION) final $(BUILD)/$(PARTITION)/5_final.log
 	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
+	python3 scripts/check_slack.py $(TOP) cts $(BUILD)/$(TOP)/3_cts.log
+	if $(MAKE) route-$(TOP); then ! grep -q '^route_$(TOP) ' signoff/pending \
+	  && $(MAKE) final-$(TOP) \
+	  && python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_route.log \
+	  && python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log; \
+	else grep -q '^route_$(TOP) ' signoff/pending; fi
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
