@@ -73,25 +73,39 @@ tapcell -distance 25 \
 source flow/das_partition/grid.tcl
 
 # pins
-# The scan pins sit west of the clock pin in the middle of the south edge,
-# where the top reaches them from its own south pins, and the chains start
-# and end at the south end of their stripes.
+# The scan pins go west of the clock pin in the middle of the south edge,
+# where the top reaches them from its own south pins and the chains start
+# and end at the south end of their stripes. The pin placer finds them
+# tracks clear of the M5 straps.
 set south [get_ports {pos_* evt_* core_rst_n}]
 set north [get_ports {act_* ro_* en_* hist_* cfg_* bist_*}]
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle 0.042]
-set test_pins {test_mode scan_en}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set x [expr {$middle - 0.48 * [llength $test_pins]}]
-foreach pin $test_pins {
-  place_pin -pin_name $pin -layer M5 -location [list $x 0.042]
-  set x [expr {$x + 0.48}]
-}
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {$middle - 12.0}]-[expr {$middle - 0.5}]
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$regfile_x_west + 8.36}]-$regfile_x_east
 set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+
+# The M5 straps stop short of the edges, so the pin placer would take their
+# tracks, and the pins there could not be left on M5. Their spans are kept
+# free on both edges.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set spans {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      lappend spans [format %.3f-%.3f [expr {double([$wire xMin]) / $micron - 0.1}] [expr {double([$wire xMax]) / $micron + 0.1}]]
+    }
+  }
+}
+set excludes {}
+foreach span [lsort -unique $spans] {
+  lappend excludes -exclude bottom:$span -exclude top:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 {*}$excludes
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def
