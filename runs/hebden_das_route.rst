@@ -133,6 +133,38 @@ density of 0.6 in place of 0.8 cut the tracks over 115% from 114,200 to
 capacity reserve on the layers (0 in place of 0.1) leaves about 61,000 tracks
 of overflow. The stage keeps a reserve of a tenth on every layer.
 
+Clean build
+-----------
+
+``make place`` and then ``make gds-hebden_das`` were run once more in an
+empty build folder, on the working tree's RTL half an hour later (the top
+at 34,228 cells), after the partition's pins had been handed to the pin
+placer. A denser M5 strap pitch of 2.7 um had appeared in the partition's
+grid meanwhile. In a first attempt the scan pins, still at fixed places,
+sat on two of its straps, and the router left two violations there. The pin placer now keeps every
+partition pin off the straps' tracks. Both levels reached the same points as
+above:
+
+=========================================  =====================================
+stage                                      result
+=========================================  =====================================
+partition, final database                  setup +13.6 ps, hold +4.6 ps at FF,
+                                           skew 29.2 ps, no router violation
+top, placement                             WNS -1,242 ps on the readout lanes'
+                                           data, TNS -84.0 ns
+top, after the tree                        WNS -54.1 ps, TNS -2.3 ns, skew
+                                           47.3 ps, port registers within
+                                           20.4 ps of their mean
+top, global route                          stopped, 86,421 tracks of overflow,
+                                           2,414 nets across u_part3 against
+                                           1,952 tracks
+=========================================  =====================================
+
+In that build ``make place`` synthesizes the top before the partition's
+slow view exists, so the top's first netlist is made without the
+partition's timing. The next make call finds the view newer and synthesizes
+the top again with it.
+
 Not run
 -------
 
