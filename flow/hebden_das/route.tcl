@@ -16,8 +16,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFH*_R SDFH*_SL SDFL* ICG*_R I
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 
 # global route
-# Only M2, M4 and M6 cross the channels east to west, so those keep all but
-# a tenth of their tracks. M7 runs over the partitions.
+# A tenth of each layer is held back, less than the partition's quarter,
+# because only M2, M4 and M6 cross the channels east to west.
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
