@@ -49,7 +49,6 @@ if {$level eq "das_partition"} {
   # Cells, taps and macros over the core. Fill takes no share, because it
   # only closes the rows once every cell is placed.
   set cell_area 0.0
-  set tap_area 0.0
   set macro_area 0.0
   set cells 0
   set macros 0
@@ -61,16 +60,13 @@ if {$level eq "das_partition"} {
     } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + [area $master]}]
       incr cells
-      if {[string match TAPCELL* [$master getName]]} {
-        set tap_area [expr {$tap_area + [area $master]}]
-      }
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   item [expr {$cells > 0 && $macros > 0 && $core_area > 0}] \
-    [format "%d cells of %.0f um2 (taps %.0f) and %d macros of %.0f um2 in a core of %.2f x %.2f um" \
-      $cells $cell_area $tap_area $macros $macro_area [um [$core dx]] [um [$core dy]]]
+    [format "%d cells of %.0f um2 and %d macros of %.0f um2 in a core of %.2f x %.2f um" \
+      $cells $cell_area $macros $macro_area [um [$core dx]] [um [$core dy]]]
   if {$core_area > 0} {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     item [expr {$utilization >= 55.0 && $utilization <= 63.0}] [format "utilization %.1f%% (55 to 63)" $utilization]
