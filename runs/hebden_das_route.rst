@@ -49,8 +49,8 @@ present ones, each through placement and the tree stage:
 ==============================================  ==============  ==============
 figure (SS, after the tree and its repair)      north pins      south pins
 ==============================================  ==============  ==============
-paths from ``scan_in``, failing / worst         44 / -151.4 ps  0 / +127.5 ps
-paths to ``scan_out``, failing / worst          53 / -237.9 ps  0 / +61.1 ps
+paths from ``scan_in``, failing / worst         37 / -147.9 ps  0 / +122.9 ps
+paths to ``scan_out``, failing / worst          50 / -183.0 ps  0 / +67.7 ps
 placed WNS / TNS                                -235.6 / -11.0  -92.1 / -4.0
                                                 ns              ns
 WNS / TNS after the tree                        -193.7 / -40.1  -61.4 / -11.5
@@ -61,7 +61,8 @@ skew at the top's registers                     52.6 ps         38.4 ps
 partitions' clock pins                          245 to 250 ps   187 to 205 ps
 ==============================================  ==============  ==============
 
-Every scan port also meets hold at FF (worst +3.2 ps from ``scan_in``). The
+The scan-port figures are timed with the stage's own wire estimates. Every
+scan port also meets hold at FF (worst +15.7 ps from ``scan_in``). The
 partition, routed again with its new pins, meets setup by +7.1 ps and hold by
 +6.0 ps at FF on extracted parasitics, with a skew of 26.4 ps at SS and no
 router violation.
