@@ -157,7 +157,8 @@ proc scan_leg {flops ascending} {
 }
 
 # The flops of one clock are cut along the edge into stripes of equal count,
-# one a chain, and each stripe goes to the ports that lie nearest it. A chain
+# one a chain, and the stripes go to the ports in the order of their scan_in
+# pins along the edge. A chain
 # runs away from the edge through one half of its stripe, beginning at its
 # scan_in pin, and back through the other half to its scan_out pin, so that
 # both port paths stay short.
