@@ -28,10 +28,10 @@ these paths failed.
 
 The partition's scan pins (with ``scan_en`` and ``test_mode``) now sit on
 its south edge, just west of its clock pin. The stitch cuts each clock's
-flops along the pin edge into stripes of equal count, gives each stripe the
-ports that lie nearest it, and runs the chain out from its ``scan_in`` pin
-through one half of the stripe and back through the other half to its
-``scan_out`` pin. At the top, each partition's 16 scan pins lie under the
+flops along the pin edge into stripes of equal count, gives them to the
+ports in the order of their ``scan_in`` pins along the edge, and runs each
+chain out from its ``scan_in`` pin through one half of the stripe and back
+through the other half to its ``scan_out`` pin. At the top, each partition's 16 scan pins lie under the
 partition's own, except where that would be within the snapshot group: the
 pins of ``u_part2`` and ``u_part3`` then move to the group's nearer end, about
 60 um away. The top's eight core chains have their pins spread along the
