@@ -42,7 +42,6 @@ module das_history (
   logic        bist_return;
   logic        select_valid;
   logic [2:0]  select_bank;
-  logic        output_clk;
 
   logic [BANKS-1:0] bank_write;
   logic [BANKS-1:0] bank_read;
@@ -128,19 +127,17 @@ module das_history (
     assign bist_rdata[64*bank +: 64] = capture;
   end
 
-  // read return, rd_valid four cycles after the grant
+  // read return, rd_valid three cycles after the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       bist_return <= 1'b0;
       select_valid <= 1'b0;
-      rd_valid <= 1'b0;
     end
     else begin
       return_valid <= read_issue;
       bist_return <= bist_mode && bist_en && !bist_we;
       select_valid <= return_valid;
-      rd_valid <= select_valid;
     end
   end
 
@@ -149,15 +146,8 @@ module das_history (
     select_bank <= return_bank;
   end
 
-  das_clock_gate u_output_gate (
-    .clk        (clk),
-    .enable     (select_valid),
-    .test_enable(test_mode),
-    .gated_clk  (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    rd_data <= captured[select_bank];
-  end
+  // the readout registers the selected word in its fifo
+  assign rd_valid = select_valid;
+  assign rd_data = captured[select_bank];
 
 endmodule

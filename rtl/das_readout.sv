@@ -48,7 +48,10 @@ module das_readout (
   logic [2:0]       queue_count;
   logic             queue_energy [QUEUE];
   logic [5:0]       queue_slot [QUEUE];
+  logic             queue_empty;
   logic             queue_pop;
+  logic             head_energy;
+  logic [5:0]       head_slot;
 
   state_t           state;
   state_t           state_next;
@@ -63,9 +66,9 @@ module das_readout (
   logic [3:0]       grant_entry;
   logic [1:0]       grant_count;
   logic             grant_last;
-  logic [3:0]       return_entry [4];
-  logic [1:0]       return_count [4];
-  logic             return_last [4];
+  logic [3:0]       return_entry [3];
+  logic [1:0]       return_count [3];
+  logic             return_last [3];
   logic [4:0]       returned_count;
   logic [2:0]       in_flight;
   logic [4:0]       reserved;
@@ -94,6 +97,9 @@ module das_readout (
   logic             push_last;
   logic [1:0]       push_count;
   logic             pop;
+  logic             head_bypass;
+  logic [63:0]      head_data;
+  logic             head_last;
   logic [3:0]       issue_pointer;
   logic [3:0]       read_pointer;
   logic [4:0]       fifo_count;
@@ -124,7 +130,11 @@ module das_readout (
   // command queue, served in order
   // The top never has more than four commands outstanding in a partition,
   // because it counts a command as finished only when its last word arrives.
-  assign queue_pop = state == IDLE && queue_count != 3'd0 && in_flight == 3'd0;
+  // A command that finds the queue empty and the reads idle starts at once.
+  assign queue_empty = queue_count == 3'd0;
+  assign queue_pop = state == IDLE && in_flight == 3'd0 && (!queue_empty || command_valid);
+  assign head_energy = queue_empty ? command_energy : queue_energy[0];
+  assign head_slot = queue_empty ? command_slot : queue_slot[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +251,7 @@ module das_readout (
     if (queue_pop) begin
       history_word_next = 6'd0;
       history_ahead_next = 1'b0;
-      state_next = queue_energy[0] ? ENERGY : HISTORY;
+      state_next = head_energy ? ENERGY : HISTORY;
     end
     else if (state == HISTORY && history_push && returned_count == 5'(WORDS - 1)) begin
       state_next = IDLE;
@@ -272,8 +282,8 @@ module das_readout (
     history_word <= history_word_next;
     history_ahead <= history_ahead_next;
     if (queue_pop) begin
-      history_slot <= queue_slot[0][5:3];
-      history_bank <= queue_slot[0][2:0];
+      history_slot <= head_slot[5:3];
+      history_bank <= head_slot[2:0];
       returned_count <= 5'd0;
       energy_word <= 2'd0;
     end
@@ -294,7 +304,7 @@ module das_readout (
   assign hist_rd_next_bank = history_bank + 3'd1;
   assign hist_rd_next_addr = {history_slot[5:3], history_word[4:0] + 5'd1};
 
-  // fifo entry of each granted word, carried to its return four cycles later
+  // fifo entry of each granted word, carried to its return three cycles later
   // Word v+1 read ahead is counted only when word v lands before it.
   assign grant_entry = hist_rd_grant ? issue_pointer : issue_pointer + 4'd1;
   assign grant_count = history_step;
@@ -304,7 +314,7 @@ module das_readout (
     return_entry[0] <= grant_entry;
     return_count[0] <= grant_count;
     return_last[0] <= grant_last;
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       return_entry[stage] <= return_entry[stage - 1];
       return_count[stage] <= return_count[stage - 1];
       return_last[stage] <= return_last[stage - 1];
@@ -313,11 +323,15 @@ module das_readout (
 
   // word fifo
   assign push = history_push || energy_push;
-  assign push_entry = energy_push ? issue_pointer : return_entry[3];
+  assign push_entry = energy_push ? issue_pointer : return_entry[2];
   assign push_data = energy_push ? energy_data : hist_rd_data;
-  assign push_last = energy_push ? energy_word == 2'd3 : return_last[3];
-  assign push_count = energy_push ? 2'd1 : history_push ? return_count[3] : 2'd0;
-  assign pop = fifo_count != 5'd0 && !spare_valid;
+  assign push_last = energy_push ? energy_word == 2'd3 : return_last[2];
+  assign push_count = energy_push ? 2'd1 : history_push ? return_count[2] : 2'd0;
+  // a word that lands at the head of the empty fifo leaves in the same cycle
+  assign head_bypass = fifo_count == 5'd0 && push_count != 2'd0 && push_entry == read_pointer;
+  assign head_data = head_bypass ? push_data : entry_data[read_pointer];
+  assign head_last = head_bypass ? push_last : entry_last[read_pointer];
+  assign pop = (fifo_count != 5'd0 || head_bypass) && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,22 +388,22 @@ module das_readout (
     end
     else begin
       ro_valid <= pop;
-      ro_last <= pop && entry_last[read_pointer];
+      ro_last <= pop && head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_held) begin
       if (pop) begin
-        spare_data <= entry_data[read_pointer];
-        spare_last <= entry_last[read_pointer];
+        spare_data <= head_data;
+        spare_last <= head_last;
       end
     end
     else if (spare_valid) begin
       ro_data <= spare_data;
     end
     else if (pop) begin
-      ro_data <= entry_data[read_pointer];
+      ro_data <= head_data;
     end
   end
 
