@@ -221,8 +221,8 @@ Partition ports
 ---------------
 
 All partition ports are registered inside the partition. South-edge ports
-carry the latency-critical snapshot and event paths; north-edge ports the
-rest. ``NF = BANDS + 10``.
+carry the latency-critical snapshot and event paths and the scan ports, which
+face the top's scan pins; north-edge ports the rest. ``NF = BANDS + 10``.
 
 ==============  =====  =====  =====  ============================================
 port            edge   dir    width  function
@@ -256,10 +256,10 @@ cfg_wdata       N      in     32     data
 bist_start      N      in     1      start memory BIST (pulse)
 bist_done       N      out    1      BIST finished (level until next start)
 bist_fail       N      out    NF     fail bit per macro
-scan_en         N      in     1      scan shift enable
-test_mode       N      in     1      test mode
-scan_in         N      in     8      scan chain inputs
-scan_out        N      out    8      scan chain outputs
+scan_en         S      in     1      scan shift enable
+test_mode       S      in     1      test mode
+scan_in         S      in     8      scan chain inputs
+scan_out        S      out    8      scan chain outputs
 ==============  =====  =====  =====  ============================================
 
 A partition holds two energy records and queues up to four commands, which

@@ -516,9 +516,13 @@ north and the merged readout south.
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
 lane k mod 6, bit k div 6, that is ``snap_data[80 (k mod 6) + k div 6]``.
-``pol_flag`` sits in the middle of the snapshot group, the readout pins
-beside it, and the register and test pins toward the ends. A committed script
-writes the order of every south pin.
+``pol_flag`` sits in the middle of the snapshot group, the clock pins and
+the readout pins beside it, and the register pins toward the west end. Each
+partition's scan pins lie under the partition, beside its own scan pins on its
+south edge, or at the nearer end of the snapshot group where that group lies
+under the partition. The top's own chains have their pins spread along the
+edge, and the ``reg_clk`` chain its pins beside the register port. A committed
+script writes the order of every south pin.
 
 Only M2, M4 and M6 run east to west, so the channels' horizontal tracks are
 scarce: 12 um gives about 700 raw tracks, about 530 usable. The middle of the
