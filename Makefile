@@ -23,8 +23,16 @@ signoff: place views gds-$(PARTITION)
 	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
-	$(MAKE) -k flat-timing clock-skew utilization vt-share || status=1; \
+	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop || status=1; \
 	exit $$status
+
+# static drop at clock buffers and gates, per level and combined, from the
+# drop files of the sign-off runs
+.PHONY: clock-drop
+clock-drop:
+	python3 scripts/clock_drop.py $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/$(PARTITION)/views/$(PARTITION).lef) \
+	  --partition $(BUILD)/signoff/$(PARTITION)/ir $(BUILD)/$(PARTITION)/5_final.def \
+	  --top $(BUILD)/signoff/$(TOP)/ir $(BUILD)/$(TOP)/5_final.def
 
 # checks run on every landing
 SIGNOFF := signoff
