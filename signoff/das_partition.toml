@@ -40,3 +40,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the configuration bus carries 32-bit register words, and every partition register is 16 bits or narrower"
+
+# No power sources: the partition is fed over its M6 pin straps, where the
+# top's M7 straps land. Bumps given on its M6 would spread their current
+# through M6 in place of the top's M8 and M9 mesh. The top's own run counts
+# the drop from the bumps down to these pins, and the two drops add.
