@@ -305,7 +305,7 @@ module das_readout (
   assign hist_rd_next_addr = {history_slot[5:3], history_word[4:0] + 5'd1};
 
   // fifo entry of each granted word, carried to its return three cycles later
-  // Word v+1 read ahead is counted only when word v lands before it.
+  // A word read ahead becomes readable only when the word before it lands.
   assign grant_entry = hist_rd_grant ? issue_pointer : issue_pointer + 4'd1;
   assign grant_count = history_step;
   assign grant_last = hist_rd_grant ? history_word == 6'(WORDS - 1) : history_word == 6'(WORDS - 2);
