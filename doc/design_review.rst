@@ -255,8 +255,8 @@ had no part in them, and are open.
      - Each snapshot is spread over all banks (bank (S[2:0] + w[2:0])
        mod 8), so that a read meets the written bank about one time in
        eight (specification, section History).
-     - A bench run that builds a backlog of 20 snapshots and checks that
-       it drains; not written yet.
+     - ``+test=pauses`` builds a backlog of 22 snapshots and checks that
+       it drains with no idle cycle inside a record.
      - open
    * - 19
      - History still unsent when CTRL.enable is cleared and set again is

@@ -257,11 +257,14 @@ the 64-bit word ``{step(2w+1), step(2w)}``, written when position 2w+1 is
 written to history bank ``(S[2:0] + w[2:0]) mod 8`` at address
 ``{S[5:3], w}``. Eight banks of 256 words therefore hold the last 64
 snapshots, and snapshot S is overwritten by snapshot S+64. Each snapshot is
-spread over all eight banks, four words in each, so a readout of any older
-snapshot meets the bank being written in about one read of eight, whatever
-its lag. A write takes every second cycle at most, so a readout keeps more
-than 90% of the read slots against the two words every three beats that a
-record needs, and a backlog drains at any lag. A pair that misses a position
+spread over all eight banks, four words in each. A write has priority, and a
+readout read that finds its word's bank being written takes the next word,
+which always lies in another bank, in that cycle and the denied word in the
+next free cycle; the readout restores the order in its buffer. Without that
+step an in-order read that meets the write meets it again at every later
+write, and reads only every second cycle. With it, a readout keeps nearly
+every cycle against the two words every three beats that a record needs, and
+a backlog drains at any lag. A pair that misses a position
 writes the word with the missing half as zero. The write of pair 31 completes
 the snapshot and pulses ``hist_done`` with ``hist_snap = S``.
 
