@@ -18,10 +18,12 @@ clean:
 # every level from its sources, then the whole sign-off, partition first, the
 # gate-level simulations of the final netlists and the project's own timing
 # and floorplan checks
-signoff: place views gds-$(PARTITION)
+signoff:
 	status=0; \
-	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || status=1; \
+	{ $(MAKE) gds-$(PARTITION) views && \
+	  signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION); } || status=1; \
+	{ $(MAKE) gds-$(TOP) && \
+	  signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); } || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
 	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop || status=1; \
 	exit $$status
@@ -66,8 +68,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
 
-# An unproved level may land only while signoff/pending lists it, and a
-# listed level that proves fails, so that its row is removed.
-ci-equiv: equiv-$(PARTITION)
+# The partition's final netlist is proved, and the top's synthesized one
+# until the top routes. An unproved level may land only while
+# signoff/pending lists it, and a listed level that proves fails, so that its
+# row is removed.
+ci-equiv: equiv-final-$(PARTITION)
 	if $(MAKE) equiv-$(TOP); then ! grep -q '^equiv_$(TOP) ' signoff/pending; \
 	else grep -q '^equiv_$(TOP) ' signoff/pending; fi
