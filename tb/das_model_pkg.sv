@@ -63,6 +63,7 @@ package das_model_pkg;
   localparam logic [15:0] ADDRESS_ENERGY_DROPS = 16'h002C;
   localparam logic [15:0] ADDRESS_RANK_DROPS = 16'h0030;
   localparam logic [15:0] ADDRESS_SNAP_COUNT = 16'h0034;
+  localparam logic [15:0] ADDRESS_RANK_SNAP = 16'h0038;
   localparam logic [15:0] ADDRESS_RANK = 16'h0040;
   localparam logic [15:0] ADDRESS_PCFG = 16'h0100;
 
@@ -596,6 +597,10 @@ package das_model_pkg;
     int ranking_activity [384];
     int ranking_position [384];
     logic [27:0] rank_register [RANK_ENTRIES];
+    int rank_register_snapshot;
+    logic [27:0] rank_held [RANK_ENTRIES];
+    int rank_held_snapshot;
+    ranking_record published [$];
 
     // registers
     int flag_width;
@@ -606,6 +611,9 @@ package das_model_pkg;
     bit bist_refused;
     bit enable_refused;
     bit bist_fail [FAIL_BITS];
+
+    // readout state that the bench sees, for the enable refusal
+    bit history_open;
 
     function new();
       settings = new();
@@ -628,10 +636,16 @@ package das_model_pkg;
       snapshot = 0;
       epoch++;
       forget_expected();
+      events.delete();
       ranking_open = 1'b0;
       for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
         rank_register[rank] = '0;
+        rank_held[rank] = '0;
       end
+      rank_register_snapshot = 0;
+      rank_held_snapshot = 0;
+      published.delete();
+      history_open = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         part[lane].clear_maps();
         part[lane].forget_states();
@@ -664,9 +678,14 @@ package das_model_pkg;
       return {energy_enable, rank_enable, history_enable, enable};
     endfunction
 
-    // a write of CTRL as the block performs it, where only a rising enable restarts
+    function bit history_held();
+      return history.num() > 0 || history_open;
+    endfunction
+
+    // A write of CTRL as the block performs it, where only a rising enable
+    // restarts. A refused enable leaves the other bits as written.
     function void write_control(logic [31:0] value);
-      if (value[CTRL_ENABLE] && bist_busy) begin
+      if (value[CTRL_ENABLE] && !enable && (bist_busy || history_held())) begin
         enable_refused = 1'b1;
         value[CTRL_ENABLE] = 1'b0;
       end
@@ -676,6 +695,7 @@ package das_model_pkg;
         for (int lane = 0; lane < LANES; lane++) begin
           part[lane].clear_maps();
         end
+        published.delete();
       end
       enable = value[CTRL_ENABLE];
       history_enable = value[CTRL_HIST];
@@ -801,9 +821,38 @@ package das_model_pkg;
         end
         rank_register[rank] = record.entry[rank];
       end
+      rank_register_snapshot = record.snapshot;
+      published.push_back(record);
+      if (published.size() > 16) begin
+        void'(published.pop_front());
+      end
       if (rank_enable) begin
         ranking_waiting.push_back(record);
       end
+    endfunction
+
+    // a read of RANK0 holds the rest of the newest ranking
+    function void hold_ranking();
+      for (int rank = 1; rank < RANK_ENTRIES; rank++) begin
+        rank_held[rank] = rank_register[rank];
+      end
+      rank_held_snapshot = rank_register_snapshot;
+    endfunction
+
+    function void hold_published(ranking_record record);
+      for (int rank = 1; rank < RANK_ENTRIES; rank++) begin
+        rank_held[rank] = record.entry[rank];
+      end
+      rank_held_snapshot = record.snapshot;
+    endfunction
+
+    function ranking_record published_ranking(int snapshot);
+      foreach (published[index]) begin
+        if (published[index].snapshot == snapshot) begin
+          return published[index];
+        end
+      end
+      return null;
     endfunction
 
     // the flag as it should be seen after edge now_edge, given the latency
@@ -863,8 +912,14 @@ package das_model_pkg;
       else if (word_address >= ADDRESS_HIST_OVERRUNS && word_address <= ADDRESS_SNAP_COUNT) begin
         care = '0;
       end
-      else if (word_address >= ADDRESS_RANK && word_address < ADDRESS_RANK + 64) begin
-        value = {4'd0, rank_register[(word_address - ADDRESS_RANK) / 4]};
+      else if (word_address == ADDRESS_RANK_SNAP) begin
+        value = 32'(rank_held_snapshot & 16'hFFFF);
+      end
+      else if (word_address == ADDRESS_RANK) begin
+        value = {4'd0, rank_register[0]};
+      end
+      else if (word_address > ADDRESS_RANK && word_address < ADDRESS_RANK + 64) begin
+        value = {4'd0, rank_held[(word_address - ADDRESS_RANK) / 4]};
       end
       else if (word_address >= ADDRESS_PCFG && word_address < ADDRESS_PCFG + 1024) begin
         index = (word_address - ADDRESS_PCFG) / 4;

@@ -64,9 +64,18 @@ module hebden_das_tb;
   localparam int MARK_WINDOW_START = 1;
   localparam int MARK_WINDOW_END = 2;
   localparam int FLAG_BOUND = 15;
+  localparam int FLAG_LATENCY = 13;
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_PAIRS = 4;
+  localparam int READY_BURSTS = 5;
+  // the history record after a fetched energy record starts within about 16 cycles
+  localparam int RECORD_GAP = 16;
+  // pair 31 is written 16 cycles after its position is sampled, and the
+  // fetched record then starts within about 16
+  localparam int HISTORY_IDLE_START = 40;
   localparam int RANKING_MARGIN = 40;
   localparam int ENERGY_MARGIN = 48;
 
@@ -96,6 +105,7 @@ module hebden_das_tb;
   int reg_posedges_since_reset;
   bit core_reset_acted;
   bit reg_reset_acted;
+  int core_reset_edge;
   bit monitoring;
 
   // snapshot driver
@@ -130,12 +140,25 @@ module hebden_das_tb;
   int ranking_received;
   int last_history;
   int last_energy_lane;
+  int history_start_latency;
+  int rank_sets_spanning;
+  int ready_phase;
+  int burst_left;
+
+  // full rate with a backlog
+  bit rate_check;
+  int rate_idle_in_record;
+  int rate_gap;
+  int rate_largest_gap;
+  int rate_beats;
 
   // flag
   int flag_latency;
   bit previous_flag;
   int flag_rises;
   int largest_latency;
+  int smallest_latency;
+  int isolated_rises;
 
   // register domain
   bit previous_ack;
@@ -204,6 +227,7 @@ module hebden_das_tb;
     reg_posedges_since_reset = 0;
     core_reset_acted = 1'b0;
     reg_reset_acted = 1'b0;
+    core_reset_edge = 0;
   end
 
   always @(posedge core_clk) begin
@@ -336,8 +360,23 @@ module hebden_das_tb;
     case (ready_mode)
       READY_NEVER: ready = 1'b0;
       READY_RANDOM: ready = source.below(100) < ready_percent;
+      READY_TOGGLE: ready = ready_phase % 2 == 0;
+      READY_PAIRS: ready = ready_phase % 4 < 2;
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_left = 1 + source.below(12);
+        end
+        burst_left--;
+        ready = ready_phase % 2 == 0;
+        if (burst_left == 0) begin
+          ready_phase++;
+        end
+      end
       default: ready = 1'b1;
     endcase
+    if (ready_mode != READY_BURSTS) begin
+      ready_phase++;
+    end
     rd_ready = ready;
 
     // in reset
@@ -360,6 +399,30 @@ module hebden_das_tb;
     end
     if (core_posedges_since_reset == 1 && rd_valid !== 1'b0) begin
       fail("rd_valid is high in the first cycle after a core reset");
+    end
+
+    // full rate while complete snapshots wait behind the record being sent
+    if (rate_check && model.history.num() >= 3 && ready && !rd_valid) begin
+      if (receiver.busy()) begin
+        if (trace) begin
+          $display("edge %0d: idle at beat %0d of a record of type %0d", edge_count + 1, receiver.open_record.beat.size(), receiver.open_record.kind);
+        end
+        rate_idle_in_record++;
+        if (rate_idle_in_record <= 3) begin
+          fail($sformatf("idle cycle inside a record of type %0d after %0d beats, with %0d snapshots waiting",
+                         receiver.open_record.kind, receiver.open_record.beat.size(), model.history.num()));
+        end
+      end
+      else begin
+        rate_gap++;
+        rate_largest_gap = rate_gap > rate_largest_gap ? rate_gap : rate_largest_gap;
+      end
+    end
+    else if (rd_valid && ready) begin
+      rate_gap = 0;
+    end
+    if (rate_check && rd_valid && ready) begin
+      rate_beats++;
     end
 
     // readout hold
@@ -413,6 +476,7 @@ module hebden_das_tb;
     end
     if (pol_flag && !previous_flag) begin
       flag_rises++;
+      measure_isolated_latency();
     end
     if (trace && pol_flag != previous_flag) begin
       $display("edge %0d: pol_flag %b, %0d events held", edge_count, pol_flag, model.events.size());
@@ -422,6 +486,25 @@ module hebden_das_tb;
     end
     previous_flag = pol_flag;
     model.prune_events(edge_count);
+  endfunction
+
+  // a rise with exactly one event in the 100 cycles before it
+  function automatic void measure_isolated_latency();
+    int found;
+    int latency;
+    found = 0;
+    latency = 0;
+    foreach (model.events[index]) begin
+      if (model.events[index].sample_edge <= edge_count && model.events[index].sample_edge > edge_count - 100) begin
+        found++;
+        latency = edge_count - model.events[index].sample_edge;
+      end
+    end
+    if (found == 1) begin
+      isolated_rises++;
+      largest_latency = latency > largest_latency ? latency : largest_latency;
+      smallest_latency = latency < smallest_latency ? latency : smallest_latency;
+    end
   endfunction
 
   // register port monitor
@@ -597,6 +680,7 @@ module hebden_das_tb;
       check_quiet_history(record, snapshot);
     end
     last_history = snapshot;
+    history_start_latency = record.start_edge - expected.done_edge;
     if (expected.done_edge >= window_first_edge && window_first_edge > 0
         && (window_last_edge == 0 || expected.done_edge <= window_last_edge)
         && record.start_edge - expected.done_edge <= 128) begin
@@ -751,6 +835,11 @@ module hebden_das_tb;
     u_register.access(write, address, value, read_data, completed, at_once);
   endtask
 
+  // a record that a core reset cut short ends there, though the receiver sees that only at the next rd_sop
+  function automatic bit history_unfinished();
+    return receiver.busy() && receiver.open_record.kind == TYPE_HISTORY && receiver.open_record.start_edge > core_reset_edge;
+  endfunction
+
   task automatic register_write(logic [15:0] address, logic [31:0] value);
     logic [31:0] unused;
     bit completed;
@@ -759,6 +848,7 @@ module hebden_das_tb;
       fail($sformatf("write of 0x%04h was not completed", address));
     end
     else begin
+      model.history_open = history_unfinished();
       model.write_register(address, value);
     end
   endtask
@@ -771,6 +861,9 @@ module hebden_das_tb;
     end
     else if ($isunknown(value)) begin
       fail($sformatf("read of 0x%04h gives unknown bits %h", address, value));
+    end
+    if (completed && {address[15:2], 2'b00} == ADDRESS_RANK) begin
+      model.hold_ranking();
     end
   endtask
 
@@ -812,12 +905,14 @@ module hebden_das_tb;
 
   // resets
 
-  task automatic core_reset(int cycles);
+  task automatic core_reset(int cycles, real offset = 0.0);
     @(negedge core_clk);
+    #(offset);
     if (receiver.busy()) begin
       cuts_allowed++;
     end
     core_rst_n = 1'b0;
+    core_reset_edge = edge_count;
     model.reset();
     last_history = -1;
     last_energy_lane = -1;
@@ -1088,8 +1183,20 @@ module hebden_das_tb;
       sweep_clear(offset, 100 + offset);
     end
     steady_rotation();
-    largest_latency = flag_latency;
-    $display("FIGURE flag_latency_cycles %0d", flag_latency);
+
+    // every isolated event against the documented latency
+    largest_latency = flag_latency > largest_latency ? flag_latency : largest_latency;
+    $display("flag latency %0d to %0d cycles over %0d isolated events", smallest_latency, largest_latency, isolated_rises);
+    $display("FIGURE flag_latency_cycles %0d", largest_latency);
+    if (isolated_rises < 6) begin
+      fail($sformatf("bench: only %0d isolated flag events were measured", isolated_rises));
+    end
+    if (largest_latency > FLAG_BOUND) begin
+      fail($sformatf("largest flag latency %0d cycles, bound %0d", largest_latency, FLAG_BOUND));
+    end
+    if (smallest_latency != FLAG_LATENCY) begin
+      fail($sformatf("smallest flag latency %0d cycles, documented %0d", smallest_latency, FLAG_LATENCY));
+    end
     set_control(4'b0000);
   endtask
 
@@ -1173,6 +1280,7 @@ module hebden_das_tb;
 
   task automatic test_bist();
     int fail_bit;
+    int start_edge;
     logic [31:0] status;
     bit faulty;
     faulty = test_name == "bist_fault";
@@ -1212,9 +1320,8 @@ module hebden_das_tb;
       register_write(ADDRESS_BIST_CMD, 32'd1);
       model.bist_refused = 1'b1;
       check_register(ADDRESS_STATUS, "start with history waiting");
-      ready_mode = READY_ALWAYS;
-      drain(500);
       register_write(ADDRESS_STATUS, 32'h10);
+      test_enable_refusal();
     end
     else begin
       set_control(4'b0000);
@@ -1222,6 +1329,7 @@ module hebden_das_tb;
 
     // the run
     register_write(ADDRESS_BIST_CMD, 32'd1);
+    start_edge = edge_count;
     model.bist_busy = 1'b1;
     model.bist_ran();
     check_register(ADDRESS_STATUS, "BIST running");
@@ -1239,6 +1347,7 @@ module hebden_das_tb;
     if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
       fail($sformatf("BIST did not finish: STATUS %h", status));
     end
+    $display("BIST done within %0d cycles of the start", edge_count - start_edge);
     model.bist_busy = 1'b0;
     model.bist_done = 1'b1;
     if (faulty) begin
@@ -1267,8 +1376,50 @@ module hebden_das_tb;
     end
   endtask
 
+  // An enable is refused while history waits or a record is unfinished, and
+  // taken once the stream has drained. The other CTRL bits are written
+  // unchanged, so that only the enable is in question.
+  task automatic test_enable_refusal();
+    register_write(ADDRESS_CTRL, 32'h3);
+    if (model.enable || !model.enable_refused) begin
+      fail("bench: the enable was not written with history waiting");
+    end
+    check_register(ADDRESS_CTRL, "enable with history waiting");
+    check_register(ADDRESS_STATUS, "enable with history waiting");
+    register_write(ADDRESS_STATUS, 32'h20);
+    check_register(ADDRESS_STATUS, "enable refusal cleared");
+
+    // the last record held part sent
+    ready_mode = READY_ALWAYS;
+    while (!(model.history.num() == 1 && history_unfinished() && receiver.open_record.beat.size() >= 10)) begin
+      @(negedge core_clk);
+    end
+    ready_mode = READY_NEVER;
+    wait_core(20);
+    register_write(ADDRESS_CTRL, 32'h3);
+    if (model.enable || !model.enable_refused) begin
+      fail("bench: the enable was not written during a history record");
+    end
+    check_register(ADDRESS_CTRL, "enable during a history record");
+    check_register(ADDRESS_STATUS, "enable during a history record");
+    register_write(ADDRESS_STATUS, 32'h20);
+
+    // drained
+    ready_mode = READY_ALWAYS;
+    drain(500);
+    wait_core(20);
+    register_write(ADDRESS_CTRL, 32'h3);
+    if (!model.enable) begin
+      fail("bench: the enable was refused after the drain");
+    end
+    last_history = -1;
+    check_register(ADDRESS_CTRL, "enable after the drain");
+    check_register(ADDRESS_STATUS, "enable after the drain");
+    set_control(4'b0010);
+  endtask
+
   task automatic test_regs();
-    logic [15:0] unmapped [10] = '{16'h0038, 16'h003C, 16'h0080, 16'h00FC, 16'h0118, 16'h0140, 16'h0500, 16'h1000, 16'h8000, 16'hFFFC};
+    logic [15:0] unmapped [9] = '{16'h003C, 16'h0080, 16'h00FC, 16'h0118, 16'h0140, 16'h0500, 16'h1000, 16'h8000, 16'hFFFC};
     logic [31:0] value;
     logic [31:0] count_before;
     logic [31:0] count_after;
@@ -1359,6 +1510,23 @@ module hebden_das_tb;
     end
     check_quiet_registers();
 
+    // RANK read as one set while rankings are published
+    rank_sets_spanning = 0;
+    for (int set = 0; set < 3; set++) begin
+      for (int snapshot = 0; snapshot < 16; snapshot++) begin
+        queue_snapshot();
+      end
+      wait_core(100 + 150 * set);
+      read_rank_set();
+      wait_queue_empty();
+      drain(1000);
+    end
+    if (rank_sets_spanning == 0) begin
+      fail("bench: no ranking was published during the reads of a RANK set");
+    end
+    check_quiet_registers();
+    check_register(ADDRESS_RANK_SNAP, "RANK_SNAP after a quiet read");
+
     // W1C
     register_write(ADDRESS_STATUS, 32'hFFFF_FFFE);
     check_register(ADDRESS_STATUS, "W1C with the sticky bit's 0");
@@ -1397,13 +1565,66 @@ module hebden_das_tb;
     set_control(4'b0000);
   endtask
 
+  // RANK0 first, then RANK1 to RANK15 and RANK_SNAP, against the ranking
+  // that RANK_SNAP names, which must be the newest at the RANK0 read
+  task automatic read_rank_set();
+    logic [31:0] value [RANK_ENTRIES];
+    logic [31:0] snapshot_value;
+    int start_edge;
+    int ack_edge;
+    int newer;
+    bit found;
+    ranking_record record;
+    start_edge = edge_count;
+    register_read(ADDRESS_RANK, value[0]);
+    ack_edge = edge_count;
+    for (int rank = 1; rank < RANK_ENTRIES; rank++) begin
+      register_read(ADDRESS_RANK + 16'(4 * rank), value[rank]);
+    end
+    register_read(ADDRESS_RANK_SNAP, snapshot_value);
+    record = model.published_ranking(int'(snapshot_value[15:0]));
+    if (snapshot_value[31:16] != 0 || record == null) begin
+      fail($sformatf("RANK_SNAP %h names no ranking published since the enable", snapshot_value));
+      return;
+    end
+    if (record.done_edge > ack_edge) begin
+      fail($sformatf("the RANK0 read ending at edge %0d holds the ranking of snapshot %0d, closed at edge %0d",
+                     ack_edge, record.snapshot, record.done_edge));
+    end
+    found = 1'b0;
+    newer = 0;
+    foreach (model.published[index]) begin
+      if (found && model.published[index].done_edge + RANKING_MARGIN < start_edge) begin
+        fail($sformatf("the RANK0 read from edge %0d holds snapshot %0d, though snapshot %0d closed at edge %0d",
+                       start_edge, record.snapshot, model.published[index].snapshot, model.published[index].done_edge));
+      end
+      if (found) begin
+        newer++;
+      end
+      found = found || model.published[index] == record;
+    end
+    for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
+      if (value[rank] !== {4'd0, record.entry[rank]}) begin
+        fail($sformatf("RANK%0d of the set of snapshot %0d reads %h, expected %h", rank, record.snapshot, value[rank], record.entry[rank]));
+      end
+    end
+    if (newer > 0) begin
+      rank_sets_spanning++;
+    end
+    $display("RANK set of snapshot %0d read in %0d cycles, %0d newer rankings closed meanwhile", record.snapshot, edge_count - start_edge, newer);
+    model.hold_published(record);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
 
-    // core reset in mid-record, at its minimum length
+    // core reset in mid-record, at its minimum length, after a floor that
+    // every position falls under was the last configuration written
     set_control(4'b0111);
+    configure(PCFG_PWR_FLOOR, 32'h1400);
+    wait_core(16);
     for (int snapshot = 0; snapshot < 4; snapshot++) begin
       queue_snapshot();
     end
@@ -1487,6 +1708,11 @@ module hebden_das_tb;
     wait_queue_empty();
     drain(1000);
 
+    // rd_valid and pol_flag low from the first edge of a reset, at any phase
+    for (int trial = 0; trial < 4; trial++) begin
+      reset_over_held_beat(trial);
+    end
+
     // both resets together, then an access in the first cycle
     start_core_reset(0, 16);
     start_register_reset(0, 4);
@@ -1507,6 +1733,32 @@ module hebden_das_tb;
       sweep_register_reset(offset);
     end
     check_register(ADDRESS_ID, "after the sweeps");
+  endtask
+
+  // A beat held by rd_ready low and a stretched flag are both up when the
+  // reset falls, early or late in the cycle.
+  task automatic reset_over_held_beat(int trial);
+    int waited;
+    real offset;
+    set_control(4'b0111);
+    register_write(ADDRESS_FLAG_WIDTH, 32'd255);
+    queue_snapshot();
+    field.turn(6 * (10 + 7 * trial) + trial, 1.4);
+    queue_snapshot();
+    wait_queue_empty();
+    ready_mode = READY_NEVER;
+    waited = 0;
+    while (!(rd_valid === 1'b1 && pol_flag === 1'b1) && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (rd_valid !== 1'b1 || pol_flag !== 1'b1) begin
+      fail("bench: no held beat and raised flag before the reset");
+    end
+    offset = trial % 2 == 0 ? 0.01 + 0.001 * source.below(320) : core_low + 0.02 + 0.001 * source.below(300);
+    core_reset(16, offset);
+    ready_mode = READY_ALWAYS;
+    wait_core(20);
   endtask
 
   task automatic sweep_core_reset(int offset);
@@ -1545,6 +1797,9 @@ module hebden_das_tb;
   task automatic test_pauses();
     int lengths [5] = '{8, 40, 150, 400, 900};
     logic [31:0] overruns;
+    set_control(4'b0011);
+    backlog_drain(20, 100);
+    set_control(4'b0000);
     set_control(4'b1111);
     drops_allowed = 1'b1;
 
@@ -1564,6 +1819,7 @@ module hebden_das_tb;
     wait_queue_empty();
     ready_mode = READY_ALWAYS;
     drain(2000);
+    ready_patterns();
     if (history_jumps != 0) begin
       fail("history skipped during short pauses");
     end
@@ -1588,9 +1844,86 @@ module hebden_das_tb;
     if (history_jumps < 1) begin
       fail("the stream did not skip after the long pause");
     end
+    early_pauses();
     register_read(ADDRESS_HIST_OVERRUNS, overruns);
     $display("overruns %0d, energy records dropped %0d, ranking records dropped %0d", overruns, energy_skipped, ranking_skipped);
     check_counters(history_jumps, energy_skipped, ranking_skipped);
+  endtask
+
+  // The pause starts with snapshot 4 and lasts paused snapshots, and after
+  // more snapshots arrive at the full rate while the backlog drains.
+  task automatic backlog_drain(int paused, int after);
+    int ready_edge;
+    int drained_edge;
+    int backlog;
+    for (int snapshot = 0; snapshot < 4 + paused + after; snapshot++) begin
+      queue_snapshot(64, 1'b1, 0, snapshot == 4 ? 30 : (snapshot == 4 + paused ? 31 : 0), 0);
+    end
+    wait_marker(30);
+    ready_mode = READY_NEVER;
+    wait_marker(31);
+    backlog = model.history.num();
+    ready_mode = READY_ALWAYS;
+    ready_edge = edge_count;
+    rate_idle_in_record = 0;
+    rate_gap = 0;
+    rate_largest_gap = 0;
+    rate_beats = 0;
+    rate_check = 1'b1;
+    while (model.history.num() > 1 && pending_cycles.size() > 0) begin
+      @(negedge core_clk);
+    end
+    drained_edge = edge_count;
+    rate_check = 1'b0;
+    $display("backlog of %0d snapshots drained in %0d cycles (%0.1f snapshot periods) from edge %0d with snapshots arriving, %0d beats, %0d idle cycles inside records, longest gap between records %0d cycles",
+             backlog, drained_edge - ready_edge, (drained_edge - ready_edge) / 64.0, ready_edge, rate_beats, rate_idle_in_record, rate_largest_gap);
+    if (backlog < paused - 2) begin
+      fail($sformatf("bench: the pause left a backlog of %0d snapshots only", backlog));
+    end
+    if (model.history.num() > 1) begin
+      fail($sformatf("a backlog of %0d snapshots still holds %0d after %0d cycles", backlog, model.history.num(), drained_edge - ready_edge));
+    end
+    if (rate_largest_gap > RECORD_GAP) begin
+      fail($sformatf("a gap of %0d cycles between records while snapshots waited", rate_largest_gap));
+    end
+    wait_queue_empty();
+    drain(2000);
+    expect_register(ADDRESS_HIST_OVERRUNS, 0, "HIST_OVERRUNS after the backlog drained");
+  endtask
+
+  // rd_ready every other cycle, in pairs and in bursts
+  task automatic ready_patterns();
+    int modes [3] = '{READY_TOGGLE, READY_PAIRS, READY_BURSTS};
+    foreach (modes[index]) begin
+      for (int snapshot = 0; snapshot < 4; snapshot++) begin
+        queue_snapshot();
+      end
+      ready_phase = 0;
+      ready_mode = modes[index];
+      wait_queue_empty();
+      wait_core(200);
+      ready_mode = READY_ALWAYS;
+      drain(2000);
+    end
+  endtask
+
+  // Pauses from the header of a history record hold the partitions inside
+  // its words while energy records arrive, so that each partition queues
+  // commands behind the one it serves.
+  task automatic early_pauses();
+    for (int pause = 0; pause < 3; pause++) begin
+      for (int snapshot = 0; snapshot < 5; snapshot++) begin
+        queue_snapshot();
+      end
+      while (!(history_unfinished() && receiver.open_record.beat.size() == 1)) begin
+        @(negedge core_clk);
+      end
+      ready_mode = READY_NEVER;
+      wait_core(140 + 50 * pause);
+      ready_mode = READY_ALWAYS;
+      wait_queue_empty();
+      drain(2000);
+    end
   endtask
 
   task automatic test_snaperr();
@@ -1652,6 +1985,7 @@ module hebden_das_tb;
 
   task automatic test_quiet();
     logic [79:0] word;
+    int largest_start;
     set_control(4'b0111);
 
     // lane 0 still at 300, lane 1 dead, lane 2 random but still, the rest live
@@ -1709,6 +2043,21 @@ module hebden_das_tb;
       end
     end
     check_quiet_registers();
+
+    // an idle stream fetches a completed snapshot's history at once, behind
+    // its ranking record only
+    largest_start = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_core(50 + 40 * trial);
+      queue_snapshot();
+      wait_queue_empty();
+      drain(1000);
+      largest_start = history_start_latency > largest_start ? history_start_latency : largest_start;
+    end
+    $display("history of a lone snapshot starts %0d cycles after its last position", largest_start);
+    if (largest_start > HISTORY_IDLE_START) begin
+      fail($sformatf("history of a lone snapshot started %0d cycles after its last position, bound %0d", largest_start, HISTORY_IDLE_START));
+    end
   endtask
 
   task automatic test_energy();
@@ -1772,6 +2121,16 @@ module hebden_das_tb;
     previous_data = '0;
     flag_rises = 0;
     largest_latency = 0;
+    smallest_latency = 1000;
+    isolated_rises = 0;
+    history_start_latency = 0;
+    ready_phase = 0;
+    burst_left = 0;
+    rate_check = 1'b0;
+    rate_idle_in_record = 0;
+    rate_gap = 0;
+    rate_largest_gap = 0;
+    rate_beats = 0;
     window_first_edge = 0;
     window_last_edge = 0;
     window_snapshots = 0;
