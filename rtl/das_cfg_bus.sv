@@ -12,19 +12,34 @@ module das_cfg_bus (
 );
 
   // Every partition gets each write and each BIST start in the same cycle,
-  // so that an enable starts all of them on one snapshot.
+  // so that an enable starts all of them on one snapshot. Every broadcast
+  // index is below 0x20 and every partition field lies in the low half of
+  // the data, so the bus carries those bits alone.
   logic        channel_valid;
-  logic [7:0]  channel_index;
-  logic [31:0] channel_data;
+  logic [4:0]  channel_index;
+  logic [15:0] channel_data;
   logic        hub_valid;
   logic        hub_start;
-  logic [7:0]  hub_index;
-  logic [31:0] hub_data;
+  logic [4:0]  hub_index;
+  logic [15:0] hub_data;
+  logic [2:0]  way_valid;
+  logic [2:0]  way_start;
+  logic [4:0]  way_index [3];
+  logic [15:0] way_data [3];
   logic [2:0]  pair_valid;
   logic [2:0]  pair_start;
-  logic [7:0]  pair_index [3];
-  logic [31:0] pair_data [3];
+  logic [4:0]  pair_index [3];
+  logic [15:0] pair_data [3];
   logic        reset_n;
+
+  // the upper bits are never sent
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  index_unused;
+  logic [15:0] data_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign index_unused = write_index[7:5];
+  assign data_unused = write_data[31:16];
 
   // reset registered on entry, beside this unit
   always_ff @(posedge clk) begin
@@ -42,8 +57,8 @@ module das_cfg_bus (
   end
 
   always_ff @(posedge clk) begin
-    channel_index <= write_index;
-    channel_data <= write_data;
+    channel_index <= write_index[4:0];
+    channel_data <= write_data[15:0];
   end
 
   // hub in the north channel, where the memory test joins
@@ -63,28 +78,35 @@ module das_cfg_bus (
     hub_data <= channel_data;
   end
 
-  // one register between each two partitions, at their pins
+  // a register on the way to each pair, then one between each two
+  // partitions, at their pins
   for (genvar pair = 0; pair < 3; pair++) begin : g_pair
     always_ff @(posedge clk) begin
       if (!reset_n) begin
+        way_valid[pair] <= 1'b0;
+        way_start[pair] <= 1'b0;
         pair_valid[pair] <= 1'b0;
         pair_start[pair] <= 1'b0;
       end
       else begin
-        pair_valid[pair] <= hub_valid;
-        pair_start[pair] <= hub_start;
+        way_valid[pair] <= hub_valid;
+        way_start[pair] <= hub_start;
+        pair_valid[pair] <= way_valid[pair];
+        pair_start[pair] <= way_start[pair];
       end
     end
 
     always_ff @(posedge clk) begin
-      pair_index[pair] <= hub_index;
-      pair_data[pair] <= hub_data;
+      way_index[pair] <= hub_index;
+      way_data[pair] <= hub_data;
+      pair_index[pair] <= way_index[pair];
+      pair_data[pair] <= way_data[pair];
     end
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       assign cfg_valid[2*pair+side] = pair_valid[pair];
-      assign cfg_addr[8*(2*pair+side) +: 8] = pair_index[pair];
-      assign cfg_wdata[32*(2*pair+side) +: 32] = pair_data[pair];
+      assign cfg_addr[8*(2*pair+side) +: 8] = {3'd0, pair_index[pair]};
+      assign cfg_wdata[32*(2*pair+side) +: 32] = {16'd0, pair_data[pair]};
       assign bist_start[2*pair+side] = pair_start[pair];
     end
   end
