@@ -15,6 +15,7 @@ module das_bist_control
   input  logic                remote_request,
   input  logic [5:0]          remote_address,
   output logic                remote_done,
+  output logic                remote_last,
   output logic [31:0]         remote_data,
   output logic                refused
 );
@@ -125,7 +126,9 @@ module das_bist_control
     end
   end
 
-  // BIST_FAIL reads, a stage each way
+  // BIST_FAIL reads, a stage each way, answered in one word
+  assign remote_last = remote_done;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_port <= 1'b0;

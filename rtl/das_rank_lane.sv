@@ -19,7 +19,7 @@ module das_rank_lane #(
   // step, so their positions of one cycle are inserted together.
   localparam int SIDES = 3;
   localparam int ENTRIES = 16;
-  localparam int WINDOW = 3;
+  localparam int WINDOW = 5;
 
   typedef struct packed {
     logic        valid;
@@ -69,19 +69,26 @@ module das_rank_lane #(
 
   entry_t       merge [ENTRIES];
   logic         sending;
-  logic [1:0]   credits;
+  logic [2:0]   credits;
   logic [8:0]   send_position;
   logic         reset_n;
+  logic [SIDES-1:0] port_reset_n;
+  logic         fill_reset_n;
+  logic         merge_reset_n;
 
-  // reset registered on entry, beside this list
+  // reset registered on entry, a copy for each group of the list, which
+  // spans three partitions
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+    port_reset_n <= {SIDES{rst_n}};
+    fill_reset_n <= rst_n;
+    merge_reset_n <= rst_n;
   end
 
   // port registers beside each partition
   for (genvar side = 0; side < SIDES; side++) begin : g_port
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!port_reset_n[side]) begin
         port_valid[side] <= 1'b0;
         port_sop[side] <= 1'b0;
       end
@@ -292,14 +299,14 @@ module das_rank_lane #(
   // fill list
   das_clock_gate u_fill_gate (
     .clk        (clk),
-    .enable     (!reset_n || accept || handover),
+    .enable     (!fill_reset_n || accept || handover),
     .test_enable(test_mode),
     .gated_clk  (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!reset_n) begin
+      if (!fill_reset_n) begin
         fill[entry].valid <= 1'b0;
       end
       else begin
@@ -312,36 +319,36 @@ module das_rank_lane #(
   end
 
   // merge list, loaded at the handover and sent head first
-  // The merge's window of three places is empty at the handover, and each
+  // The merge's window of five places is empty at the handover, and each
   // credit back frees one more place. An empty list sends empty entries.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sending <= 1'b0;
-      credits <= 2'd0;
+      credits <= 3'd0;
     end
     else begin
       sending <= handover || sending;
       if (handover) begin
-        credits <= 2'(WINDOW);
+        credits <= 3'(WINDOW);
       end
       else begin
-        credits <= credits + 2'(credit) - 2'(send_valid);
+        credits <= credits + 3'(credit) - 3'(send_valid);
       end
     end
   end
 
-  assign send_valid = sending && !handover && credits != 2'd0;
+  assign send_valid = sending && !handover && credits != 3'd0;
 
   das_clock_gate u_merge_gate (
     .clk        (clk),
-    .enable     (!reset_n || handover || sending),
+    .enable     (!merge_reset_n || handover || sending),
     .test_enable(test_mode),
     .gated_clk  (merge_clk)
   );
 
   always_ff @(posedge merge_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!reset_n) begin
+      if (!merge_reset_n) begin
         merge[entry].valid <= 1'b0;
       end
       else if (last_next) begin

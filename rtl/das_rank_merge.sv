@@ -9,20 +9,21 @@ module das_rank_merge (
   input  logic [1:0]   send_valid,
   input  logic [51:0]  send_entry,
   output logic [1:0]   credit,
-  output logic         record_pending,
   output logic [15:0]  record_snapshot,
   output logic [447:0] record_entries,
+  output logic         record_ready,
   input  logic         record_sent,
   output logic         rank_drop,
   input  logic         remote_request,
   input  logic [5:0]   remote_address,
   output logic         remote_done,
+  output logic         remote_last,
   output logic [31:0]  remote_data
 );
 
   localparam int LISTS = 2;
   localparam int ENTRIES = 16;
-  localparam int WINDOW = 3;
+  localparam int WINDOW = 5;
 
   logic [15:0]      snapshot_count;
   logic [15:0]      list_snapshot;
@@ -40,35 +41,37 @@ module das_rank_merge (
   logic             buffer_free;
   logic             record_load;
   logic             deferred;
+  logic             record_pending;
   logic [447:0]     rank_entries;
+  logic [ENTRIES-1:0] entry_clk;
+  logic [15:0]      published_snapshot;
+  logic             request_port;
+  logic [5:0]       address_port;
+  logic             stream_wait;
+  logic             stream_start;
+  logic             streaming;
+  logic [4:0]       stream_word;
+  logic [15:0]      stream_snapshot;
+  logic             quarter_valid;
+  logic             quarter_last;
+  logic             quarter_snapshot;
+  logic [1:0]       quarter_pick;
+  logic [27:0]      quarter_entry [4];
   logic [ENTRIES-1:0] record_clk;
 
-  logic [1:0]       window_count [LISTS];
+  logic [2:0]       window_count [LISTS];
   logic [25:0]      window [LISTS][WINDOW];
+  logic             opened_stage;
+  logic             closed_stage;
+  logic [LISTS-1:0] arrive_valid;
+  logic [25:0]      arrive_entry [LISTS];
+  logic [LISTS-1:0] taken_port;
   logic [LISTS-1:0] present;
   logic [LISTS-1:0] taken;
   logic [25:0]      head [LISTS];
   logic [25:0]      key [LISTS];
   logic [LISTS-1:0] winner;
   logic [25:0]      winner_head;
-  logic [ENTRIES-1:0] entry_clk;
-  logic [15:0]      published_snapshot;
-  logic             writing;
-  logic             request_port;
-  logic [5:0]       address_port;
-  logic             copy_request;
-  logic             copy_wait;
-  logic             copy;
-  logic             held_clk;
-  logic [419:0]     held_upper;
-  logic [447:0]     held_entries;
-  logic [15:0]      held_snapshot;
-  logic             held_read;
-  logic             held_late;
-  logic [27:0]      held_quarter [4];
-  logic             snapshot_late;
-  logic [1:0]       quarter_late;
-  logic [31:0]      held_value;
   logic             rise_port;
   logic             rank_port;
   logic             reset_n;
@@ -84,21 +87,46 @@ module das_rank_merge (
     rank_port <= rank_enable;
   end
 
+  // A register on the way from each list, and one on the way back for its
+  // credits, because the lists lie up to 300 um from here. Each list then
+  // has five places for a loop of five cycles, so that a take can follow
+  // every cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      opened_stage <= 1'b0;
+      closed_stage <= 1'b0;
+      arrive_valid <= '0;
+      credit <= '0;
+    end
+    else begin
+      opened_stage <= list_opened;
+      closed_stage <= list_closed;
+      arrive_valid <= send_valid;
+      credit <= taken_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < LISTS; list++) begin
+      arrive_entry[list] <= send_entry[26*list +: 26];
+    end
+  end
+
   // snapshot count of the lists, as the partitions count S
   always_ff @(posedge clk) begin
     if (!reset_n || rise_port) begin
       snapshot_count <= 16'd0;
     end
-    else if (list_opened) begin
+    else if (opened_stage) begin
       snapshot_count <= snapshot_count + 16'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (list_opened) begin
+    if (opened_stage) begin
       list_snapshot <= snapshot_count;
     end
-    if (list_closed) begin
+    if (closed_stage) begin
       merge_snapshot <= list_snapshot;
     end
   end
@@ -109,51 +137,52 @@ module das_rank_merge (
       begin_round <= 1'b0;
     end
     else begin
-      begin_round <= list_closed;
+      begin_round <= closed_stage;
     end
   end
 
   // windows of the two lists, their heads compared
   // Each key is {valid, activity, ~position}, and positions differ, so exactly
-  // one head wins. The windows empty a few cycles after the sixteenth take,
-  // once the lists have used their last credits.
+  // one head wins. The windows empty six cycles after the sixteenth take,
+  // once the lists have used their last credits, which land four cycles
+  // after it.
   for (genvar list = 0; list < LISTS; list++) begin : g_window
-    assign present[list] = window_count[list] != 2'd0;
+    assign present[list] = window_count[list] != 3'd0;
     assign taken[list] = take && winner[list];
     assign head[list] = window[list][0];
     assign key[list] = {head[list][25], head[list][15:0], ~head[list][24:16]};
 
     always_ff @(posedge clk) begin
       if (!reset_n || clear_count == 3'd1) begin
-        window_count[list] <= 2'd0;
+        window_count[list] <= 3'd0;
       end
       else begin
-        window_count[list] <= window_count[list] + 2'(send_valid[list]) - 2'(taken[list]);
+        window_count[list] <= window_count[list] + 3'(arrive_valid[list]) - 3'(taken[list]);
       end
     end
 
     for (genvar place = 0; place < WINDOW; place++) begin : g_place
       always_ff @(posedge clk) begin
         if (taken[list]) begin
-          if (place < WINDOW - 1 && 2'(place + 1) < window_count[list]) begin
+          if (place < WINDOW - 1 && 3'(place + 1) < window_count[list]) begin
             window[list][place] <= window[list][(place + 1) % WINDOW];
           end
           else begin
-            window[list][place] <= send_entry[26*list +: 26];
+            window[list][place] <= arrive_entry[list];
           end
         end
-        else if (2'(place) >= window_count[list]) begin
-          window[list][place] <= send_entry[26*list +: 26];
+        else if (3'(place) >= window_count[list]) begin
+          window[list][place] <= arrive_entry[list];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        credit[list] <= 1'b0;
+        taken_port[list] <= 1'b0;
       end
       else begin
-        credit[list] <= taken[list];
+        taken_port[list] <= taken[list];
       end
     end
   end
@@ -183,13 +212,13 @@ module das_rank_merge (
         merge_count <= merge_count + 5'd1;
         if (merge_count == 5'(ENTRIES - 1)) begin
           merging <= 1'b0;
-          clear_count <= 3'd5;
+          clear_count <= 3'd6;
         end
       end
     end
   end
 
-  // a stage ahead of the sixteen RANK registers
+  // each result a stage after its take
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_write <= 1'b0;
@@ -242,6 +271,7 @@ module das_rank_merge (
     if (!reset_n) begin
       through <= 1'b0;
       record_pending <= 1'b0;
+      record_ready <= 1'b0;
       deferred <= 1'b0;
       rank_drop <= 1'b0;
     end
@@ -249,6 +279,7 @@ module das_rank_merge (
       if (begin_round) begin
         through <= rank_port && !record_pending && !deferred;
       end
+      record_ready <= record_load || (last_write && through);
       if (record_load || (last_write && through)) begin
         record_pending <= 1'b1;
       end
@@ -316,76 +347,57 @@ module das_rank_merge (
     address_port <= remote_address;
   end
 
-  // A read of RANK0 copies the newest ranking into the held set, which
-  // serves RANK1 to RANK15 and RANK_SNAP. The copy waits while the RANK
-  // registers are being written, so that it never takes two rankings.
-  assign writing = begin_round || merging || result_write;
-  assign copy_request = request_port && address_port == 6'd16;
-  assign copy = (copy_request || copy_wait) && !writing;
+  // A read of RANK0 sends the newest ranking to the register file one word a
+  // cycle, entries 0 to 15 and then its count S, taken at the start. It
+  // starts only while no merge writes, and a merge that begins during it
+  // writes each entry no earlier than the cycle that entry is read, so every
+  // word is of one ranking.
+  assign stream_start = (stream_wait || (request_port && address_port == 6'd16)) && !merging && !result_write && !streaming;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      copy_wait <= 1'b0;
+      stream_wait <= 1'b0;
+      streaming <= 1'b0;
+      stream_word <= 5'd0;
     end
     else begin
-      copy_wait <= (copy_request || copy_wait) && writing;
+      stream_wait <= (stream_wait || (request_port && address_port == 6'd16)) && !stream_start;
+      if (stream_start) begin
+        streaming <= 1'b1;
+        stream_word <= 5'd0;
+        stream_snapshot <= published_snapshot;
+      end
+      else if (streaming) begin
+        streaming <= stream_word != 5'd16;
+        stream_word <= stream_word + 5'd1;
+      end
     end
   end
 
-  das_clock_gate u_held_gate (
-    .clk        (clk),
-    .enable     (!reset_n || copy),
-    .test_enable(test_mode),
-    .gated_clk  (held_clk)
-  );
-
-  // entry 0 is read live and never held
-  always_ff @(posedge held_clk) begin
-    if (!reset_n) begin
-      held_upper <= '0;
-      held_snapshot <= 16'd0;
-    end
-    else begin
-      held_upper <= rank_entries[447:28];
-      held_snapshot <= published_snapshot;
-    end
-  end
-
-  assign held_entries = {held_upper, 28'd0};
-
-  // held values selected in two steps of four
-  assign held_read = request_port && (address_port == 6'd14 || (address_port > 6'd16 && address_port < 6'd32));
-
+  // each word selected in two steps of four, the RANK registers read in the
+  // first
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held_late <= 1'b0;
+      quarter_valid <= 1'b0;
+      quarter_last <= 1'b0;
+      remote_done <= 1'b0;
+      remote_last <= 1'b0;
     end
     else begin
-      held_late <= held_read;
+      quarter_valid <= streaming;
+      quarter_last <= streaming && stream_word == 5'd16;
+      remote_done <= quarter_valid;
+      remote_last <= quarter_last;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      held_quarter[quarter] <= held_entries[28*(4*quarter+int'(address_port[1:0])) +: 28];
+      quarter_entry[quarter] <= rank_entries[28*(4*quarter+int'(stream_word[1:0])) +: 28];
     end
-    quarter_late <= address_port[3:2];
-    snapshot_late <= address_port == 6'd14;
-  end
-
-  assign held_value = snapshot_late ? {16'd0, held_snapshot} : {4'd0, held_quarter[quarter_late]};
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      remote_done <= 1'b0;
-    end
-    else begin
-      remote_done <= copy || held_late;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    remote_data <= copy ? {4'd0, rank_entries[27:0]} : held_value;
+    quarter_pick <= stream_word[3:2];
+    quarter_snapshot <= stream_word[4];
+    remote_data <= quarter_snapshot ? {16'd0, stream_snapshot} : {4'd0, quarter_entry[quarter_pick]};
   end
 
 endmodule

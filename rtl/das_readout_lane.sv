@@ -59,6 +59,7 @@ module das_readout_lane #(
   logic [COUNT_BITS-1:0] write_position;
   logic [63:0]       words [DEPTH];
   logic [2:0]        outstanding;
+  logic [2:0]        outstanding_next;
   logic [3:0]        hold_count;
 
   // The merge's pop takes effect a cycle later, from a register beside the
@@ -267,18 +268,20 @@ module das_readout_lane #(
   assign beat_ready = count >= COUNT_BITS'(4) && !popped;
 
   // commands outstanding until a cycle after their last word arrives
+  assign outstanding_next = outstanding + 3'(command_valid) - 3'(finished);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished <= 1'b0;
       outstanding <= 3'd0;
+      accepting <= 1'b1;
     end
     else begin
       finished <= arrive && word_last[UP];
-      outstanding <= outstanding + 3'(command_valid) - 3'(finished);
+      outstanding <= outstanding_next;
+      accepting <= outstanding_next < 3'(QUEUE);
     end
   end
-
-  assign accepting = outstanding < 3'(QUEUE);
 
   // the partition's pending flag is stale for a round trip after a command
   always_ff @(posedge clk) begin

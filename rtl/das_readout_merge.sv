@@ -21,7 +21,7 @@ module das_readout_merge (
   input  logic         enable_rise,
   input  logic         hist_enable,
   input  logic         energy_enable,
-  input  logic         rank_pending,
+  input  logic         rank_ready,
   input  logic [15:0]  rank_snapshot,
   input  logic [447:0] rank_entries,
   output logic         rank_sent,
@@ -64,10 +64,16 @@ module das_readout_merge (
   logic [15:0]      next_update;
   logic [15:0]      history_newest;
   logic [15:0]      newest_update;
-  logic [15:0]      lag_update;
   logic             next_held;
   logic             next_late;
   logic             history_skip;
+  logic             history_advance;
+  logic [5:0]       next_slot_after;
+  logic             held_after;
+  logic             only_next;
+  logic [15:0]      history_lag;
+  logic             held_update;
+  logic             empty_update;
 
   // fetch
   logic             fetch_room;
@@ -98,6 +104,7 @@ module das_readout_merge (
   logic             cut_due;
   logic             history_cut;
   logic             rank_active;
+  logic             rank_pending;
 
   // assembly
   logic             boundary;
@@ -207,9 +214,12 @@ module das_readout_merge (
   end
 
   // history map by slot
-  // Whether the next snapshot is held, and how far it lags, are registered
-  // from the map's next state, so that the fetch starts from registers.
-  assign history_skip = history_port && next_held && next_late;
+  // Whether the next snapshot is held is registered from the map's next
+  // state, so that the fetch starts from registers. Whether it lags 56 or
+  // more is registered from the present state, a cycle late, which only
+  // moves a skip by a cycle; the cycle after a skip, whose lag is still the
+  // old one, takes no second skip.
+  assign history_skip = history_port && next_held && next_late && !history_overrun;
 
   // fetch, every waiting energy record before history
   // Energy records are fetched only while no history record waits fetched,
@@ -257,6 +267,10 @@ module das_readout_merge (
     sent_slot <= command_slot;
   end
 
+  // a skip and a fetch both need the next snapshot held, so neither comes
+  // while the map is empty
+  assign history_advance = history_fetch || (!map_empty && !next_held);
+
   always_comb begin
     map_update = history_map;
     next_update = history_next;
@@ -281,7 +295,29 @@ module das_readout_merge (
     end
   end
 
-  assign lag_update = newest_update - next_update;
+  // Whether the next snapshot is held, and whether the map empties, are
+  // worked out for every outcome from registers alone, so that the fetch
+  // decision only selects among them.
+  assign next_slot_after = history_next[5:0] + 6'd1;
+  assign held_after = history_map[next_slot_after] || (done_valid && done_snapshot[5:0] == next_slot_after);
+  assign only_next = (history_map & ~(64'd1 << history_next[5:0])) == 64'd0;
+
+  always_comb begin
+    if (history_skip) begin
+      held_update = 1'b1;
+      empty_update = 1'b0;
+    end
+    else if (history_advance) begin
+      held_update = held_after;
+      empty_update = history_fetch ? only_next && !done_valid : 1'b0;
+    end
+    else begin
+      held_update = !map_empty || done_valid;
+      empty_update = map_empty && !done_valid;
+    end
+  end
+
+  assign history_lag = history_newest - history_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n || rise_port) begin
@@ -296,9 +332,9 @@ module das_readout_merge (
       history_map <= map_update;
       history_next <= next_update;
       history_newest <= newest_update;
-      map_empty <= map_update == 64'd0;
-      next_held <= map_update[next_update[5:0]];
-      next_late <= lag_update >= SKIP_LAG && !lag_update[15];
+      map_empty <= empty_update;
+      next_held <= held_update;
+      next_late <= history_lag >= SKIP_LAG && !history_lag[15];
     end
   end
 
@@ -462,7 +498,19 @@ module das_readout_merge (
     end
   end
 
-  assign rank_sent = rank_active && channel_ready;
+  // The ranking waits here from the pulse that says its buffer is full, and
+  // the buffer hears a cycle after its second beat leaves that it is free,
+  // so the long way between the units has a register at each end.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rank_pending <= 1'b0;
+      rank_sent <= 1'b0;
+    end
+    else begin
+      rank_pending <= rank_ready || (rank_pending && !(rank_active && channel_ready));
+      rank_sent <= rank_active && channel_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (history_start) begin

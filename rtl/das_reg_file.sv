@@ -3,6 +3,7 @@ module das_reg_file
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                request,
   input  logic                request_write,
   // byte lanes are ignored
@@ -29,6 +30,7 @@ module das_reg_file
   output logic                remote_request,
   output logic [5:0]          remote_address,
   input  logic                remote_done,
+  input  logic                remote_last,
   input  logic [31:0]         remote_data,
   input  logic                history_busy,
   input  logic                snapshot_start,
@@ -66,11 +68,13 @@ module das_reg_file
 
   // The front beside the port captures a request and returns its result; the
   // body performs it a cycle later. A read of values held here is ready
-  // eight cycles after the start. RANK, RANK_SNAP and BIST_FAIL lie in the
-  // north channel and are asked for there, and their read ends when the
-  // answer comes back, which a RANK0 read can hold off while a ranking is
-  // being written. The register port is far slower.
+  // eight cycles after the start. BIST_FAIL and RANK0 are asked for in the
+  // north channel, and the read ends with the last word of the answer. The
+  // answer to RANK0 is the newest ranking, entry 0 first, then entries 1 to
+  // 15 and its count, which fill the held set. The register port is far
+  // slower.
   localparam int STEPS = 8;
+  localparam int ENTRIES = 16;
 
   // front
   logic                  request_synced;
@@ -81,8 +85,11 @@ module das_reg_file
   logic [31:0]           access_data;
   logic [STEPS:1]        step;
   logic                  remote_hit;
-  logic                  remote_wait;
+  logic                  answer_wait;
+  logic                  answer_first;
+  logic                  answer_rank;
   logic                  remote_stage;
+  logic                  remote_stage_last;
   logic [31:0]           remote_stage_data;
 
   // body
@@ -105,6 +112,8 @@ module das_reg_file
   logic                  coef_hit;
   logic [3:0]            coef_index;
   logic                  pcfg_write;
+  logic                  rank_hit;
+  logic [31:0]           rank_group;
   logic [31:0]           control_value;
   logic [31:0]           config_value;
   logic [31:0]           control_group;
@@ -139,6 +148,10 @@ module das_reg_file
   logic [BANDS-1:0]      band_en;
   logic [15:0]           coef [BANDS];
 
+  // held ranking, entries 1 to 15 and the count in the last place
+  logic                  held_clk;
+  logic [27:0]           held [ENTRIES];
+
   // request level from the register clock
   das_sync u_request_sync (
     .clk  (clk),
@@ -153,7 +166,9 @@ module das_reg_file
     if (!rst_n) begin
       access_busy <= 1'b0;
       step <= '0;
-      remote_wait <= 1'b0;
+      answer_wait <= 1'b0;
+      answer_first <= 1'b0;
+      answer_rank <= 1'b0;
       acknowledge <= 1'b0;
     end
     else begin
@@ -165,12 +180,15 @@ module das_reg_file
       end
       step <= {step[STEPS-1:1], access_start};
       if (step[2]) begin
-        remote_wait <= remote_hit;
+        answer_wait <= remote_hit;
+        answer_first <= 1'b1;
+        answer_rank <= !body_write && body_address == RANK;
       end
       else if (remote_stage) begin
-        remote_wait <= 1'b0;
+        answer_wait <= answer_wait && !remote_stage_last;
+        answer_first <= 1'b0;
       end
-      if ((step[STEPS] && !remote_wait) || (remote_wait && remote_stage)) begin
+      if ((step[STEPS] && !answer_wait) || (answer_wait && remote_stage && remote_stage_last)) begin
         acknowledge <= 1'b1;
       end
       else if (!request_synced) begin
@@ -189,10 +207,10 @@ module das_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (remote_wait && remote_stage) begin
+    if (answer_wait && answer_first && remote_stage) begin
       read_data <= remote_stage_data;
     end
-    else if (step[STEPS]) begin
+    else if (step[STEPS] && !answer_wait) begin
       read_data <= read_result;
     end
   end
@@ -213,6 +231,7 @@ module das_reg_file
       rank_drop_stage <= 1'b0;
       snapshot_stage <= 1'b0;
       remote_stage <= 1'b0;
+      remote_stage_last <= 1'b0;
     end
     else begin
       overrun_stage <= history_overrun;
@@ -220,6 +239,7 @@ module das_reg_file
       rank_drop_stage <= rank_drop;
       snapshot_stage <= snapshot_start;
       remote_stage <= remote_done;
+      remote_stage_last <= remote_last;
     end
   end
 
@@ -234,9 +254,7 @@ module das_reg_file
   end
 
   // remote reads are asked for where the values lie
-  assign remote_hit = !body_write && ((body_address >= BIST_FAIL0 && body_address <= BIST_FAIL3)
-                                      || body_address == RANK_SNAP
-                                      || (body_address >= RANK && body_address < RANK + 16'h0040));
+  assign remote_hit = !body_write && ((body_address >= BIST_FAIL0 && body_address <= BIST_FAIL3) || body_address == RANK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,6 +282,7 @@ module das_reg_file
     hit_rank_drops <= body_address == RANK_DROPS;
     pcfg_hit <= body_address >= PCFG && body_address < PCFG + 16'h0400;
     pcfg_index <= 8'(body_address[15:2] - PCFG[15:2]);
+    rank_hit <= body_address == RANK_SNAP || (body_address >= RANK && body_address < RANK + 16'h0040);
   end
 
   // writes take effect four cycles after the start
@@ -451,10 +470,16 @@ module das_reg_file
     end
   end
 
+  // The groups follow their values every cycle, since the address holds
+  // for the whole access, and are taken at step 7.
   always_ff @(posedge clk) begin
-    if (step[4]) begin
-      control_group <= control_value;
-      config_group <= pcfg_hit ? config_value : 32'd0;
+    control_group <= control_value;
+    config_group <= pcfg_hit ? config_value : 32'd0;
+    if (body_address == RANK_SNAP) begin
+      rank_group <= {16'd0, held[ENTRIES-1][15:0]};
+    end
+    else begin
+      rank_group <= {4'd0, held[4'(body_address[5:2] - 4'd1)]};
     end
   end
 
@@ -464,8 +489,33 @@ module das_reg_file
       if (pcfg_hit) begin
         read_result <= config_group;
       end
+      else if (rank_hit) begin
+        read_result <= rank_group;
+      end
       else begin
         read_result <= control_group;
+      end
+    end
+  end
+
+  // held ranking, shifted in as the answer to a RANK0 read arrives
+  das_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (!rst_n || (answer_rank && answer_wait && remote_stage)),
+    .test_enable(test_mode),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int place = 0; place < ENTRIES; place++) begin
+      if (!rst_n) begin
+        held[place] <= 28'd0;
+      end
+      else if (place == ENTRIES - 1) begin
+        held[place] <= remote_stage_data[27:0];
+      end
+      else begin
+        held[place] <= held[(place + 1) % ENTRIES];
       end
     end
   end

@@ -101,10 +101,12 @@ module hebden_das
   logic [5:0]          energy_drop;
   logic                remote_request;
   logic [5:0]          remote_address;
-  logic                rank_done;
-  logic [31:0]         rank_data;
   logic                fail_done;
+  logic                fail_last;
   logic [31:0]         fail_data;
+  logic                rank_done;
+  logic                rank_last;
+  logic [31:0]         rank_data;
 
   // register traffic in the vertical channel
   logic                channel_enable;
@@ -124,6 +126,7 @@ module hebden_das
   logic [5:0]          channel_energy_drop;
   logic                channel_rank_drop;
   logic                channel_done;
+  logic                channel_last;
   logic [31:0]         channel_data;
 
   // ranking
@@ -135,7 +138,7 @@ module hebden_das
   logic [1:0]          list_credit;
   logic [1:0]          list_send;
   logic [51:0]         list_entry;
-  logic                rank_pending;
+  logic                rank_ready;
   logic [15:0]         rank_snapshot;
   logic [447:0]        rank_record;
   logic                rank_sent;
@@ -181,6 +184,7 @@ module hebden_das
       channel_energy_drop <= 6'd0;
       channel_rank_drop <= 1'b0;
       channel_done <= 1'b0;
+      channel_last <= 1'b0;
     end
     else begin
       channel_enable_rise <= enable_rise;
@@ -191,6 +195,7 @@ module hebden_das
       channel_energy_drop <= energy_drop;
       channel_rank_drop <= rank_drop;
       channel_done <= rank_done || fail_done;
+      channel_last <= rank_last || fail_last;
     end
   end
 
@@ -264,7 +269,7 @@ module hebden_das
     .send_valid     (list_send),
     .send_entry     (list_entry),
     .credit         (list_credit),
-    .record_pending (rank_pending),
+    .record_ready   (rank_ready),
     .record_snapshot(rank_snapshot),
     .record_entries (rank_record),
     .record_sent    (rank_sent),
@@ -272,6 +277,7 @@ module hebden_das
     .remote_request (channel_request),
     .remote_address (channel_address),
     .remote_done    (rank_done),
+    .remote_last    (rank_last),
     .remote_data    (rank_data)
   );
 
@@ -298,7 +304,7 @@ module hebden_das
     .enable_rise    (channel_enable_rise),
     .hist_enable    (channel_hist_en),
     .energy_enable  (channel_energy_en),
-    .rank_pending   (rank_pending),
+    .rank_ready     (rank_ready),
     .rank_snapshot  (rank_snapshot),
     .rank_entries   (rank_record),
     .rank_sent      (rank_sent),
@@ -328,6 +334,7 @@ module hebden_das
   das_reg_file u_reg_file (
     .clk            (core_clk),
     .rst_n          (south_reset_n),
+    .test_mode      (test_mode),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
@@ -351,8 +358,10 @@ module hebden_das
     .remote_request (remote_request),
     .remote_address (remote_address),
     .remote_done    (channel_done),
+    .remote_last    (channel_last),
     .remote_data    (channel_data),
     .history_busy   (channel_history_busy),
+
     .snapshot_start (snapshot_start),
     .history_overrun(channel_overrun),
     .energy_drop    (channel_energy_drop),
@@ -390,6 +399,7 @@ module hebden_das
     .remote_request  (channel_request),
     .remote_address  (channel_address),
     .remote_done     (fail_done),
+    .remote_last     (fail_last),
     .remote_data     (fail_data),
     .refused         (bist_refused)
   );
