@@ -46,7 +46,6 @@ module das_rank_merge (
   logic [ENTRIES-1:0] entry_clk;
   logic [15:0]      published_snapshot;
   logic             request_port;
-  logic [5:0]       address_port;
   logic             stream_wait;
   logic             stream_start;
   logic             streaming;
@@ -333,18 +332,14 @@ module das_rank_merge (
     end
   end
 
-  // register reads, a port register beside this unit
+  // register reads of RANK0, a port register beside this unit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_port <= 1'b0;
     end
     else begin
-      request_port <= remote_request;
+      request_port <= remote_request && remote_address == 6'd16;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    address_port <= remote_address;
   end
 
   // A read of RANK0 sends the newest ranking to the register file one word a
@@ -352,7 +347,7 @@ module das_rank_merge (
   // starts only while no merge writes, and a merge that begins during it
   // writes each entry no earlier than the cycle that entry is read, so every
   // word is of one ranking.
-  assign stream_start = (stream_wait || (request_port && address_port == 6'd16)) && !merging && !result_write && !streaming;
+  assign stream_start = (stream_wait || request_port) && !merging && !result_write && !streaming;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -361,7 +356,7 @@ module das_rank_merge (
       stream_word <= 5'd0;
     end
     else begin
-      stream_wait <= (stream_wait || (request_port && address_port == 6'd16)) && !stream_start;
+      stream_wait <= (stream_wait || request_port) && !stream_start;
       if (stream_start) begin
         streaming <= 1'b1;
         stream_word <= 5'd0;

@@ -52,6 +52,8 @@ module das_readout_lane #(
   logic              status_drop [STATUS_UP+1];
 
   logic              popped;
+  logic              pop_seen;
+  logic [COUNT_BITS-1:0] available;
 
   logic [FLIGHT:0]   flight;
   logic [COUNT_BITS:0] held_after;
@@ -265,7 +267,21 @@ module das_readout_lane #(
     assign beat = {words[3], words[2], words[1], words[0]};
   end
 
-  assign beat_ready = count >= COUNT_BITS'(4) && !popped;
+  // The merge keeps its own count of the words here, less a beat just
+  // popped, so that its choice of the next beat starts from registers on its
+  // side of the channel rather than from the buffer's.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_seen <= 1'b0;
+      available <= '0;
+    end
+    else begin
+      pop_seen <= pop;
+      available <= available - COUNT_BITS'(pop ? 4 : 0) + COUNT_BITS'(arrive);
+    end
+  end
+
+  assign beat_ready = available >= COUNT_BITS'(4) && !pop_seen;
 
   // commands outstanding until a cycle after their last word arrives
   assign outstanding_next = outstanding + 3'(command_valid) - 3'(finished);
