@@ -5,8 +5,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps, the M6 straps are the supply pins
 # Strap pairs stand 2.7 um apart on M5 and M6. At 5.4 um the clock cells in
-# the datapath dropped 0.52% against 0.4%, most of it in the single-cut via
-# stacks down to the rails, and the top's drop at the pins was higher.
+# the datapath dropped 0.52% against 0.4%, on the way from the M5 straps
+# through their via stacks to the rails, and the top's drop at the pins was
+# higher.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
