@@ -31,7 +31,10 @@ module hebden_das
   // resets
   logic                core_reset_n;
   logic                reg_reset_n;
-  logic                south_reset_n;
+  logic                snapshot_reset_n;
+  logic                flag_reset_n;
+  logic                register_reset_n;
+  logic                channel_reset_n;
   logic                north_reset_n;
   logic [1:0]          half_reset_n;
   logic [5:0]          part_reset_n;
@@ -166,7 +169,10 @@ module hebden_das
   // near each unit group and partition. A reset lasts 16 cycles or more, and
   // every group shares at least 13 of them.
   always_ff @(posedge core_clk) begin
-    south_reset_n <= core_reset_n;
+    snapshot_reset_n <= core_reset_n;
+    flag_reset_n <= core_reset_n;
+    register_reset_n <= core_reset_n;
+    channel_reset_n <= core_reset_n;
     north_reset_n <= core_reset_n;
     half_reset_n <= {2{core_reset_n}};
     part_reset_n <= {{3{half_reset_n[1]}}, {3{half_reset_n[0]}}};
@@ -175,7 +181,7 @@ module hebden_das
   // register traffic, a register each way in the vertical channel between
   // the register file in the south and the units in the north
   always_ff @(posedge core_clk) begin
-    if (!south_reset_n) begin
+    if (!channel_reset_n) begin
       channel_enable_rise <= 1'b0;
       channel_bist_request <= 1'b0;
       channel_request <= 1'b0;
@@ -214,7 +220,7 @@ module hebden_das
 
   das_snapshot_input u_snapshot (
     .clk           (core_clk),
-    .rst_n         (south_reset_n),
+    .rst_n         (snapshot_reset_n),
     .enable        (ctrl_enable),
     .snap_valid    (snap_valid),
     .snap_sop      (snap_sop),
@@ -227,7 +233,7 @@ module hebden_das
 
   das_flag u_flag (
     .clk          (core_clk),
-    .rst_n        (south_reset_n),
+    .rst_n        (flag_reset_n),
     .pin_rst_n    (core_reset_n),
     .evt_valid    (evt_valid),
     .evt_index    (evt_index),
@@ -333,7 +339,7 @@ module hebden_das
 
   das_reg_file u_reg_file (
     .clk            (core_clk),
-    .rst_n          (south_reset_n),
+    .rst_n          (register_reset_n),
     .test_mode      (test_mode),
     .request        (request),
     .request_write  (request_write),
