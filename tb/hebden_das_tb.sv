@@ -1909,20 +1909,29 @@ module hebden_das_tb;
 
   // Pauses from the header of a history record hold the partitions inside
   // its words while energy records arrive, so that each partition queues
-  // commands behind the one it serves.
+  // commands behind the one it serves. The last pause lasts until the record
+  // is cut, so that the history fetched after the skip queues behind two
+  // energy records.
   task automatic early_pauses();
+    int jumps;
     for (int pause = 0; pause < 3; pause++) begin
-      for (int snapshot = 0; snapshot < 5; snapshot++) begin
+      for (int snapshot = 0; snapshot < (pause < 2 ? 5 : 66); snapshot++) begin
         queue_snapshot();
       end
       while (!(history_unfinished() && receiver.open_record.beat.size() == 1)) begin
         @(negedge core_clk);
       end
+      jumps = history_jumps;
+      cuts_seen = 0;
+      cuts_allowed = pause < 2 ? 0 : 1;
       ready_mode = READY_NEVER;
-      wait_core(140 + 50 * pause);
+      wait_core(pause < 2 ? 140 + 50 * pause : 64 * 62);
       ready_mode = READY_ALWAYS;
       wait_queue_empty();
       drain(2000);
+      if (pause == 2 && (cuts_seen != 1 || history_jumps == jumps)) begin
+        fail($sformatf("a pause from a header to the overrun cut %0d records and skipped %0d times", cuts_seen, history_jumps - jumps));
+      end
     end
   endtask
 
