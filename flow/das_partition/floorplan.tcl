@@ -1,7 +1,7 @@
 source flow/das_partition/setup.tcl
 
-# outline, 1924 sites by 906 rows
-set width 103.896
+# outline, 1972 sites by 906 rows: the routed cells and macros at 63%
+set width 106.488
 set height 244.62
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
