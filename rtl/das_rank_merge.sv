@@ -48,6 +48,7 @@ module das_rank_merge (
   logic             request_port;
   logic             stream_wait;
   logic             stream_start;
+  logic             stream_go;
   logic             streaming;
   logic [4:0]       stream_word;
   logic [15:0]      stream_snapshot;
@@ -343,21 +344,23 @@ module das_rank_merge (
   end
 
   // A read of RANK0 sends the newest ranking to the register file one word a
-  // cycle, entries 0 to 15 and then its count S, taken at the start. It
-  // starts only while no merge writes, and a merge that begins during it
-  // writes each entry no earlier than the cycle that entry is read, so every
-  // word is of one ranking.
-  assign stream_start = (stream_wait || request_port) && !merging && !result_write && !streaming;
+  // cycle, entries 0 to 15 and then its count S, taken at the start. It is
+  // started, through a register, only in a cycle without a merge or its
+  // first step, and a merge that begins later writes each entry no earlier
+  // than the cycle that entry is read, so every word is of one ranking.
+  assign stream_start = (stream_wait || request_port) && !begin_round && !merging && !result_write && !streaming && !stream_go;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stream_wait <= 1'b0;
+      stream_go <= 1'b0;
       streaming <= 1'b0;
       stream_word <= 5'd0;
     end
     else begin
       stream_wait <= (stream_wait || request_port) && !stream_start;
-      if (stream_start) begin
+      stream_go <= stream_start;
+      if (stream_go) begin
         streaming <= 1'b1;
         stream_word <= 5'd0;
         stream_snapshot <= published_snapshot;

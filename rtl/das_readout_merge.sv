@@ -125,7 +125,10 @@ module das_readout_merge (
   logic [63:0]      history_header;
   logic [63:0]      rank_header;
   logic [63:0]      energy_header;
-  logic [2:0]       beat_lane;
+  logic             history_next_beat;
+  logic [2:0]       history_lane_next;
+  logic [2:0]       beat_lane_next;
+  logic [LANES-1:0] lane_select [4];
   logic [255:0]     lane_words;
   logic [15:0]      energy_snapshot;
   logic [4:0]       energy_exponent;
@@ -567,8 +570,39 @@ module das_readout_merge (
   assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
   // The beat follows registered state only, and the late emit decides just
   // whether it goes. Between history records the lane is the energy turn.
-  assign beat_lane = current_history ? history_lane : energy_lane;
-  assign lane_words = lane_beat[beat_lane];
+  // Its lane is kept one-hot in a copy for each word of the beat, worked out
+  // from the next state of the registers it follows, so that each copy
+  // steers 64 bits.
+  assign history_next_beat = reset_n && (history_start || (current_history && !history_end && !discard_finished));
+
+  always_comb begin
+    history_lane_next = history_lane;
+    if (!reset_n || history_start) begin
+      history_lane_next = 3'd0;
+    end
+    else if (history_emit && !at_header) begin
+      history_lane_next = history_lane == 3'd5 ? 3'd0 : history_lane + 3'd1;
+    end
+  end
+
+  assign beat_lane_next = history_next_beat ? history_lane_next : (reset_n ? energy_pick : 3'd0);
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 4; word++) begin
+      lane_select[word] <= 6'd1 << beat_lane_next;
+    end
+  end
+
+  always_comb begin
+    lane_words = '0;
+    for (int word = 0; word < 4; word++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_select[word][lane]) begin
+          lane_words[64*word +: 64] = lane_words[64*word +: 64] | lane_beat[lane][64*word +: 64];
+        end
+      end
+    end
+  end
 
   // energy header from the record's first word
   assign energy_snapshot = lane_beat[energy_lane][63:48];

@@ -24,7 +24,7 @@ module das_skid_buffer #(
   localparam int RING = DEPTH - 1;
   localparam int SLOT_BITS = $clog2(RING);
   localparam int COUNT_BITS = $clog2(RING + 1);
-  localparam int GROUP = 64;
+  localparam int GROUP = 16;
   localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
   logic                  leave;
@@ -66,7 +66,7 @@ module das_skid_buffer #(
   end
 
   // The head's slot, one-hot, and whether the ring holds a word, in a copy
-  // for each group of 64 bits, to keep the output multiplexer's selects
+  // for each group of 16 bits, to keep the output multiplexer's selects
   // short.
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
