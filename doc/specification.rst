@@ -443,7 +443,11 @@ together. The lists close after index 63 or at the next ``act_sop``. Within 20
 cycles of closing, the two lists are merged into the global top 16, published
 in the RANK registers and, with CTRL.rank_en, as a ranking record. Equal
 activities rank the lower global position first. Fewer than 16 positions leave
-the later entries invalid (all zero).
+the later entries invalid (all zero). The merge writes its last entry about 18
+cycles after the lists close. A read of RANK0 has the merge stream the newest
+ranking's 16 entries and its S, one a cycle and never while a merge writes,
+into the held set beside the register file, so the read takes about 30 cycles
+longer than others.
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
@@ -578,11 +582,13 @@ readout lane, commands      at the merge, and near the pins of ``u_part0``
 readout beat                at the merge, halfway down, and seven entries at
                             the ``rd_*`` pins, which return a credit for each
                             beat that leaves
-ranking                     beside each partition's pins, at each list, and
-                            three places a list at the merge
+ranking                     beside each partition's pins, at each list, one
+                            each way between each list and the merge, and
+                            five places a list at the merge
 flag events                 between each three partitions and the flag
 configuration and BIST      in the vertical channel, at a hub in the north
-start                       channel, and between each two partitions
+start                       channel, on the way to each pair of partitions,
+                            and between each two partitions
 BIST status                 between each two partitions, and at the control
 register reads              at the unit that holds the value, in a vertical
                             channel on the way south, and at the register
