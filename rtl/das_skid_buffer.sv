@@ -125,9 +125,14 @@ module das_skid_buffer #(
     .gated_clk  (output_clk)
   );
 
+  // The reset bits load as zero while no word arrives, because the input
+  // register behind an idle buffer holds no known value.
   always_ff @(posedge output_clk) begin
     if (RESET_WIDTH != 0 && !rst_n) begin
       out_data <= out_data & ~RESET_MASK;
+    end
+    else if (RESET_WIDTH != 0 && ring_empty && !in_valid) begin
+      out_data <= head_data & ~RESET_MASK;
     end
     else begin
       out_data <= head_data;
