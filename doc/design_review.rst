@@ -241,7 +241,10 @@ had no part in them, and are open.
        The trees are held to skew instead: port registers within 30 ps of
        their mean, 60 ps inside a partition and 120 ps across a partition's
        edge (specification, section Timing budget).
-     - The top's clock tree run and sign-off timing, neither run yet.
+     - The top's tree run (runs/hebden_das_route.rst) puts its port
+       registers within 23 ps of their mean and the partitions' leaves within
+       about 45 ps of the registers beside them; sign-off timing of the top
+       is not run yet.
      - open
    * - 18
      - A backlog of 8 snapshots or more cannot drain. Snapshots X and X+8
@@ -257,7 +260,7 @@ had no part in them, and are open.
        eight (specification, section History).
      - ``+test=pauses`` builds a backlog of 22 snapshots and checks that
        it drains with no idle cycle inside a record.
-     - open
+     - closed: the run passes
    * - 19
      - History still unsent when CTRL.enable is cleared and set again is
        not specified. The partitions restart S at 0, so the newest-minus-
@@ -268,8 +271,10 @@ had no part in them, and are open.
      - An enable while history is pending is refused and sets
        STATUS.enable_refused (specification, section Arbitration and
        overrun; interface, Requests that meet).
-     - Not written yet.
-     - open
+     - ``+test=bist`` writes the enable while history waits and again in
+       mid-record, expects both refused, and the enable taken after the
+       drain.
+     - closed: the run passes
    * - 20
      - Registered ready inputs can take a beat twice. If ``rd_ready`` is
        registered at the pin, the output register learns of a transfer
@@ -281,9 +286,10 @@ had no part in them, and are open.
        a channel runs on credits with buffer space for its round trip, and
        the pin buffer holds seven beats (specification, section Record
        types).
-     - The bench's readout hold check passes; the credit margin is not
-       tested.
-     - open
+     - ``+test=pauses`` checks that no cycle inside a record is idle while
+       a backlog waits, and drives ``rd_ready`` every other cycle, in pairs
+       and in random bursts, checking that no beat is lost or repeated.
+     - closed: the run passes
    * - 21
      - ``pos_valid`` and ``pos_sop`` go from one pin register straight to
        all six partitions, whose pins are up to 577 um apart, so one is
@@ -293,8 +299,10 @@ had no part in them, and are open.
      - A control register near each partition beside the data register;
        the flag latency becomes 13 (bound 15; specification, section
        Pipeline).
-     - The top's placement timing (runs/), which still misses setup.
-     - open
+     - ``+test=flag`` checks every isolated event's latency against 13.
+       The position registers' placed paths meet; the top as a whole still
+       misses setup elsewhere (runs/README.rst).
+     - closed: the run passes
    * - 22
      - The register read path spans the die: RANK, the drop counters and
        the BIST status lie in the north channel, the register file in the
@@ -302,8 +310,9 @@ had no part in them, and are open.
      - low
      - A register each way in a vertical channel (specification, section
        Timing budget).
-     - The top's placement timing (runs/).
-     - open
+     - ``+test=regs``; the register file's placed paths meet on the top's
+       placement, which still misses setup elsewhere (runs/README.rst).
+     - closed: the run passes
    * - 23
      - RANK0 to RANK15 cannot be read as one set: sixteen handshakes take
        about 450 core cycles, in which about seven rankings are
@@ -312,8 +321,9 @@ had no part in them, and are open.
      - A read of RANK0 holds RANK1 to RANK15 and the ranking's snapshot
        count (RANK_SNAP) for the reads that follow (interface,
        Registers).
-     - Not written yet.
-     - open
+     - ``+test=regs`` reads three RANK sets while rankings are published
+       and compares each with the ranking that RANK_SNAP names.
+     - closed: the run passes
    * - 24
      - Two statements are ambiguous: a synchronous reset lets
        ``rd_valid`` stay high until the first edge after ``core_rst_n``
@@ -325,6 +335,7 @@ had no part in them, and are open.
        once while no history record is being sent or fetched
        (interface, Readout; specification, section Arbitration and
        overrun).
-     - The bench's reset and pause runs pass; the wording is not fixed
-       yet.
-     - open
+     - ``+test=resets`` checks both pins low from the first edge of a reset
+       over a held beat and a raised flag; ``+test=quiet`` checks that a
+       lone snapshot's history starts within 40 cycles.
+     - closed: the runs pass
