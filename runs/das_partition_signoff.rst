@@ -15,8 +15,9 @@ The record check had nothing to compare, since this run wrote the first
 rows of ``runs/signoff.csv``. The run before it, on the same database
 without ``--record``, failed only that check. The first sign-off run
 (das_partition_signoff_first) had failed structure, gatesim and record.
-Those three now pass: structure since the scan ports were declared in the
-RTL, and gatesim since the macro models were fixed.
+Those three now pass: structure since the unread configuration bits were
+listed with their reason, and gatesim since the macro models match a
+netlist's instance paths.
 
 =================================  ============  ============
 figure                             first run     this run
