@@ -16,13 +16,17 @@ hebden_das_place             f7bd53c  hebden_das     placement  -1,044   -438,25
 das_partition_route          f7824ac  das_partition  GDS        +9.7     0         +6.7 FF  0           0      64.1%
 das_partition_signoff_first  c9ca453  das_partition  sign-off   +14.1    0         +2.9 FF  0           0      63.9%
 hebden_das_place_slim        2e331b4  hebden_das     placement  -607     -75,254   not run  56,245 (5)  -      (4)
+hebden_das_place_timing      f4adec3  hebden_das     placement  -391     -49,000   not run  not run     -      (4)
+hebden_das_route             73dac49  hebden_das     groute     -61 (6)  -11,504   +5.5 FF  99,747      -      (4)
+das_partition_signoff        7dec86b  das_partition  sign-off   +14.7    0         +6.3 FF  0           0      62.7%
 ===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
 um2 in the partition and 6,088 um2 in the top, before scan. (3) A trial global
 route, on six edges of the datapath column. (4) The top's cells fill 47% of
 the channel rows in the first placement. (5) A trial global route on the same
-RTL, outside the CI run.
+RTL, outside the CI run. (6) After the clock tree and its repair; global
+routing stopped with the overflow given.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
