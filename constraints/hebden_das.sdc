@@ -105,4 +105,8 @@ if {$flow} {
     # shift clock, so the flow gives their paths four core cycles.
     set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+    # Their paths into the register port are otherwise held to the crossing
+    # bound of one core period, counted from the core tree's arrival, which
+    # the four cycles above are meant to replace.
+    set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk] [expr {4 * $core_period}]
 }
