@@ -32,12 +32,14 @@ pdngen
 # channel rails
 # A stack from every rail up to every M7 strap leaves M4 and M6 pads across
 # the channels, where those layers carry all the east-west wiring, and took a
-# third of M4 and half of M6 there. In the north and south channels only one
-# rail in four of each net keeps its stack above M3; the others reach it
-# through an M3 strap laid under each M7 strap over their M2 to M3 cuts.
+# third of M4 and half of M6 there. In the north and south channels each M7
+# strap keeps its stack on one rail in four of its net, a different rail at
+# each strap, so every rail still meets a stack every fourth strap (10.8 um)
+# and no column of pads spans a channel. Straps on M3 were tried instead and
+# left no gap wide enough for a scan flop between them.
 set block [ord::get_db_block]
-set m3 [[[ord::get_db] getTech] findLayer M3]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strap_pitch 2700
 set partition_bottom 1e12
 set partition_top 0
 foreach inst [$block getInsts] {
@@ -48,25 +50,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc channel_of {y} {
-  global partition_bottom partition_top
-  if {$y < $partition_bottom} {
-    return south
-  }
-  if {$y > $partition_top} {
-    return north
-  }
-  return ""
-}
-
 set removed 0
-set columns [dict create]
+set kept 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set channel [channel_of $y]
-      if {$channel eq ""} {
+      if {$y >= $partition_bottom && $y <= $partition_top} {
         continue
       }
       if {[$box isVia]} {
@@ -74,23 +64,17 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         if {$via eq "NULL"} {
           set via [$box getTechVia]
         }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom eq "M2"} {
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          dict lappend columns [list $swire $channel $x] $y
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} {
           continue
         }
-        if {$bottom ni {M3 M4 M5 M6}} {
-          continue
-        }
-      } else {
-        set layer [[$box getTechLayer] getName]
-        if {$layer ni {M4 M5 M6} || [$box getDX] > 2000} {
-          continue
-        }
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6} || [$box getDX] > 2000} {
+        continue
       }
-      set rail [expr {round(double($y) / $row_height)}]
-      if {($rail / 2) % 4 == 0} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set strap [expr {$x / $strap_pitch}]
+      set rail [expr {round(double($y) / $row_height) / 2}]
+      if {($rail + $strap) % 4 == 0} {
+        incr kept
         continue
       }
       odb::dbSBox_destroy $box
@@ -98,15 +82,4 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
   }
 }
-
-set half_width 260
-set straps 0
-dict for {key ys} $columns {
-  lassign $key swire channel x
-  set low [tcl::mathfunc::min {*}$ys]
-  set high [tcl::mathfunc::max {*}$ys]
-  odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] [expr {$low - $half_width}] \
-    [expr {$x + $half_width}] [expr {$high + $half_width}] STRIPE
-  incr straps
-}
-puts "grid: channel stacks cut back by $removed pieces, $straps M3 straps under the M7 straps"
+puts "grid: channel stacks cut back by $removed pieces, $kept kept"
