@@ -31,14 +31,15 @@ module das_readout_merge (
 );
 
   localparam int LANES = 6;
-  localparam int DEPTH_BASE = 4;
   localparam logic [15:0] SKIP_LAG = 16'd56;
   localparam logic [15:0] CUT_LAG = 16'd60;
   // the next history record is fetched when this many beats of the current
   // one are left, which covers the longest lane's round trip and still lets
   // an energy record that misses it leave within its margin
   localparam logic [5:0] LEAD = 6'd14;
-  localparam int OUTPUT_DEPTH = 7;
+  localparam int OUTPUT_DEPTH = 10;
+  localparam int LANE_DEPTH = 8;
+  localparam int LANE_BITS = $clog2(LANE_DEPTH + 1);
 
   // lanes
   logic [LANES-1:0] command_valid;
@@ -51,8 +52,13 @@ module das_readout_merge (
   logic [LANES-1:0] open_lane;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] beat_ready;
-  logic [255:0]     lane_beat [LANES];
   logic [LANES-1:0] energy_waiting;
+  logic [LANES-1:0] lane_take;
+  logic [LANES-1:0] lane_take_energy;
+  logic [255:0]     lane_fill [LANES];
+  logic [LANES-1:0] lane_arrived;
+  logic [LANES-1:0] lane_finished_command;
+  logic [LANES-1:0] lane_pending;
 
   // completed snapshots and the history map
   logic             done_valid;
@@ -122,32 +128,43 @@ module das_readout_merge (
   logic [2:0]       energy_pick;
   logic [2:0]       energy_lane;
   logic             emit;
-  logic [63:0]      history_header;
   logic [63:0]      rank_header;
-  logic [63:0]      energy_header;
-  logic             history_next_beat;
-  logic [2:0]       history_lane_next;
-  logic [2:0]       beat_lane_next;
-  logic [LANES-1:0] lane_select [4];
-  logic [255:0]     lane_words;
-  logic [15:0]      energy_snapshot;
-  logic [4:0]       energy_exponent;
-  logic [5:0]       energy_index;
-  logic [8:0]       energy_position;
   logic             beat_sop;
-  logic [255:0]     beat;
   logic             channel_ready;
   logic             channel_empty;
-  logic [2:0]       credits;
-  logic [2:0]       credits_next;
+  logic [3:0]       credits;
+  logic [3:0]       credits_next;
   logic             credit_back;
-  logic             channel_busy;
-  logic             channel_clk;
-  logic             channel_valid;
-  logic [256:0]     channel_data;
-  logic             descent_clk;
-  logic             descent_valid;
-  logic [256:0]     descent_data;
+  logic             credit_stage;
+
+  // beat bus, west to east
+  logic             start_valid;
+  logic             start_sop;
+  logic             start_energy;
+  logic [LANES-1:0] start_take;
+  logic [1:0]       start_rank;
+  logic [15:0]      start_snapshot;
+  logic [255:0]     start_data;
+  logic [255:0]     west_data;
+  logic             west_clk;
+  logic             west_valid;
+  logic             west_sop;
+  logic             west_energy;
+  logic [5:2]       west_take;
+  logic [1:0]       west_rank;
+  logic [255:0]     west_beat;
+  logic [255:0]     middle_data;
+  logic             middle_clk;
+  logic             middle_valid;
+  logic             middle_sop;
+  logic             middle_energy;
+  logic [5:4]       middle_take;
+  logic [255:0]     middle_beat;
+  logic [255:0]     end_data;
+  logic             end_clk;
+  logic             end_valid;
+  logic [256:0]     end_beat;
+  logic [2:0]       stage_reset_n;
   logic             rise_port;
   logic             history_port;
   logic             energy_port;
@@ -165,21 +182,28 @@ module das_readout_merge (
     energy_port <= energy_enable;
   end
 
-  // Registers on the way each way grow with a lane's distance from the merge,
-  // above u_part3 and u_part4, and so does its buffer. Buffers of more than
-  // five words are rounded up to two beats.
+  // Each lane's buffer sits at its partition's pins. Commands and status
+  // take a register for about every 230 um between this control, at the
+  // west end of the north channel, and the lane.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int DOWN = lane < 2 ? 1 : 0;
-    localparam int UP = lane < 2 ? 2 : (lane == 3 || lane == 4 ? 0 : 1);
-    localparam int NEED = DEPTH_BASE + DOWN + UP;
+    localparam int DOWN = lane / 2;
+    localparam int UP = lane < 3 ? 1 : 2;
+    localparam int HOLD = DOWN + UP + 5;
+
+    logic [LANE_BITS-1:0] available;
+    logic [2:0]           outstanding;
+    logic [2:0]           outstanding_next;
+    logic                 accept;
+    logic [3:0]           hold_count;
 
     das_readout_lane #(
+      .LANE (lane),
       .DOWN (DOWN),
       .UP   (UP),
-      .DEPTH(NEED > 5 ? 8 : NEED)
+      .DEPTH(LANE_DEPTH)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (reset_n),
+      .rst_n         (rst_n),
       .test_mode     (test_mode),
       .ro_cmd_valid  (ro_cmd_valid[lane]),
       .ro_cmd_energy (ro_cmd_energy[lane]),
@@ -193,16 +217,62 @@ module das_readout_merge (
       .command_valid (sent_valid[lane]),
       .command_energy(sent_energy),
       .command_slot  (sent_slot),
-      .accepting     (accepting[lane]),
-      .pop           (pop[lane]),
-      .beat_ready    (beat_ready[lane]),
-      .beat          (lane_beat[lane]),
-      .energy_waiting(energy_waiting[lane]),
+      .take          (lane_take[lane]),
+      .take_energy   (lane_take_energy[lane]),
+      .fill          (lane_fill[lane]),
+      .arrived       (lane_arrived[lane]),
+      .finished      (lane_finished_command[lane]),
+      .energy_pending(lane_pending[lane]),
       .energy_dropped(energy_drop[lane])
     );
+
+    // Words the lane has reported and no slot has claimed. Reports come late
+    // and claims count at once, so a claimed beat is always in the buffer by
+    // the time its slot passes the lane.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        available <= '0;
+      end
+      else begin
+        available <= available - LANE_BITS'(pop[lane] ? 4 : 0) + LANE_BITS'(lane_arrived[lane]);
+      end
+    end
+
+    assign beat_ready[lane] = available >= LANE_BITS'(4);
+
+    // commands outstanding until their last word is reported
+    assign outstanding_next = outstanding + 3'(command_valid[lane]) - 3'(lane_finished_command[lane]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        outstanding <= 3'd0;
+        accept <= 1'b1;
+      end
+      else begin
+        outstanding <= outstanding_next;
+        accept <= outstanding_next < 3'd4;
+      end
+    end
+
+    assign accepting[lane] = accept;
+
+    // the partition's pending flag is stale for a round trip after a command
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        hold_count <= 4'd0;
+      end
+      else if (command_valid[lane] && command_energy) begin
+        hold_count <= 4'(HOLD);
+      end
+      else if (hold_count != 4'd0) begin
+        hold_count <= hold_count - 4'd1;
+      end
+    end
+
+    assign energy_waiting[lane] = lane_pending[lane] && hold_count == 4'd0;
   end
 
-  // completed snapshots of u_part3, whose lanes all finish together
+  // completed snapshots of u_part0, whose lanes all finish together
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       done_valid <= 1'b0;
@@ -439,9 +509,8 @@ module das_readout_merge (
   // A ranking record starts only with two credits, so that its second beat
   // always follows the first. The energy record next in turn is waited for,
   // even while another lane's is ready.
-  assign channel_ready = credits != 3'd0;
-  assign channel_empty = credits >= 3'd2;
-  assign channel_busy = channel_ready && (current_history || rank_active || rank_pending || energy_due != 6'd0);
+  assign channel_ready = credits != 4'd0;
+  assign channel_empty = credits >= 4'd2;
   assign boundary = !rank_active && !current_history;
   assign rank_turn = rank_active || (boundary && rank_pending && channel_empty);
   assign energy_turn = boundary && !rank_pending && energy_due != 6'd0 && beat_ready[energy_lane];
@@ -501,17 +570,14 @@ module das_readout_merge (
     end
   end
 
-  // The ranking waits here from the pulse that says its buffer is full, and
-  // the buffer hears a cycle after its second beat leaves that it is free,
-  // so the long way between the units has a register at each end.
+  // The ranking waits here from the pulse that says its buffer is full. The
+  // buffer hears that it is free from the bus, where its second beat joins.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rank_pending <= 1'b0;
-      rank_sent <= 1'b0;
     end
     else begin
       rank_pending <= rank_ready || (rank_pending && !(rank_active && channel_ready));
-      rank_sent <= rank_active && channel_ready;
     end
   end
 
@@ -565,118 +631,194 @@ module das_readout_merge (
   assign history_cut = cut_due && current_history && !current_discard;
   assign history_busy = !map_empty || next_valid || current_history;
 
-  // beats
-  assign history_header = {4'd1, 3'd0, 9'd49, current_snapshot, 32'd0};
-  assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
-  // The beat follows registered state only, and the late emit decides just
-  // whether it goes. Between history records the lane is the energy turn.
-  // Its lane is kept one-hot in a copy for each word of the beat, worked out
-  // from the next state of the registers it follows, so that each copy
-  // steers 64 bits.
-  assign history_next_beat = reset_n && (history_start || (current_history && !history_end && !discard_finished));
-
-  always_comb begin
-    history_lane_next = history_lane;
-    if (!reset_n || history_start) begin
-      history_lane_next = 3'd0;
-    end
-    else if (history_emit && !at_header) begin
-      history_lane_next = history_lane == 3'd5 ? 3'd0 : history_lane + 3'd1;
-    end
-  end
-
-  assign beat_lane_next = history_next_beat ? history_lane_next : (reset_n ? energy_pick : 3'd0);
-
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 4; word++) begin
-      lane_select[word] <= 6'd1 << beat_lane_next;
-    end
-  end
-
-  always_comb begin
-    lane_words = '0;
-    for (int word = 0; word < 4; word++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_select[word][lane]) begin
-          lane_words[64*word +: 64] = lane_words[64*word +: 64] | lane_beat[lane][64*word +: 64];
-        end
-      end
-    end
-  end
-
-  // energy header from the record's first word
-  assign energy_snapshot = lane_beat[energy_lane][63:48];
-  assign energy_exponent = lane_beat[energy_lane][20:16];
-  assign energy_index = lane_beat[energy_lane][5:0];
-  assign energy_position = 9'(energy_index) * 9'd6 + 9'(energy_lane);
-  assign energy_header = {4'd2, energy_lane, 9'd1, energy_snapshot, energy_position, energy_exponent, 18'd0};
-
+  // slot of this cycle
+  // A slot names the lanes that give up a beat in it. It carries the beat
+  // only when valid, and a record cut short empties the lanes' buffers in
+  // slots that are not valid.
   assign beat_sop = rank_active ? 1'b0 : !current_history || at_header;
 
-  always_comb begin
-    if (rank_active) begin
-      beat = rank_entries[447:192];
-    end
-    else if (!current_history && rank_pending) begin
-      beat = {rank_entries[191:0], rank_header};
-    end
-    else if (!current_history) begin
-      beat = {lane_words[255:64], energy_header};
-    end
-    else if (at_header) begin
-      beat = {192'd0, history_header};
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_valid <= 1'b0;
+      start_take <= '0;
+      start_rank <= 2'd0;
     end
     else begin
-      beat = lane_words;
+      start_valid <= emit;
+      start_take <= pop;
+      start_rank <= rank_turn && channel_ready ? (rank_active ? 2'b10 : 2'b01) : 2'b00;
     end
   end
 
-  // beat registers at the merge and halfway down, credited by the pins
-  // A credit goes round in five cycles: the beat passes the two registers,
-  // lands at the pins, leaves, and its credit comes back through a register
-  // at the pins. Seven entries there keep a beat going every cycle with two
-  // to spare.
+  always_ff @(posedge clk) begin
+    start_sop <= beat_sop;
+    start_energy <= !current_history;
+    start_snapshot <= current_snapshot;
+  end
+
+  // Credits for the pin buffer go round in eight cycles: the slot passes the
+  // start, west, middle and end registers, lands at the pins, leaves, and its
+  // credit comes back through a register at the pins and one on the way.
+  // Ten entries there keep a beat going every cycle with two to spare.
   always_comb begin
-    credits_next = credits + 3'(credit_back) - 3'(emit);
+    credits_next = credits + 4'(credit_stage) - 4'(emit);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits <= 3'(OUTPUT_DEPTH);
-      channel_valid <= 1'b0;
-      descent_valid <= 1'b0;
+      credits <= 4'(OUTPUT_DEPTH);
+      credit_stage <= 1'b0;
     end
     else begin
       credits <= credits_next;
-      channel_valid <= emit;
-      descent_valid <= channel_valid;
+      credit_stage <= credit_back;
     end
   end
 
-  das_clock_gate u_channel_gate (
-    .clk        (clk),
-    .enable     (channel_busy),
-    .test_enable(test_mode),
-    .gated_clk  (channel_clk)
-  );
+  // beat bus
+  // Each lane fills the slot that names it as the slot passes its buffer,
+  // so no lane's words cross the channel. Registers stand above u_part1
+  // (west), u_part3 (middle) and u_part4 (end), where the beat goes down to
+  // the pins over u_part4. The ranking joins between u_part2 and u_part3.
+  assign start_data = {192'd0, 4'd1, 3'd0, 9'd49, start_snapshot, 32'd0};
+  assign lane_take[0] = start_take[0];
+  assign lane_take[1] = start_take[1];
+  assign lane_take_energy[0] = start_energy;
+  assign lane_take_energy[1] = start_energy;
 
-  always_ff @(posedge channel_clk) begin
-    channel_data <= {beat_sop, beat};
+  always_comb begin
+    west_data = start_data;
+    if (start_take[0]) begin
+      west_data = lane_fill[0];
+    end
+    if (start_take[1]) begin
+      west_data = lane_fill[1];
+    end
   end
 
-  das_clock_gate u_descent_gate (
-    .clk        (clk),
-    .enable     (channel_valid),
-    .test_enable(test_mode),
-    .gated_clk  (descent_clk)
-  );
-
-  always_ff @(posedge descent_clk) begin
-    descent_data <= channel_data;
+  always_ff @(posedge clk) begin
+    stage_reset_n <= {3{rst_n}};
   end
 
+  always_ff @(posedge clk) begin
+    if (!stage_reset_n[0]) begin
+      west_valid <= 1'b0;
+      west_take <= '0;
+      west_rank <= 2'd0;
+    end
+    else begin
+      west_valid <= start_valid;
+      west_take <= start_take[5:2];
+      west_rank <= start_rank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_sop <= start_sop;
+    west_energy <= start_energy;
+  end
+
+  das_clock_gate u_west_gate (
+    .clk        (clk),
+    .enable     (start_valid),
+    .test_enable(test_mode),
+    .gated_clk  (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_beat <= west_data;
+  end
+
+  assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
+  assign lane_take[2] = west_take[2];
+  assign lane_take[3] = west_take[3];
+  assign lane_take_energy[2] = west_energy;
+  assign lane_take_energy[3] = west_energy;
+
+  always_comb begin
+    middle_data = west_beat;
+    if (west_take[2]) begin
+      middle_data = lane_fill[2];
+    end
+    if (west_rank[0]) begin
+      middle_data = {rank_entries[191:0], rank_header};
+    end
+    if (west_rank[1]) begin
+      middle_data = rank_entries[447:192];
+    end
+    if (west_take[3]) begin
+      middle_data = lane_fill[3];
+    end
+  end
+
+  // the ranking buffer is free once its second beat has joined the bus
+  always_ff @(posedge clk) begin
+    if (!stage_reset_n[1]) begin
+      middle_valid <= 1'b0;
+      middle_take <= '0;
+      rank_sent <= 1'b0;
+    end
+    else begin
+      middle_valid <= west_valid;
+      middle_take <= west_take[5:4];
+      rank_sent <= west_valid && west_rank[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    middle_sop <= west_sop;
+    middle_energy <= west_energy;
+  end
+
+  das_clock_gate u_middle_gate (
+    .clk        (clk),
+    .enable     (west_valid),
+    .test_enable(test_mode),
+    .gated_clk  (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_beat <= middle_data;
+  end
+
+  assign lane_take[4] = middle_take[4];
+  assign lane_take[5] = middle_take[5];
+  assign lane_take_energy[4] = middle_energy;
+  assign lane_take_energy[5] = middle_energy;
+
+  always_comb begin
+    end_data = middle_beat;
+    if (middle_take[4]) begin
+      end_data = lane_fill[4];
+    end
+    if (middle_take[5]) begin
+      end_data = lane_fill[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stage_reset_n[2]) begin
+      end_valid <= 1'b0;
+    end
+    else begin
+      end_valid <= middle_valid;
+    end
+  end
+
+  das_clock_gate u_end_gate (
+    .clk        (clk),
+    .enable     (middle_valid),
+    .test_enable(test_mode),
+    .gated_clk  (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    end_beat <= {middle_sop, end_data};
+  end
+
+  // The beat goes down to the pins over u_part4 without a register.
   // rd_ready moves the pin register itself, because the beat must hold in the
-  // very cycle that ready falls
+  // very cycle that ready falls.
   das_skid_buffer #(
     .WIDTH      (257),
     .DEPTH      (OUTPUT_DEPTH),
@@ -685,8 +827,8 @@ module das_readout_merge (
     .clk      (clk),
     .rst_n    (pin_rst_n),
     .test_mode(test_mode),
-    .in_valid (descent_valid),
-    .in_data  (descent_data),
+    .in_valid (end_valid),
+    .in_data  (end_beat),
     .credit   (credit_back),
     .out_valid(rd_valid),
     .out_ready(rd_ready),

@@ -58,7 +58,7 @@ module hebden_das
   logic [5:0]          ro_last;
   logic [5:0]          en_pending;
   logic [5:0]          en_drop;
-  // every partition completes a snapshot in the same cycle, u_part3 beside
+  // every partition completes a snapshot in the same cycle, u_part0 beside
   // the merge stands for all
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]          hist_done;
@@ -301,8 +301,8 @@ module hebden_das
     .ro_last        (ro_last),
     .en_pending     (en_pending),
     .en_drop        (en_drop),
-    .hist_done      (hist_done[3]),
-    .hist_snap      (hist_snap[63:48]),
+    .hist_done      (hist_done[0]),
+    .hist_snap      (hist_snap[15:0]),
     .rd_valid       (rd_valid),
     .rd_sop         (rd_sop),
     .rd_data        (rd_data),
