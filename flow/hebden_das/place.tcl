@@ -3,11 +3,18 @@ source flow/hebden_das/setup.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
+source flow/hebden_das/readout_places.tcl
+
 # first placement, for the scan chains
 global_placement -density 0.8
 source flow/common/scan_stitch.tcl
 
 global_placement -timing_driven -routability_driven -incremental -density 0.8
+
+# the readout's registers go to legal sites near their places
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 repair_design
