@@ -23,11 +23,16 @@ module das_bist_control
   // the start reaches the partitions through the configuration bus, and
   // their done bits come back low within twelve cycles
   localparam logic [3:0] START_WAIT = 4'd12;
-  localparam int FAIL_WIDTH = 6 * NMACRO > 128 ? 6 * NMACRO : 128;
+  localparam int FAILS = 6 * NMACRO;
+  localparam int FAIL_WIDTH = FAILS > 128 ? FAILS : 128;
 
   logic [2:0]            pair_done;
   logic [2*NMACRO-1:0]   pair_fail [3];
   logic                  all_done;
+  logic                  capture;
+  logic                  shifting;
+  logic [7:0]            shift_count;
+  logic [FAILS-1:0]      fail_bits;
   logic [3:0]            wait_count;
   logic                  accepted;
   logic [FAIL_WIDTH-1:0] fail_padded;
@@ -55,8 +60,22 @@ module das_bist_control
       end
     end
 
+    // The fail bits are taken once the run ends and then shifted one a
+    // cycle toward u_part0's pair and on to this unit, so that a single wire
+    // crosses each stretch of the channel.
     always_ff @(posedge clk) begin
-      pair_fail[pair] <= bist_fail[2*NMACRO*pair +: 2*NMACRO];
+      if (capture) begin
+        pair_fail[pair] <= bist_fail[2*NMACRO*pair +: 2*NMACRO];
+      end
+      else if (shifting) begin
+        pair_fail[pair] <= {pair < 2 ? pair_fail[(pair + 1) % 3][0] : 1'b0, pair_fail[pair][2*NMACRO-1:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shifting && !capture) begin
+      fail_bits <= {pair_fail[0][0], fail_bits[FAILS-1:1]};
     end
   end
 
@@ -87,6 +106,7 @@ module das_bist_control
   // a start while running is ignored
   assign accepted = request_port && !busy && !enable_port && !history_port;
 
+  // the run, then the fail bits' shift
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start <= 1'b0;
@@ -94,10 +114,14 @@ module das_bist_control
       busy <= 1'b0;
       done <= 1'b0;
       wait_count <= 4'd0;
+      capture <= 1'b0;
+      shifting <= 1'b0;
+      shift_count <= 8'd0;
     end
     else begin
       start <= accepted;
       refused <= request_port && !busy && (enable_port || history_port);
+      capture <= 1'b0;
       if (accepted) begin
         busy <= 1'b1;
         done <= 1'b0;
@@ -106,16 +130,24 @@ module das_bist_control
       else if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;
       end
-      else if (busy && all_done) begin
-        busy <= 1'b0;
-        done <= 1'b1;
+      else if (busy && all_done && !capture && !shifting) begin
+        capture <= 1'b1;
+        shifting <= 1'b1;
+        shift_count <= 8'(FAILS);
+      end
+      else if (shifting && !capture) begin
+        shift_count <= shift_count - 8'd1;
+        if (shift_count == 8'd1) begin
+          shifting <= 1'b0;
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
       end
     end
   end
 
-  // The partitions hold their fail bits from the end of a run until the next
-  // start, so the registers beside them serve the reads, shown once done.
-  assign fail_padded = done ? FAIL_WIDTH'({pair_fail[2], pair_fail[1], pair_fail[0]}) : '0;
+  // BIST_FAIL reads are served here, shown once done
+  assign fail_padded = done ? FAIL_WIDTH'(fail_bits) : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
