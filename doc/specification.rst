@@ -388,13 +388,40 @@ needs no buffering beyond the lanes' own. Per snapshot (64 cycles) the
 stream carries at most 49 history beats, 6 energy beats and 2 ranking beats,
 57 of 64.
 
+Beat bus
+~~~~~~~~
+
+The beats are assembled on a bus that runs east along the north channel.
+Each lane keeps a buffer of two beats (eight words) beside its partition's
+north pins. The merge control, at the west end of the channel, chooses one
+slot a cycle and names in it the lane, the ranking record or the history
+header that fills it. The slot enters the bus at its start register above
+``u_part0`` and passes registers between ``u_part1`` and ``u_part2``, above
+``u_part3`` and above ``u_part4``. The lane named in a slot puts its oldest
+beat into it as the slot passes (with the energy header in place of word 0 for
+an energy record), so no lane's words cross the channel. The ranking record
+joins between ``u_part2`` and ``u_part3``. From the register above
+``u_part4`` the beat goes down to the ``rd_*`` pins over ``u_part4`` on M7,
+without a register.
+
+Lanes ``u_part0`` to ``u_part2`` report each word that arrives one cycle
+later at the control, and the others two cycles later. The control counts
+each lane's reported words less the beats it has claimed, and claims a beat
+only when the count holds four words. A claimed beat is therefore in the
+lane's buffer by the time its slot passes, however late the reports are.
+Two beats a lane keep a history record at one beat a cycle although the
+control sees each lane four to seven cycles late.
+
 Every link of the stream that crosses a channel runs on credits: the sender
 counts the words it has sent and not yet seen leave the receiver's buffer,
 and sends only into free space, so no ready signal is registered on its way
 back and no word can be taken twice. Each receiver's buffer covers the round
-trip of its credits. The beat buffer at the ``rd_*`` pins holds seven beats,
-two more than the five cycles of its credit loop, and ``rd_ready`` moves its
-output register directly.
+trip of its credits. A credit of the beat buffer at the ``rd_*`` pins goes
+round in eight cycles: the slot passes the four bus registers and lands in
+the buffer, the beat leaves, and its credit returns through a register at
+the pins and one on the way to the control. The buffer holds ten beats, two
+more than its credit loop, and ``rd_ready`` moves its output register
+directly.
 
 Arbitration and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,8 +500,11 @@ Memory BIST
 
 A write of BIST_CMD.start begins March C- (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; down r0) on all macros of all partitions at once, at
-speed, through the wrappers' test multiplexers. Each macro has one fail bit;
-the run ends when the 256-word banks finish. BIST starts only while
+speed, through the wrappers' test multiplexers. Each macro has one fail bit.
+The run ends when the 256-word banks finish. The fail bits are then shifted,
+one a cycle, from the registers beside each two partitions to the BIST
+control, and STATUS.bist_done is set 6 NF cycles (102 at BANDS = 7) after
+the banks finish, and STATUS.bist_busy stays set until then. BIST starts only while
 CTRL.enable is clear and the readout holds no pending or unfinished history
 record; any other start is refused and sets STATUS.bist_refused. A write that
 sets CTRL.enable while BIST runs is refused (enable stays clear) and sets
@@ -516,9 +546,10 @@ The die is a rectangle of about 2.5 to 1, fixed at RTL freeze, with every
 functional port on the south edge. The six partitions stand in one row, west
 to east in lane order. A south channel (at most 12 um) holds the snapshot
 input, distribution, flag and register port under their pins; a north channel
-(at most 12 um) holds ranking, readout merge, configuration bus and BIST
-control; vertical channels between partitions (8 um) carry configuration
-north and the merged readout south.
+(at most 12 um) holds ranking, the readout lanes and beat bus, the
+configuration bus and BIST control; vertical channels between partitions
+(8 um) carry configuration and register traffic. The readout beat goes down
+to its pins over ``u_part4`` on M7.
 
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
@@ -574,14 +605,19 @@ registers:
 path                        registers
 ==========================  ==================================================
 snapshot data and control   at the pins, and near each partition
-readout lane, words         beside the partition's north pins, and on the way
-                            for ``u_part0`` and ``u_part1``; ``u_part3`` and
-                            ``u_part4`` write the merge's buffer directly
-readout lane, commands      at the merge, and near the pins of ``u_part0``
-                            and ``u_part1``
-readout beat                at the merge, halfway down, and seven entries at
-                            the ``rd_*`` pins, which return a credit for each
-                            beat that leaves
+readout lane, words         in the lane's buffer beside the partition's
+                            north pins; only the beat bus crosses the channel
+readout lane, commands      at the control and beside the lane, with one
+                            more for ``u_part2`` and ``u_part3`` and two more
+                            for ``u_part4`` and ``u_part5``
+readout lane, status        beside the lane, and one more for ``u_part3`` to
+                            ``u_part5``
+readout beat                at the bus start above ``u_part0``, between
+                            ``u_part1`` and ``u_part2``, above ``u_part3`` and
+                            above ``u_part4``, none on the way down over
+                            ``u_part4``, and ten entries at the ``rd_*`` pins,
+                            which return a credit for each beat that leaves
+                            through a register on the way back
 ranking                     beside each partition's pins, at each list, one
                             each way between each list and the merge, and
                             five places a list at the merge
@@ -589,7 +625,8 @@ flag events                 between each three partitions and the flag
 configuration and BIST      in the vertical channel, at a hub in the north
 start                       channel, on the way to each pair of partitions,
                             and between each two partitions
-BIST status                 between each two partitions, and at the control
+BIST status                 between each two partitions, whose fail bits
+                            are then shifted to the control
 register reads              at the unit that holds the value, in a vertical
                             channel on the way south, and at the register
                             file
