@@ -37,7 +37,9 @@ module das_readout_merge (
   // one are left, which covers the longest lane's round trip and still lets
   // an energy record that misses it leave within its margin
   localparam logic [5:0] LEAD = 6'd14;
-  localparam int OUTPUT_DEPTH = 10;
+  localparam int OUTPUT_DEPTH = 12;
+  localparam int STAGES = 4;
+  localparam int RANK_STAGE = 3;
   localparam int LANE_DEPTH = 8;
   localparam int LANE_BITS = $clog2(LANE_DEPTH + 1);
 
@@ -144,27 +146,21 @@ module das_readout_merge (
   logic [LANES-1:0] start_take;
   logic [1:0]       start_rank;
   logic [15:0]      start_snapshot;
-  logic [255:0]     start_data;
-  logic [255:0]     west_data;
-  logic             west_clk;
-  logic             west_valid;
-  logic             west_sop;
-  logic             west_energy;
-  logic [5:2]       west_take;
-  logic [1:0]       west_rank;
-  logic [255:0]     west_beat;
-  logic [255:0]     middle_data;
-  logic             middle_clk;
-  logic             middle_valid;
-  logic             middle_sop;
-  logic             middle_energy;
-  logic [5:4]       middle_take;
-  logic [255:0]     middle_beat;
+  logic [255:0]     bus_beat [STAGES+1];
+  logic             bus_valid [STAGES+1];
+  logic             bus_sop [STAGES+1];
+  logic             bus_energy [STAGES+1];
+  // a stage's own take bit and those of the lanes behind it are never read
+  // again downstream
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0] bus_take [STAGES+1];
+  logic [1:0]       bus_rank [STAGES+1];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0]     end_data;
   logic             end_clk;
   logic             end_valid;
   logic [256:0]     end_beat;
-  logic [2:0]       stage_reset_n;
+  logic             end_reset_n;
   logic             rise_port;
   logic             history_port;
   logic             energy_port;
@@ -656,10 +652,11 @@ module das_readout_merge (
     start_snapshot <= current_snapshot;
   end
 
-  // Credits for the pin buffer go round in eight cycles: the slot passes the
-  // start, west, middle and end registers, lands at the pins, leaves, and its
-  // credit comes back through a register at the pins and one on the way.
-  // Ten entries there keep a beat going every cycle with two to spare.
+  // Credits for the pin buffer go round in ten cycles: the slot passes the
+  // start register, the four stages and the end register, lands at the pins,
+  // leaves, and its credit comes back through a register at the pins and one
+  // on the way. Twelve entries there keep a beat going every cycle with two
+  // to spare.
   always_comb begin
     credits_next = credits + 4'(credit_stage) - 4'(emit);
   end
@@ -676,144 +673,125 @@ module das_readout_merge (
   end
 
   // beat bus
-  // Each lane fills the slot that names it as the slot passes its buffer,
-  // so no lane's words cross the channel. Registers stand above u_part1
-  // (west), u_part3 (middle) and u_part4 (end), where the beat goes down to
-  // the pins over u_part4. The ranking joins between u_part2 and u_part3.
-  assign start_data = {192'd0, 4'd1, 3'd0, 9'd49, start_snapshot, 32'd0};
-  assign lane_take[0] = start_take[0];
-  assign lane_take[1] = start_take[1];
-  assign lane_take_energy[0] = start_energy;
-  assign lane_take_energy[1] = start_energy;
-
-  always_comb begin
-    west_data = start_data;
-    if (start_take[0]) begin
-      west_data = lane_fill[0];
-    end
-    if (start_take[1]) begin
-      west_data = lane_fill[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_reset_n <= {3{rst_n}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stage_reset_n[0]) begin
-      west_valid <= 1'b0;
-      west_take <= '0;
-      west_rank <= 2'd0;
-    end
-    else begin
-      west_valid <= start_valid;
-      west_take <= start_take[5:2];
-      west_rank <= start_rank;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    west_sop <= start_sop;
-    west_energy <= start_energy;
-  end
-
-  das_clock_gate u_west_gate (
-    .clk        (clk),
-    .enable     (start_valid),
-    .test_enable(test_mode),
-    .gated_clk  (west_clk)
-  );
-
-  always_ff @(posedge west_clk) begin
-    west_beat <= west_data;
-  end
-
+  // Stage p stands beside the buffer of lane p and puts its beat into the
+  // slot that names it, so that no lane's words cross the channel and each
+  // stretch of the channel carries the bus once. The ranking joins at the
+  // stage above u_part3. The end register above u_part4 takes the beats of
+  // u_part4 and u_part5, and from there the beat goes down to the pins.
+  assign bus_beat[0] = {192'd0, 4'd1, 3'd0, 9'd49, start_snapshot, 32'd0};
+  assign bus_valid[0] = start_valid;
+  assign bus_sop[0] = start_sop;
+  assign bus_energy[0] = start_energy;
+  assign bus_take[0] = start_take;
+  assign bus_rank[0] = start_rank;
   assign rank_header = {4'd3, 3'd0, 9'd2, rank_snapshot, 32'd0};
-  assign lane_take[2] = west_take[2];
-  assign lane_take[3] = west_take[3];
-  assign lane_take_energy[2] = west_energy;
-  assign lane_take_energy[3] = west_energy;
 
-  always_comb begin
-    middle_data = west_beat;
-    if (west_take[2]) begin
-      middle_data = lane_fill[2];
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic [255:0] beat;
+    logic         beat_clk;
+    logic [255:0] stored;
+    logic         stage_reset_n;
+
+    assign lane_take[stage] = bus_take[stage][stage];
+    assign lane_take_energy[stage] = bus_energy[stage];
+
+    always_comb begin
+      beat = bus_beat[stage];
+      if (stage == RANK_STAGE && bus_rank[stage][0]) begin
+        beat = {rank_entries[191:0], rank_header};
+      end
+      if (stage == RANK_STAGE && bus_rank[stage][1]) begin
+        beat = rank_entries[447:192];
+      end
+      if (bus_take[stage][stage]) begin
+        beat = lane_fill[stage];
+      end
     end
-    if (west_rank[0]) begin
-      middle_data = {rank_entries[191:0], rank_header};
+
+    // reset registered beside the stage
+    always_ff @(posedge clk) begin
+      stage_reset_n <= rst_n;
     end
-    if (west_rank[1]) begin
-      middle_data = rank_entries[447:192];
+
+    always_ff @(posedge clk) begin
+      if (!stage_reset_n) begin
+        bus_valid[stage+1] <= 1'b0;
+        bus_take[stage+1] <= '0;
+        bus_rank[stage+1] <= 2'd0;
+      end
+      else begin
+        bus_valid[stage+1] <= bus_valid[stage];
+        bus_take[stage+1] <= bus_take[stage];
+        bus_rank[stage+1] <= stage == RANK_STAGE ? 2'd0 : bus_rank[stage];
+      end
     end
-    if (west_take[3]) begin
-      middle_data = lane_fill[3];
+
+    always_ff @(posedge clk) begin
+      bus_sop[stage+1] <= bus_sop[stage];
+      bus_energy[stage+1] <= bus_energy[stage];
     end
+
+    das_clock_gate u_beat_gate (
+      .clk        (clk),
+      .enable     (bus_valid[stage]),
+      .test_enable(test_mode),
+      .gated_clk  (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      stored <= beat;
+    end
+
+    assign bus_beat[stage+1] = stored;
   end
 
   // the ranking buffer is free once its second beat has joined the bus
   always_ff @(posedge clk) begin
-    if (!stage_reset_n[1]) begin
-      middle_valid <= 1'b0;
-      middle_take <= '0;
+    if (!g_stage[RANK_STAGE].stage_reset_n) begin
       rank_sent <= 1'b0;
     end
     else begin
-      middle_valid <= west_valid;
-      middle_take <= west_take[5:4];
-      rank_sent <= west_valid && west_rank[1];
+      rank_sent <= bus_valid[RANK_STAGE] && bus_rank[RANK_STAGE][1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    middle_sop <= west_sop;
-    middle_energy <= west_energy;
-  end
-
-  das_clock_gate u_middle_gate (
-    .clk        (clk),
-    .enable     (west_valid),
-    .test_enable(test_mode),
-    .gated_clk  (middle_clk)
-  );
-
-  always_ff @(posedge middle_clk) begin
-    middle_beat <= middle_data;
-  end
-
-  assign lane_take[4] = middle_take[4];
-  assign lane_take[5] = middle_take[5];
-  assign lane_take_energy[4] = middle_energy;
-  assign lane_take_energy[5] = middle_energy;
+  assign lane_take[4] = bus_take[STAGES][4];
+  assign lane_take[5] = bus_take[STAGES][5];
+  assign lane_take_energy[4] = bus_energy[STAGES];
+  assign lane_take_energy[5] = bus_energy[STAGES];
 
   always_comb begin
-    end_data = middle_beat;
-    if (middle_take[4]) begin
+    end_data = bus_beat[STAGES];
+    if (bus_take[STAGES][4]) begin
       end_data = lane_fill[4];
     end
-    if (middle_take[5]) begin
+    if (bus_take[STAGES][5]) begin
       end_data = lane_fill[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stage_reset_n[2]) begin
+    end_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!end_reset_n) begin
       end_valid <= 1'b0;
     end
     else begin
-      end_valid <= middle_valid;
+      end_valid <= bus_valid[STAGES];
     end
   end
 
   das_clock_gate u_end_gate (
     .clk        (clk),
-    .enable     (middle_valid),
+    .enable     (bus_valid[STAGES]),
     .test_enable(test_mode),
     .gated_clk  (end_clk)
   );
 
   always_ff @(posedge end_clk) begin
-    end_beat <= {middle_sop, end_data};
+    end_beat <= {bus_sop[STAGES], end_data};
   end
 
   // The beat goes down to the pins over u_part4 without a register.
