@@ -395,14 +395,16 @@ The beats are assembled on a bus that runs east along the north channel.
 Each lane keeps a buffer of two beats (eight words) beside its partition's
 north pins. The merge control, at the west end of the channel, chooses one
 slot a cycle and names in it the lane, the ranking record or the history
-header that fills it. The slot enters the bus at its start register above
-``u_part0`` and passes registers between ``u_part1`` and ``u_part2``, above
-``u_part3`` and above ``u_part4``. The lane named in a slot puts its oldest
-beat into it as the slot passes (with the energy header in place of word 0 for
-an energy record), so no lane's words cross the channel. The ranking record
-joins between ``u_part2`` and ``u_part3``. From the register above
-``u_part4`` the beat goes down to the ``rd_*`` pins over ``u_part4`` on M7,
-without a register.
+header that fills it. The slot enters the bus at a start register above
+``u_part0``, where the history header is put in, and passes a register
+beside each of the lanes of ``u_part0`` to ``u_part3`` and an end register
+above ``u_part4``, which takes the beats of ``u_part4`` and ``u_part5``. Each
+lane puts its oldest beat into the slot that names it as the slot passes
+(with the energy header in place of word 0 for an energy record), so no
+lane's words cross the channel and each stretch of the channel carries the
+bus once. The ranking record joins at the register above ``u_part3``. From
+the end register the beat goes down to the ``rd_*`` pins over ``u_part4`` on
+M7, without a register.
 
 Lanes ``u_part0`` to ``u_part2`` report each word that arrives one cycle
 later at the control, and the others two cycles later. The control counts
@@ -410,16 +412,16 @@ each lane's reported words less the beats it has claimed, and claims a beat
 only when the count holds four words. A claimed beat is therefore in the
 lane's buffer by the time its slot passes, however late the reports are.
 Two beats a lane keep a history record at one beat a cycle although the
-control sees each lane four to seven cycles late.
+control sees each lane four to nine cycles late.
 
 Every link of the stream that crosses a channel runs on credits: the sender
 counts the words it has sent and not yet seen leave the receiver's buffer,
 and sends only into free space, so no ready signal is registered on its way
 back and no word can be taken twice. Each receiver's buffer covers the round
 trip of its credits. A credit of the beat buffer at the ``rd_*`` pins goes
-round in eight cycles: the slot passes the four bus registers and lands in
-the buffer, the beat leaves, and its credit returns through a register at
-the pins and one on the way to the control. The buffer holds ten beats, two
+round in ten cycles: the slot passes the six bus registers and lands in the
+buffer, the beat leaves, and its credit returns through a register at the
+pins and one on the way to the control. The buffer holds twelve beats, two
 more than its credit loop, and ``rd_ready`` moves its output register
 directly.
 
@@ -612,12 +614,12 @@ readout lane, commands      at the control and beside the lane, with one
                             for ``u_part4`` and ``u_part5``
 readout lane, status        beside the lane, and one more for ``u_part3`` to
                             ``u_part5``
-readout beat                at the bus start above ``u_part0``, between
-                            ``u_part1`` and ``u_part2``, above ``u_part3`` and
-                            above ``u_part4``, none on the way down over
-                            ``u_part4``, and ten entries at the ``rd_*`` pins,
-                            which return a credit for each beat that leaves
-                            through a register on the way back
+readout beat                at the bus start above ``u_part0``, beside each
+                            lane of ``u_part0`` to ``u_part3``, above
+                            ``u_part4``, none on the way down over
+                            ``u_part4``, and twelve entries at the ``rd_*``
+                            pins, which return a credit for each beat that
+                            leaves through a register on the way back
 ranking                     beside each partition's pins, at each list, one
                             each way between each list and the merge, and
                             five places a list at the merge
