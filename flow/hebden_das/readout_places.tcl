@@ -40,7 +40,8 @@ proc pin_x {bit} {
 }
 
 # Registers of bit b stand at the place of rd_data[b] (bit 256 at rd_sop),
-# the pin span drawn onto x0 to x1, each bit's registers one above the other.
+# the pin span drawn onto x0 to x1, each bit's registers one above the other
+# from a row that moves on with the bit, so that no row fills.
 proc hold_under_pins {pattern x0 y0 x1 y1} {
   global held_registers row_height site_width
   set first [pin_x 0]
@@ -56,7 +57,7 @@ proc hold_under_pins {pattern x0 y0 x1 y1} {
     set step [expr {max(1, $rows / [llength $registers])}]
     set index 0
     foreach inst $registers {
-      set row [expr {round(($y0 + (($index * $step) % $rows) * $row_height - 0.54) / $row_height)}]
+      set row [expr {round(($y0 + (($index * $step + $bit) % $rows) * $row_height - 0.54) / $row_height)}]
       $inst setLocation [expr {round($x / $site_width) * 54}] [expr {540 + $row * 270}]
       $inst setPlacementStatus FIRM
       lappend held_registers $inst
@@ -72,4 +73,4 @@ hold_under_pins {^u_readout\.end_beat} [expr {$part4 + 40}] $north_bottom [expr 
 
 # spread a little wider than the pins to keep the density below that of
 # placement
-hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} [expr {[pin_x 0] - 10}] $south_bottom [expr {[pin_x 255] + 50}] $south_top
+hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} [expr {[pin_x 0] + 5}] $south_bottom [expr {[pin_x 255] + 60}] $south_top
