@@ -392,19 +392,23 @@ Beat bus
 ~~~~~~~~
 
 The beats are assembled on a bus that runs east along the north channel.
-Each lane keeps a buffer of two beats (eight words) beside its partition's
-north pins. The merge control, at the west end of the channel, chooses one
+Each lane keeps a buffer of two beats (eight words) in the north channel,
+beside its own bus register. The merge control, at the west end of the channel, chooses one
 slot a cycle and names in it the lane, the ranking record or the history
 header that fills it. The slot enters the bus at a start register above
 ``u_part0``, where the history header is put in, and passes a register
 beside each of the lanes of ``u_part0`` to ``u_part3`` and an end register
 above ``u_part4``, which takes the beats of ``u_part4`` and ``u_part5``. Each
 lane puts its oldest beat into the slot that names it as the slot passes
-(with the energy header in place of word 0 for an energy record), so no
-lane's words cross the channel and each stretch of the channel carries the
-bus once. The ranking record joins at the register above ``u_part3``. From
-the end register the beat goes down to the ``rd_*`` pins over ``u_part4`` on
-M7, without a register.
+(with the energy header in place of word 0 for an energy record), so each
+stretch of the channel carries the bus once and no lane's beat runs beside
+it. The placement sets each lane and its register along the channel between
+its partition's pins and the bus, since a lane's 64-bit words are cheaper to
+carry than its beat. The ranking record joins at the register above
+``u_part3``. From the end register, which stands over the east half of
+``u_part4``, the beat goes down to the ``rd_*`` pins without a register,
+mostly on M7 over ``u_part4``. Where the repair buffers a bit on the way, the
+buffer stands in a vertical channel beside the partition.
 
 Lanes ``u_part0`` to ``u_part2`` report each word that arrives one cycle
 later at the control, and the others two cycles later. The control counts
@@ -551,7 +555,8 @@ input, distribution, flag and register port under their pins; a north channel
 (at most 12 um) holds ranking, the readout lanes and beat bus, the
 configuration bus and BIST control; vertical channels between partitions
 (8 um) carry configuration and register traffic. The readout beat goes down
-to its pins over ``u_part4`` on M7.
+to its pins over ``u_part4`` on M7 and through the vertical channels beside
+it.
 
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
@@ -607,8 +612,8 @@ registers:
 path                        registers
 ==========================  ==================================================
 snapshot data and control   at the pins, and near each partition
-readout lane, words         in the lane's buffer beside the partition's
-                            north pins; only the beat bus crosses the channel
+readout lane, words         at the partition's port and in the lane's
+                            buffer, which stands beside its bus register
 readout lane, commands      at the control and beside the lane, with one
                             more for ``u_part2`` and ``u_part3`` and two more
                             for ``u_part4`` and ``u_part5``
