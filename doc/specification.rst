@@ -392,8 +392,8 @@ Beat bus
 ~~~~~~~~
 
 The beats are assembled on a bus that runs east along the north channel.
-Each lane keeps a buffer of two beats (eight words) in the north channel,
-beside its own bus register. The merge control, at the west end of the channel, chooses one
+Each lane keeps a buffer of two beats (eight words) beside its own bus
+register, in the north channel or the top of a vertical channel. The merge control, at the west end of the channel, chooses one
 slot a cycle and names in it the lane, the ranking record or the history
 header that fills it. The slot enters the bus at a start register above
 ``u_part0``, where the history header is put in, and passes a register
