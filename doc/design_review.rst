@@ -284,8 +284,9 @@ had no part in them, and are open.
      - medium
      - ``rd_ready`` drives the pin register directly, every link across
        a channel runs on credits with buffer space for its round trip, and
-       the pin buffer holds seven beats (specification, section Record
-       types).
+       the pin buffer holds two beats more than its credit loop (twelve
+       for a loop of ten cycles since the beat bus; specification, section
+       Beat bus).
      - ``+test=pauses`` checks that no cycle inside a record is idle while
        a backlog waits, and drives ``rd_ready`` every other cycle, in pairs
        and in random bursts, checking that no beat is lost or repeated.
