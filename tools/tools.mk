@@ -15,7 +15,7 @@ SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(KIT_LIBERTY)/asap7
 SYNTH_THREADS := 4
 PARTITION_LISTS := rtl/partition.f
 TOP_LISTS := rtl/partition.f rtl/top.f
-PARTITION_SLOW_VIEW := $(wildcard $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib)
+PARTITION_SLOW_VIEW := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
 
 sources_of = $(wildcard $(shell sed -e 's:#.*::' -e 's://.*::' $(1) 2>/dev/null))
 
@@ -37,8 +37,8 @@ $(BUILD)/$(PARTITION)/synth/$(PARTITION).v: tools/synth.tcl constraints/$(PARTIT
 	grep -h "FLOW-040" $(@D)/$(PARTITION).log
 	cat $(@D)/$(PARTITION).vt.txt
 
-# The partition is a black box here, timed by its slow view once the layout
-# has written one.
+# The partition is a black box here, timed by its slow view, which is built
+# first, so that a clean build synthesizes the top as a rebuild does.
 $(BUILD)/$(TOP)/synth/$(TOP).v: tools/synth.tcl constraints/$(TOP).sdc $(TOP_LISTS) $(call sources_of,$(TOP_LISTS)) $(PARTITION_SLOW_VIEW)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_LISTS="$(TOP_LISTS)" SYNTH_SDC=constraints/$(TOP).sdc SYNTH_OUT=$(@D) \
