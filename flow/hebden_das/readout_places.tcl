@@ -1,7 +1,7 @@
 # The readout's register above u_part4 and the pin buffer are held where the
-# data flow puts them while global placement runs: the register over the
-# east half of u_part4, so that the beat goes down over the partition on M7,
-# and the pin buffer in the south channel with every bit under its own pin.
+# data flow puts them while global placement runs: the register in the north
+# channel and the pin buffer in the south channel, both with every bit above
+# or under its own pin, so that the beat goes down over the partitions on M7.
 # Left free, the placer drew the pin buffer into the vertical channels and
 # the register to the middle of the die, and the beat crossed the channels
 # again. Detailed placement later moves them only to legal sites.
@@ -68,9 +68,27 @@ proc hold_under_pins {pattern x0 y0 x1 y1} {
   puts "readout places: $count registers of $pattern held under the pins, x $x0 to $x1"
 }
 
-set part4 [expr {[[[$block findInst u_part4] getBBox] xMin] / 1000.0}]
-hold_under_pins {^u_readout\.end_beat} [expr {$part4 + 40}] $north_bottom [expr {$part4 + 105}] $north_top
+# both ends take one span, a little wider than the pins to keep the density
+# below that of placement
+set beat_west [expr {[pin_x 0] + 5}]
+set beat_east [expr {[pin_x 255] + 60}]
+hold_under_pins {^u_readout\.end_beat} $beat_west $north_bottom $beat_east $north_top
+hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} $beat_west $south_bottom $beat_east $south_top
 
-# spread a little wider than the pins to keep the density below that of
-# placement
-hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} [expr {[pin_x 0] + 5}] $south_bottom [expr {[pin_x 255] + 60}] $south_top
+# The beat goes down over u_part4 and u_part5 on M7 as one wire a bit.
+# Buffers on these nets could only stand in the vertical channel between the
+# two, which then could not carry the beat, so repair leaves them alone. The
+# scan stitch must run first, because it connects the scan path to these
+# nets.
+proc keep_beat_nets {} {
+  set count 0
+  foreach inst [registers_named {^u_readout\.end_beat}] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "readout places: $count beat nets kept from repair"
+}
