@@ -405,10 +405,11 @@ stretch of the channel carries the bus once and no lane's beat runs beside
 it. The placement sets each lane and its register along the channel between
 its partition's pins and the bus, since a lane's 64-bit words are cheaper to
 carry than its beat. The ranking record joins at the register above
-``u_part3``. From the end register, which stands over the east half of
-``u_part4``, the beat goes down to the ``rd_*`` pins without a register,
-mostly on M7 over ``u_part4``. Where the repair buffers a bit on the way, the
-buffer stands in a vertical channel beside the partition.
+``u_part3``. The end register stands in the north channel with each bit
+above its own ``rd_*`` pin, over ``u_part4`` and ``u_part5``, and each bit of
+the beat goes straight down to its pin on M7, without a register or buffer.
+A buffer on the way could only stand in the vertical channel between the two
+partitions, which the beat would then fill.
 
 Lanes ``u_part0`` to ``u_part2`` report each word that arrives one cycle
 later at the control, and the others two cycles later. The control counts
@@ -555,8 +556,7 @@ input, distribution, flag and register port under their pins; a north channel
 (at most 12 um) holds ranking, the readout lanes and beat bus, the
 configuration bus and BIST control; vertical channels between partitions
 (8 um) carry configuration and register traffic. The readout beat goes down
-to its pins over ``u_part4`` on M7 and through the vertical channels beside
-it.
+to its pins on M7 over ``u_part4`` and ``u_part5``.
 
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
@@ -622,9 +622,10 @@ readout lane, status        beside the lane, and one more for ``u_part3`` to
 readout beat                at the bus start above ``u_part0``, beside each
                             lane of ``u_part0`` to ``u_part3``, above
                             ``u_part4``, none on the way down over
-                            ``u_part4``, and twelve entries at the ``rd_*``
-                            pins, which return a credit for each beat that
-                            leaves through a register on the way back
+                            ``u_part4`` and ``u_part5``, and twelve entries
+                            at the ``rd_*`` pins, which return a credit
+                            for each beat that leaves through a register on
+                            the way back
 ranking                     beside each partition's pins, at each list, one
                             each way between each list and the merge, and
                             five places a list at the merge
