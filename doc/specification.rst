@@ -406,10 +406,11 @@ it. The placement sets each lane and its register along the channel between
 its partition's pins and the bus, since a lane's 64-bit words are cheaper to
 carry than its beat. The ranking record joins at the register above
 ``u_part3``. The end register stands in the north channel with each bit
-above its own ``rd_*`` pin, over ``u_part4`` and ``u_part5``, and each bit of
-the beat goes straight down to its pin on M7, without a register or buffer.
-A buffer on the way could only stand in the vertical channel between the two
-partitions, which the beat would then fill.
+above its own ``rd_*`` pin, over ``u_part4`` and ``u_part5``. A strong buffer
+beside each bit's register drives the bit straight down to its pin on M7,
+with no register or buffer on the way, because a buffer on the way could only
+stand in the vertical channel between the two partitions, which the beat
+would then fill.
 
 Lanes ``u_part0`` to ``u_part2`` report each word that arrives one cycle
 later at the control, and the others two cycles later. The control counts

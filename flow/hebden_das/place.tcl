@@ -8,7 +8,7 @@ source flow/hebden_das/readout_places.tcl
 # first placement, for the scan chains
 global_placement -density 0.8
 source flow/common/scan_stitch.tcl
-keep_beat_nets
+drive_beat_nets
 
 global_placement -timing_driven -routability_driven -incremental -density 0.8
 

@@ -75,20 +75,37 @@ set beat_east [expr {[pin_x 255] + 60}]
 hold_under_pins {^u_readout\.end_beat} $beat_west $north_bottom $beat_east $north_top
 hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} $beat_west $south_bottom $beat_east $south_top
 
-# The beat goes down over u_part4 and u_part5 on M7 as one wire a bit.
-# Buffers on these nets could only stand in the vertical channel between the
-# two, which then could not carry the beat, so repair leaves them alone. The
-# scan stitch must run first, because it connects the scan path to these
-# nets.
-proc keep_beat_nets {} {
+# The beat goes down over u_part4 and u_part5 on M7 as one wire a bit,
+# driven by a strong buffer held beside its register. Buffers on the wire could
+# only stand in the vertical channel between the two partitions, which then
+# could not carry the beat, so repair leaves the wire alone. The scan stitch
+# must run first, because the scan path stays on the register's side.
+proc drive_beat_nets {} {
+  global block held_registers
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set count 0
   foreach inst [registers_named {^u_readout\.end_beat}] {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 1
-        incr count
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
       }
+      set driver [odb::dbInst_create $block $master beat_driver_$count]
+      set wire [odb::dbNet_create $block beat_wire_$count]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [[$load getMTerm] getName] ne "SI"} {
+          $load disconnect
+          $load connect $wire
+        }
+      }
+      [$driver findITerm A] connect $net
+      [$driver findITerm Y] connect $wire
+      $driver setLocation {*}[$inst getLocation]
+      $driver setPlacementStatus FIRM
+      lappend held_registers $driver
+      $wire setDoNotTouch 1
+      incr count
     }
   }
-  puts "readout places: $count beat nets kept from repair"
+  puts "readout places: $count beat wires driven from the north channel"
 }
