@@ -43,7 +43,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 
 # the top reads the partition's views and the south pin order
 $(BUILD)/$(TOP)/1_floorplan.odb: $(PARTITION_VIEWS) flow/$(TOP)/south_pins.txt
-$(BUILD)/$(TOP)/2_place.odb: $(PARTITION_VIEWS)
+$(BUILD)/$(TOP)/2_place.odb: $(PARTITION_VIEWS) flow/$(TOP)/readout_places.tcl
 runs/$(TOP)_place.png check-floorplan-$(TOP): PICTURE_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 
 flow/$(TOP)/south_pins.txt: scripts/pin_order.py
