@@ -20,6 +20,7 @@ hebden_das_place_timing      f4adec3  hebden_das     placement  -391     -49,000
 hebden_das_route             73dac49  hebden_das     groute     -61 (6)  -11,504   +5.5 FF  99,747      -      (4)
 das_partition_signoff        7dec86b  das_partition  sign-off   +14.7    0         +6.3 FF  0           0      62.7%
 hebden_das_readout_bus       841f61a  hebden_das     groute     +5.5     0         +6.1     62,568 (6)  -      (4)
+hebden_das_readout_bus       b63f5c7  hebden_das     groute     +10.0    0         +6.1     50,560 (6)  -      (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

@@ -31,32 +31,50 @@ on about 6,900 instances (DPL-0036); the staggered stacks need no strap.
 .. image:: hebden_das_readout_bus.png
    :width: 600
 
-The picture shows 841f61a after its tree, the last stage it reached.
+The picture shows b63f5c7 after its tree, the last stage it reached.
 
 Both runs below used the flow of the commits named, eight threads, and the
 partition of commit 7dec86b; the tree stage's figures are after its repair.
 
-============================================  ===============  ===============
-figure                                        7dec86b          841f61a
-============================================  ===============  ===============
-cells / registers at synthesis                35,884 / 11,815  39,157 / 14,665
-placed WNS / TNS at SS                        -1,224 / -92 ns  -360 / -48 ns
-WNS / TNS after the tree, SS                  -63 / -4.7 ns    met (+5.5 ps)
-hold after the tree                           +1.3 ps          +6.1 ps
-skew at the top's registers, SS               not kept         34.3 ps
-port registers from their mean, SS            not kept         15.1 ps
-global-route overflow (tracks)                134,566          62,568
-share of the die above capacity               14.2%            10.3%
-============================================  ===============  ===============
+==================================  ===============  ===============  ===============
+figure                              7dec86b          841f61a          b63f5c7
+==================================  ===============  ===============  ===============
+cells / registers at synthesis      35,884 / 11,815  39,157 / 14,665  39,157 / 14,665
+placed WNS / TNS at SS              -1,224 / -92 ns  -360 / -48 ns    -368 / -123 ns
+WNS / TNS after the tree, SS        -63 / -4.7 ns    met (+5.5 ps)    met (+10.0 ps)
+hold after the tree                 +1.3 ps          +6.1 ps          +6.1 ps
+skew at the top's registers, SS     not kept         34.3 ps          35.0 ps
+port registers from their mean, SS  not kept         15.1 ps          14.7 ps
+global-route overflow (tracks)      134,566          62,568           50,560
+share of the die above capacity     14.2%            10.3%            5.8%
+==================================  ===============  ===============  ===============
+
+The third column (commits 8bd30e9 to b63f5c7) changes placement only. At
+841f61a the beat's end register stood over the east half of ``u_part4``
+while the pin buffer spread over x = 472 to 656 um, so no bit went straight
+down, and 748 repair buffers on those wires could only be legalized into the
+vertical channel between ``u_part4`` and ``u_part5``, where the second
+ranking list had spilled too. The end register now shares the pin buffer's
+span, each bit above its own ``rd_*`` pin, and a BUFx8 held beside each bit
+drives its wire down, with the repair kept off those wires. Holding the
+ranking lists or the lanes in the north channel was tried and always made
+the overflow worse (65,853 to 148,365 tracks), because it packs that
+channel's east-west tracks. Its worst placed path is now in the second
+ranking list, which the repair after the tree closes.
 
 On 7dec86b alone, the grid change in its first form (M3 straps) took the
 overflow from 134,566 to 102,603 tracks; the staggered form was not routed
 on that RTL by itself. The worst placed path of 841f61a is the beat's way
-down to the pin buffer, which the repair after the tree closes. The
-tightest spots left are the vertical channel between ``u_part4`` and
-``u_part5`` (910 nets against 512 tracks) and M7 over ``u_part3``. The
+down to the pin buffer, which the repair after the tree closes. At b63f5c7
+the router names the vertical channel between ``u_part3`` and ``u_part4``
+(775 nets against 570 tracks). What remains is the north channel around
+the ranking merge, lane 3 and its bus stage (about 8,900 tracks), the
+ranking lists' spill into the channels beside ``u_part0`` and ``u_part5``,
+and routes that cross ``u_part3`` at mid height, where no east-west track
+exists. The next step is in the RTL: the 448-bit ranking record into the bus
+as 64-bit words, and narrower list and merge interfaces. The
 beat bus added registers (the pin buffer alone holds 3,084), so the top is
 further from its planned 28,000 cells.
 
-Not run on 841f61a: detailed routing, the final database, sign-off of the
+Not run on 841f61a or b63f5c7: detailed routing, the final database, sign-off of the
 top, and the gate-level checks of the top.
