@@ -393,9 +393,9 @@ Beat bus
 
 The beats are assembled on a bus that runs east along the north channel.
 Each lane keeps a buffer of two beats (eight words) beside its own bus
-register, in the north channel or the top of a vertical channel. The merge control, at the west end of the channel, chooses one
-slot a cycle and names in it the lane, the ranking record or the history
-header that fills it. The slot enters the bus at a start register above
+register, in the north channel or the top of a vertical channel. The merge
+control, at the west end of the channel, chooses one slot a cycle and names
+in it the lane, the ranking record or the history header that fills it. The slot enters the bus at a start register above
 ``u_part0``, where the history header is put in, and passes a register
 beside each of the lanes of ``u_part0`` to ``u_part3`` and an end register
 above ``u_part4``, which takes the beats of ``u_part4`` and ``u_part5``. Each
