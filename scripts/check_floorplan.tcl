@@ -138,7 +138,7 @@ proc expected_edge {name} {
   if {$level eq "hebden_das"} {
     return south
   }
-  if {[regexp {^(pos_|evt_|scan_|test_mode$|core_clk$|core_rst_n$)} $name]} {
+  if {[regexp {^(pos_|evt_|act_|cfg_|bist_|scan_|test_mode$|core_clk$|core_rst_n$)} $name]} {
     return south
   }
   return north

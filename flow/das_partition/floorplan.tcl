@@ -1,8 +1,8 @@
 source flow/das_partition/setup.tcl
 
-# outline, 1972 sites by 906 rows: the routed cells and macros at 63%
+# outline, 1972 sites by 938 rows: the routed cells and macros at 63%
 set width 106.488
-set height 244.62
+set height 253.26
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
@@ -77,12 +77,18 @@ source flow/das_partition/grid.tcl
 # where the top reaches them from its own south pins and the chains start
 # and end at the south end of their stripes. The pin placer finds them
 # tracks clear of the M5 straps.
+# The ranking, configuration and BIST ports face the south channel too,
+# where the top's merge, configuration bus and BIST control stand beside the
+# register file: the north channel has room for the readout alone. The
+# ranking pins go east of the datapath column and the others west of it.
 set south [get_ports {pos_* evt_* core_rst_n}]
-set north [get_ports {act_* ro_* en_* hist_* cfg_* bist_*}]
+set north [get_ports {ro_* en_* hist_*}]
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle 0.042]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {$middle - 12.0}]-[expr {$middle - 0.5}]
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$regfile_x_west + 8.36}]-$regfile_x_east
+set_io_pin_constraint -pin_names [get_ports act_*] -region bottom:[expr {$regfile_x_east + 1.0}]-[expr {$regfile_x_east + 15.0}]
+set_io_pin_constraint -pin_names [get_ports {cfg_* bist_*}] -region bottom:1.0-[expr {$regfile_x_west - 1.0}]
 set_io_pin_constraint -pin_names $north -region top:*
 
 # The M5 straps stop short of the edges, so the pin placer would take their

@@ -5,6 +5,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 source flow/hebden_das/readout_places.tcl
 
+# The vertical channels keep cells near their ends only. Cells that the
+# placer spread into the middle of two channels were joined across the
+# partition between them, where the top has no east-west track, and global
+# routing overflowed there. The blockages are soft, so that the taps stay.
+set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "das_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set micron [$block getDbUnitsPerMicron]
+set middle_bottom [expr {[lindex $partitions 0 2] + round(48.0 * $micron)}]
+set middle_top [expr {[lindex $partitions 0 3] - round(41.5 * $micron)}]
+set channel_edges [list [[$block getDieArea] xMin]]
+foreach partition $partitions {
+  lappend channel_edges [lindex $partition 0] [lindex $partition 1]
+}
+lappend channel_edges [[$block getDieArea] xMax]
+foreach {west east} $channel_edges {
+  set blockage [odb::dbBlockage_create $block $west $middle_bottom $east $middle_top]
+  $blockage setSoft
+}
+
 # first placement, for the scan chains
 global_placement -density 0.8
 source flow/common/scan_stitch.tcl
