@@ -28,11 +28,11 @@ set south_outputs [get_ports {evt_valid evt_index[*]}]
 set_output_delay {*}$outside -max $boundary $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
-# north edge: activity and readout
-set readout_inputs [get_ports {ro_cmd_valid ro_cmd_energy ro_cmd_slot[*] ro_ready}]
+# north edge: ranking and readout
+set readout_inputs [get_ports {act_credit ro_cmd_valid ro_cmd_energy ro_cmd_slot[*] ro_ready}]
 set_input_delay {*}$outside -max $boundary $readout_inputs
 set_input_delay {*}$outside -min 0 $readout_inputs
-set readout_outputs [get_ports {act_valid act_sop act_index[*] act_value[*] ro_valid ro_data[*] ro_last en_pending en_drop hist_done hist_snap[*]}]
+set readout_outputs [get_ports {act_valid act_ranked act_index[*] act_value[*] act_open act_close ro_valid ro_data[*] ro_last en_pending en_drop hist_done hist_snap[*]}]
 set_output_delay {*}$outside -max $boundary $readout_outputs
 set_output_delay {*}$outside -min 0 $readout_outputs
 

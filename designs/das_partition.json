@@ -16,6 +16,7 @@
     "rtl/das_polar.sv",
     "rtl/das_cordic.sv",
     "rtl/das_stats.sv",
+    "rtl/das_rank_lane.sv",
     "rtl/das_goertzel_lane.sv",
     "rtl/das_energy.sv",
     "rtl/das_capture.sv",
@@ -41,7 +42,6 @@
       "rtl/das_reset_sync.sv",
       "rtl/das_snapshot_input.sv",
       "rtl/das_flag.sv",
-      "rtl/das_rank_lane.sv",
       "rtl/das_rank_merge.sv",
       "rtl/das_skid_buffer.sv",
       "rtl/das_readout_lane.sv",

@@ -9,9 +9,12 @@ module das_partition
   output logic              evt_valid,
   output logic [5:0]        evt_index,
   output logic              act_valid,
-  output logic              act_sop,
+  output logic              act_ranked,
   output logic [5:0]        act_index,
   output logic [15:0]       act_value,
+  output logic              act_open,
+  output logic              act_close,
+  input  logic              act_credit,
   input  logic              ro_cmd_valid,
   input  logic              ro_cmd_energy,
   input  logic [5:0]        ro_cmd_slot,
@@ -105,6 +108,10 @@ module das_partition
   logic [15:0]         change_delayed;
   logic [63:0]         stats_wr_data;
   logic                energy_request;
+  logic                activity_valid;
+  logic                activity_sop;
+  logic [5:0]          activity_index;
+  logic [15:0]         activity_value;
   logic [BANDS-1:0]    band_rd_en;
   logic [BANDS-1:0]    band_wr_en;
   logic [BANDS*64-1:0] band_wr_data;
@@ -353,10 +360,28 @@ module das_partition
     .change_delayed (change_delayed),
     .stats_wr_data  (stats_wr_data),
     .energy_request (energy_request),
-    .act_valid      (act_valid),
-    .act_sop        (act_sop),
-    .act_index      (act_index),
-    .act_value      (act_value)
+    .act_valid      (activity_valid),
+    .act_sop        (activity_sop),
+    .act_index      (activity_index),
+    .act_value      (activity_value)
+  );
+
+  // ranking list of this lane, sent to the top's merge
+  das_rank_lane u_rank (
+    .clk        (core_clk),
+    .rst_n      (reset_n),
+    .test_mode  (test_mode),
+    .valid      (activity_valid),
+    .sop        (activity_sop),
+    .index      (activity_index),
+    .activity   (activity_value),
+    .send_valid (act_valid),
+    .send_ranked(act_ranked),
+    .send_index (act_index),
+    .send_value (act_value),
+    .opened     (act_open),
+    .closed     (act_close),
+    .credit     (act_credit)
   );
 
   // band filters

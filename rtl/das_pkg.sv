@@ -4,6 +4,10 @@ package das_pkg;
   localparam int NRF = BANDS + 2;
   localparam int NMACRO = BANDS + 10;
 
+  // ranking entries a partition may send ahead of the merge's takes, the
+  // places of each window at the merge
+  localparam int RANK_CREDITS = 7;
+
   // log code fraction T, round(256 log2(1 + f/64))
   localparam logic [7:0] LOG_TABLE [64] = '{
     8'd0,   8'd6,   8'd11,  8'd17,  8'd22,  8'd28,  8'd33,  8'd38,

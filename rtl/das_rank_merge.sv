@@ -1,14 +1,18 @@
-module das_rank_merge (
+module das_rank_merge
+  import das_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         enable_rise,
   input  logic         rank_enable,
   input  logic         list_opened,
-  input  logic         list_closed,
-  input  logic [1:0]   send_valid,
-  input  logic [51:0]  send_entry,
-  output logic [1:0]   credit,
+  input  logic [5:0]   send_valid,
+  input  logic [5:0]   send_first,
+  input  logic [5:0]   send_ranked,
+  input  logic [35:0]  send_index,
+  input  logic [95:0]  send_value,
+  output logic [5:0]   credit,
   output logic [15:0]  record_snapshot,
   output logic [447:0] record_entries,
   output logic         record_ready,
@@ -21,9 +25,27 @@ module das_rank_merge (
   output logic [31:0]  remote_data
 );
 
-  localparam int LISTS = 2;
+  localparam int LISTS = 6;
   localparam int ENTRIES = 16;
-  localparam int WINDOW = 5;
+
+  // Registers each way in the channel between a list's partition and this
+  // unit, which stands above u_part2 and u_part3: one for the 230 to 340 um
+  // from u_part0 and u_part5, none for the others.
+  localparam int HOPS [LISTS] = '{1, 0, 0, 0, 0, 1};
+
+  // A credit goes round in 5 cycles and 2 more for each hop: this unit's
+  // credit register, the hops, the list's port register and send register,
+  // the hops again and the arrival register. A window as large as the
+  // longest round therefore allows a take every cycle from any list, and
+  // every list starts with that many credits.
+  localparam int WINDOW = RANK_CREDITS;
+  localparam int COUNT_BITS = $clog2(WINDOW + 1);
+
+  typedef struct packed {
+    logic        ranked;
+    logic [5:0]  index;
+    logic [15:0] activity;
+  } entry_t;
 
   logic [15:0]      snapshot_count;
   logic [15:0]      list_snapshot;
@@ -31,10 +53,14 @@ module das_rank_merge (
   logic             begin_round;
   logic             merging;
   logic [4:0]       merge_count;
-  logic [2:0]       clear_count;
   logic             take;
   logic             result_write;
   logic [3:0]       result_entry;
+  logic             winner_ranked;
+  logic [5:0]       winner_index;
+  logic [2:0]       winner_lane;
+  logic [15:0]      winner_activity;
+  logic [8:0]       winner_position;
   logic [27:0]      result;
   logic             last_write;
   logic             through;
@@ -59,19 +85,24 @@ module das_rank_merge (
   logic [27:0]      quarter_entry [4];
   logic [ENTRIES-1:0] record_clk;
 
-  logic [2:0]       window_count [LISTS];
-  logic [25:0]      window [LISTS][WINDOW];
+  logic [HOPS[0]:0] hop_opened;
   logic             opened_stage;
   logic             closed_stage;
   logic [LISTS-1:0] arrive_valid;
-  logic [25:0]      arrive_entry [LISTS];
-  logic [LISTS-1:0] taken_port;
+  entry_t           arrive_entry [LISTS];
+  logic [LISTS-1:0] credit_next;
+  logic [COUNT_BITS-1:0] window_count [LISTS];
+  entry_t           window [LISTS][WINDOW];
   logic [LISTS-1:0] present;
+  logic [LISTS-1:0] arrive_first;
+  logic [LISTS-1:0] shift;
   logic [LISTS-1:0] taken;
-  logic [25:0]      head [LISTS];
-  logic [25:0]      key [LISTS];
+  entry_t           head [LISTS];
+  logic [22:0]      key [LISTS];
+  logic [LISTS-1:0] beats [LISTS];
   logic [LISTS-1:0] winner;
-  logic [25:0]      winner_head;
+  entry_t           winner_head;
+  logic [2:0]       winner_code;
   logic             rise_port;
   logic             rank_port;
   logic             reset_n;
@@ -87,30 +118,84 @@ module das_rank_merge (
     rank_port <= rank_enable;
   end
 
-  // A register on the way from each list, and one on the way back for its
-  // credits, because the lists lie up to 300 um from here. Each list then
-  // has five places for a loop of five cycles, so that a take can follow
-  // every cycle.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      opened_stage <= 1'b0;
-      closed_stage <= 1'b0;
-      arrive_valid <= '0;
-      credit <= '0;
+  // links to the lists
+  // Each list's entries pass its hops and an arrival register, and each take
+  // goes back as a credit through a register here and the same hops.
+  for (genvar list = 0; list < LISTS; list++) begin : g_link
+    localparam int STAGES = HOPS[list];
+
+    logic [STAGES:0] hop_valid;
+    logic [STAGES:0] hop_first;
+    entry_t          hop_entry [STAGES+1];
+    logic [STAGES:0] hop_credit;
+
+    assign hop_valid[0] = send_valid[list];
+    assign hop_first[0] = send_first[list];
+    assign hop_entry[0] = '{ranked: send_ranked[list], index: send_index[6*list +: 6], activity: send_value[16*list +: 16]};
+    assign hop_credit[STAGES] = credit_next[list];
+    assign credit[list] = hop_credit[0];
+
+    for (genvar stage = 1; stage <= STAGES; stage++) begin : g_hop
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          hop_valid[stage] <= 1'b0;
+          hop_first[stage] <= 1'b0;
+          hop_credit[stage-1] <= 1'b0;
+        end
+        else begin
+          hop_valid[stage] <= hop_valid[stage-1];
+          hop_first[stage] <= hop_first[stage-1];
+          hop_credit[stage-1] <= hop_credit[stage];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        hop_entry[stage] <= hop_entry[stage-1];
+      end
     end
-    else begin
-      opened_stage <= list_opened;
-      closed_stage <= list_closed;
-      arrive_valid <= send_valid;
-      credit <= taken_port;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        arrive_valid[list] <= 1'b0;
+        arrive_first[list] <= 1'b0;
+        credit_next[list] <= 1'b0;
+      end
+      else begin
+        arrive_valid[list] <= hop_valid[STAGES];
+        arrive_first[list] <= hop_first[STAGES];
+        credit_next[list] <= shift[list];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      arrive_entry[list] <= hop_entry[STAGES];
+    end
+  end
+
+  // the opening of u_part0's list, beside its entries
+  assign hop_opened[0] = list_opened;
+
+  always_ff @(posedge clk) begin
+    for (int stage = 1; stage <= HOPS[0]; stage++) begin
+      if (!reset_n) begin
+        hop_opened[stage] <= 1'b0;
+      end
+      else begin
+        hop_opened[stage] <= hop_opened[stage-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int list = 0; list < LISTS; list++) begin
-      arrive_entry[list] <= send_entry[26*list +: 26];
+    if (!reset_n) begin
+      opened_stage <= 1'b0;
+    end
+    else begin
+      opened_stage <= hop_opened[HOPS[0]];
     end
   end
+
+  assign closed_stage = arrive_first[0];
 
   // snapshot count of the lists, as the partitions count S
   always_ff @(posedge clk) begin
@@ -131,7 +216,8 @@ module das_rank_merge (
     end
   end
 
-  // the lists' first entries arrive as the close does
+  // u_part0's first entry is in its window a cycle after its arrival, and
+  // every other list's is there by then
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       begin_round <= 1'b0;
@@ -141,69 +227,92 @@ module das_rank_merge (
     end
   end
 
-  // windows of the two lists, their heads compared
-  // Each key is {valid, activity, ~position}, and positions differ, so exactly
-  // one head wins. The windows empty six cycles after the sixteenth take,
-  // once the lists have used their last credits, which land four cycles
-  // after it.
+  // windows, the oldest entry of each at its head
+  // After a round each list goes on sending, empty entries at the end, until
+  // it has spent its credits, and its window keeps them. The head of a new
+  // list empties the window, because the list starts its count again at the
+  // handover. Every old entry came before that head, and the last credits
+  // reached the list before the handover, since lists close at least 22
+  // cycles apart.
   for (genvar list = 0; list < LISTS; list++) begin : g_window
-    assign present[list] = window_count[list] != 3'd0;
+    logic [COUNT_BITS-1:0] kept;
+
+    assign present[list] = window_count[list] != '0;
     assign taken[list] = take && winner[list];
+    assign shift[list] = taken[list] && !arrive_first[list];
     assign head[list] = window[list][0];
-    assign key[list] = {head[list][25], head[list][15:0], ~head[list][24:16]};
+    assign kept = arrive_first[list] ? '0 : window_count[list];
 
     always_ff @(posedge clk) begin
-      if (!reset_n || clear_count == 3'd1) begin
-        window_count[list] <= 3'd0;
+      if (!reset_n) begin
+        window_count[list] <= '0;
       end
       else begin
-        window_count[list] <= window_count[list] + 3'(arrive_valid[list]) - 3'(taken[list]);
+        window_count[list] <= kept + COUNT_BITS'(arrive_valid[list]) - COUNT_BITS'(shift[list]);
       end
     end
 
     for (genvar place = 0; place < WINDOW; place++) begin : g_place
       always_ff @(posedge clk) begin
-        if (taken[list]) begin
-          if (place < WINDOW - 1 && 3'(place + 1) < window_count[list]) begin
+        if (shift[list]) begin
+          if (place < WINDOW - 1 && COUNT_BITS'(place + 1) < kept) begin
             window[list][place] <= window[list][(place + 1) % WINDOW];
           end
           else begin
             window[list][place] <= arrive_entry[list];
           end
         end
-        else if (3'(place) >= window_count[list]) begin
+        else if (COUNT_BITS'(place) >= kept) begin
           window[list][place] <= arrive_entry[list];
         end
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        taken_port[list] <= 1'b0;
+  // six-way compare of the heads
+  // Each key is {ranked, activity, ~index}. Two heads of equal key are two
+  // empty entries or positions of one index, and the lower list wins, which
+  // is the lower position. Exactly one head therefore beats all others.
+  for (genvar list = 0; list < LISTS; list++) begin : g_key
+    assign key[list] = {head[list].ranked, head[list].activity, ~head[list].index};
+  end
+
+  for (genvar list = 0; list < LISTS; list++) begin : g_pair
+    for (genvar other = 0; other < LISTS; other++) begin : g_other
+      if (other > list) begin : g_compare
+        assign beats[list][other] = key[list] >= key[other];
       end
-      else begin
-        taken_port[list] <= taken[list];
+      else if (other < list) begin : g_reverse
+        assign beats[list][other] = !beats[other][list];
+      end
+      else begin : g_self
+        assign beats[list][other] = 1'b1;
+      end
+    end
+
+    assign winner[list] = &beats[list];
+  end
+
+  always_comb begin
+    winner_head = '0;
+    winner_code = 3'd0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (winner[list]) begin
+        winner_head = winner_head | head[list];
+        winner_code = winner_code | 3'(list);
       end
     end
   end
 
-  assign winner[0] = key[0] > key[1];
-  assign winner[1] = !winner[0];
-  assign winner_head = winner[0] ? head[0] : head[1];
-
   // sixteen takes from the close
-  assign take = (merging || begin_round) && present == 2'b11;
+  assign take = (merging || begin_round) && &present;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merging <= 1'b0;
       merge_count <= 5'd0;
-      clear_count <= 3'd0;
     end
     else begin
-      if (clear_count != 3'd0) begin
-        clear_count <= clear_count - 3'd1;
-      end
       if (begin_round) begin
         merging <= 1'b1;
         merge_count <= 5'(take);
@@ -212,7 +321,6 @@ module das_rank_merge (
         merge_count <= merge_count + 5'd1;
         if (merge_count == 5'(ENTRIES - 1)) begin
           merging <= 1'b0;
-          clear_count <= 3'd6;
         end
       end
     end
@@ -232,8 +340,15 @@ module das_rank_merge (
 
   always_ff @(posedge clk) begin
     result_entry <= merge_count[3:0];
-    result <= winner_head[25] ? {1'b1, winner_head[24:16], 2'b00, winner_head[15:0]} : 28'd0;
+    winner_ranked <= winner_head.ranked;
+    winner_index <= winner_head.index;
+    winner_lane <= winner_code;
+    winner_activity <= winner_head.activity;
   end
+
+  // global position 6 x index + lane
+  assign winner_position = {winner_index, 2'b00} + {1'b0, winner_index, 1'b0} + 9'(winner_lane);
+  assign result = winner_ranked ? {1'b1, winner_position, 2'b00, winner_activity} : 28'd0;
 
   // RANK registers
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rank

@@ -46,9 +46,15 @@ module hebden_das
   logic [5:0]          evt_valid;
   logic [35:0]         evt_index;
   logic [5:0]          act_valid;
-  logic [5:0]          act_sop;
+  logic [5:0]          act_ranked;
   logic [35:0]         act_index;
   logic [95:0]         act_value;
+  // every list opens in the same cycle, u_part0's counts the snapshots
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]          act_open;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]          act_close;
+  logic [5:0]          act_credit;
   logic [5:0]          ro_cmd_valid;
   logic [5:0]          ro_cmd_energy;
   logic [35:0]         ro_cmd_slot;
@@ -133,14 +139,6 @@ module hebden_das
   logic [31:0]         channel_data;
 
   // ranking
-  // the lists open and close together, the western one paces the merge
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]          list_opened;
-  logic [1:0]          list_closed;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]          list_credit;
-  logic [1:0]          list_send;
-  logic [51:0]         list_entry;
   logic                rank_ready;
   logic [15:0]         rank_snapshot;
   logic [447:0]        rank_record;
@@ -244,37 +242,20 @@ module hebden_das
     .flag_position(flag_position)
   );
 
-  // ranking, a list for each three partitions
-  for (genvar list = 0; list < 2; list++) begin : g_rank
-    das_rank_lane #(
-      .LIST(list)
-    ) u_list (
-      .clk       (core_clk),
-      .rst_n     (north_reset_n),
-      .test_mode (test_mode),
-      .act_valid (act_valid[3*list +: 3]),
-      .act_sop   (act_sop[3*list +: 3]),
-      .act_index (act_index[18*list +: 18]),
-      .act_value (act_value[48*list +: 48]),
-      .opened    (list_opened[list]),
-      .closed    (list_closed[list]),
-      .credit    (list_credit[list]),
-      .send_valid(list_send[list]),
-      .send_entry(list_entry[26*list +: 26])
-    );
-  end
-
+  // ranking, the merge of the partitions' lists
   das_rank_merge u_rank_merge (
     .clk            (core_clk),
     .rst_n          (north_reset_n),
     .test_mode      (test_mode),
     .enable_rise    (channel_enable_rise),
     .rank_enable    (channel_rank_en),
-    .list_opened    (list_opened[0]),
-    .list_closed    (list_closed[0]),
-    .send_valid     (list_send),
-    .send_entry     (list_entry),
-    .credit         (list_credit),
+    .list_opened    (act_open[0]),
+    .send_valid     (act_valid),
+    .send_first     (act_close),
+    .send_ranked    (act_ranked),
+    .send_index     (act_index),
+    .send_value     (act_value),
+    .credit         (act_credit),
     .record_ready   (rank_ready),
     .record_snapshot(rank_snapshot),
     .record_entries (rank_record),
@@ -421,9 +402,12 @@ module hebden_das
     .evt_valid    (evt_valid[0]),
     .evt_index    (evt_index[5:0]),
     .act_valid    (act_valid[0]),
-    .act_sop      (act_sop[0]),
+    .act_ranked   (act_ranked[0]),
     .act_index    (act_index[5:0]),
     .act_value    (act_value[15:0]),
+    .act_open     (act_open[0]),
+    .act_close    (act_close[0]),
+    .act_credit   (act_credit[0]),
     .ro_cmd_valid (ro_cmd_valid[0]),
     .ro_cmd_energy(ro_cmd_energy[0]),
     .ro_cmd_slot  (ro_cmd_slot[5:0]),
@@ -456,9 +440,12 @@ module hebden_das
     .evt_valid    (evt_valid[1]),
     .evt_index    (evt_index[11:6]),
     .act_valid    (act_valid[1]),
-    .act_sop      (act_sop[1]),
+    .act_ranked   (act_ranked[1]),
     .act_index    (act_index[11:6]),
     .act_value    (act_value[31:16]),
+    .act_open     (act_open[1]),
+    .act_close    (act_close[1]),
+    .act_credit   (act_credit[1]),
     .ro_cmd_valid (ro_cmd_valid[1]),
     .ro_cmd_energy(ro_cmd_energy[1]),
     .ro_cmd_slot  (ro_cmd_slot[11:6]),
@@ -491,9 +478,12 @@ module hebden_das
     .evt_valid    (evt_valid[2]),
     .evt_index    (evt_index[17:12]),
     .act_valid    (act_valid[2]),
-    .act_sop      (act_sop[2]),
+    .act_ranked   (act_ranked[2]),
     .act_index    (act_index[17:12]),
     .act_value    (act_value[47:32]),
+    .act_open     (act_open[2]),
+    .act_close    (act_close[2]),
+    .act_credit   (act_credit[2]),
     .ro_cmd_valid (ro_cmd_valid[2]),
     .ro_cmd_energy(ro_cmd_energy[2]),
     .ro_cmd_slot  (ro_cmd_slot[17:12]),
@@ -526,9 +516,12 @@ module hebden_das
     .evt_valid    (evt_valid[3]),
     .evt_index    (evt_index[23:18]),
     .act_valid    (act_valid[3]),
-    .act_sop      (act_sop[3]),
+    .act_ranked   (act_ranked[3]),
     .act_index    (act_index[23:18]),
     .act_value    (act_value[63:48]),
+    .act_open     (act_open[3]),
+    .act_close    (act_close[3]),
+    .act_credit   (act_credit[3]),
     .ro_cmd_valid (ro_cmd_valid[3]),
     .ro_cmd_energy(ro_cmd_energy[3]),
     .ro_cmd_slot  (ro_cmd_slot[23:18]),
@@ -561,9 +554,12 @@ module hebden_das
     .evt_valid    (evt_valid[4]),
     .evt_index    (evt_index[29:24]),
     .act_valid    (act_valid[4]),
-    .act_sop      (act_sop[4]),
+    .act_ranked   (act_ranked[4]),
     .act_index    (act_index[29:24]),
     .act_value    (act_value[79:64]),
+    .act_open     (act_open[4]),
+    .act_close    (act_close[4]),
+    .act_credit   (act_credit[4]),
     .ro_cmd_valid (ro_cmd_valid[4]),
     .ro_cmd_energy(ro_cmd_energy[4]),
     .ro_cmd_slot  (ro_cmd_slot[29:24]),
@@ -596,9 +592,12 @@ module hebden_das
     .evt_valid    (evt_valid[5]),
     .evt_index    (evt_index[35:30]),
     .act_valid    (act_valid[5]),
-    .act_sop      (act_sop[5]),
+    .act_ranked   (act_ranked[5]),
     .act_index    (act_index[35:30]),
     .act_value    (act_value[95:80]),
+    .act_open     (act_open[5]),
+    .act_close    (act_close[5]),
+    .act_credit   (act_credit[5]),
     .ro_cmd_valid (ro_cmd_valid[5]),
     .ro_cmd_energy(ro_cmd_energy[5]),
     .ro_cmd_slot  (ro_cmd_slot[35:30]),

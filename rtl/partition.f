@@ -13,6 +13,7 @@ rtl/das_log2.sv
 rtl/das_polar.sv
 rtl/das_cordic.sv
 rtl/das_stats.sv
+rtl/das_rank_lane.sv
 rtl/das_goertzel_lane.sv
 rtl/das_energy.sv
 rtl/das_capture.sv

@@ -62,18 +62,20 @@ module reset_x_tb;
   assign reg_controls = reg_ack;
 `else
   localparam int NMACRO = 17;
-  localparam int CORE_CONTROLS = 9 + NMACRO;
+  localparam int CORE_CONTROLS = 11 + NMACRO;
   localparam int REG_CONTROLS = 0;
   localparam string REG_NAMES [1] = '{""};
-  localparam string CORE_NAMES [9] = '{"evt_valid", "act_valid", "act_sop", "ro_valid", "ro_last", "en_pending", "en_drop",
-                                       "hist_done", "bist_done"};
+  localparam string CORE_NAMES [11] = '{"evt_valid", "act_valid", "act_ranked", "act_open", "act_close", "ro_valid", "ro_last",
+                                        "en_pending", "en_drop", "hist_done", "bist_done"};
 
   logic              evt_valid;
   logic [5:0]        evt_index;
   logic              act_valid;
-  logic              act_sop;
+  logic              act_ranked;
   logic [5:0]        act_index;
   logic [15:0]       act_value;
+  logic              act_open;
+  logic              act_close;
   logic              ro_valid;
   logic [63:0]       ro_data;
   logic              ro_last;
@@ -97,9 +99,12 @@ module reset_x_tb;
     .evt_valid    (evt_valid),
     .evt_index    (evt_index),
     .act_valid    (act_valid),
-    .act_sop      (act_sop),
+    .act_ranked   (act_ranked),
     .act_index    (act_index),
     .act_value    (act_value),
+    .act_open     (act_open),
+    .act_close    (act_close),
+    .act_credit   (1'b0),
     .ro_cmd_valid (1'b0),
     .ro_cmd_energy(1'b0),
     .ro_cmd_slot  (6'b0),
@@ -123,15 +128,16 @@ module reset_x_tb;
     .scan_out     (scan_out)
   );
 
-  assign core_controls = {bist_fail, bist_done, hist_done, en_drop, en_pending, ro_last, ro_valid, act_sop, act_valid, evt_valid};
+  assign core_controls = {bist_fail, bist_done, hist_done, en_drop, en_pending, ro_last, ro_valid, act_close, act_open, act_ranked,
+                          act_valid, evt_valid};
   assign reg_controls = 1'b0;
 `endif
 
   function automatic string core_name(int index);
-    if (index < 9 || CORE_CONTROLS == 3) begin
+    if (index < 11 || CORE_CONTROLS == 3) begin
       return CORE_NAMES[index];
     end
-    return $sformatf("bist_fail[%0d]", index - 9);
+    return $sformatf("bist_fail[%0d]", index - 11);
   endfunction
 
   int core_unknown [CORE_CONTROLS];
