@@ -234,10 +234,13 @@ pos_sop         S      in     1      that position starts a snapshot
 pos_data        S      in     80     position word, with pos_valid
 evt_valid       S      out    1      a transient event
 evt_index       S      out    6      its local index
-act_valid       N      out    1      activity of an accepted position
-act_sop         N      out    1      first activity of a snapshot
-act_index       N      out    6      local index
-act_value       N      out    16     new activity
+act_valid       N      out    1      a ranking entry is sent
+act_ranked      N      out    1      the entry holds a position (0: empty)
+act_index       N      out    6      its local index
+act_value       N      out    16     its activity
+act_open        N      out    1      a ranking list opened (pulse)
+act_close       N      out    1      a list closed, this entry is its head
+act_credit      N      in     1      the top took an entry (pulse)
 ro_cmd_valid    N      in     1      queue a readout command
 ro_cmd_energy   N      in     1      1: send the oldest held energy record;
                                      0: send the history of ro_cmd_slot
@@ -261,6 +264,20 @@ test_mode       S      in     1      test mode
 scan_in         S      in     8      scan chain inputs
 scan_out        S      out    8      scan chain outputs
 ==============  =====  =====  =====  ============================================
+
+A ranking list opens with the first accepted position of a snapshot, and
+``act_open`` is high 16 cycles after the port register samples that
+position. The list closes 16 cycles after it samples the position of index
+63, or the next ``pos_sop`` of an open list. The partition then sends the
+list's positions (at most 16), highest activity first and equal ones in
+order of index, followed by empty entries (``act_ranked``, ``act_index`` and
+``act_value`` zero) while credits last. ``act_close`` is high with the first
+entry. Every close gives the partition 7 credits. Each entry sent spends
+one, and each cycle with ``act_credit`` high returns one, so that with none
+left the next entry is sent two cycles after the pulse. The top therefore
+holds at least 7 entries a list, returns a credit for each entry that it
+takes, and drops the entries that it has not taken when the next head
+arrives.
 
 A partition holds two energy records and queues up to four commands, which
 it serves in order. The top never has more than four commands outstanding in

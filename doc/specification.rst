@@ -299,8 +299,9 @@ t+12   CORDIC 12-13; band regfiles sample the address
 t+13   phase step (zeroed by floors or priming); band states registered
 t+14   history write data, ``hist_done``; Goertzel partial products;
        activity and baseline differences
-t+15   statistics word 1 and ``act_*`` ports; new band states
-t+16   memories written; energy capture and exponent
+t+15   statistics word 1 and new activity; new band states
+t+16   memories written; energy capture and exponent; activity in the
+       ranking list
 t+27   energy record complete (BANDS = 7)
 =====  ======================================================================
 
@@ -470,19 +471,53 @@ drain, or resets the core.
 Ranking
 ~~~~~~~
 
-Each partition sends ``{act_index, act_value}`` for every accepted position,
-with ``act_sop`` on the first of a snapshot. The top keeps a sorted list of
-the 16 highest activities of each three lanes (``u_part0`` to ``u_part2`` and
-``u_part3`` to ``u_part5``), which insert the three positions of a cycle
-together. The lists close after index 63 or at the next ``act_sop``. Within 20
-cycles of closing, the two lists are merged into the global top 16, published
-in the RANK registers and, with CTRL.rank_en, as a ranking record. Equal
-activities rank the lower global position first. Fewer than 16 positions leave
-the later entries invalid (all zero). The merge writes its last entry about 18
-cycles after the lists close. A read of RANK0 has the merge stream the newest
-ranking's 16 entries and its S, one a cycle and never while a merge writes,
-into the held set beside the register file, so the read takes about 30 cycles
-longer than others.
+Each partition keeps the 16 highest activities of its own positions in a
+sorted list, into which the new activity of every accepted position is
+inserted as its statistics are written back. An equal activity already in the
+list stays ahead, because positions arrive in order of local index and so of
+global position. The list opens at the first position of a snapshot and
+closes after index 63, or at the next snapshot start, whose position then
+opens a new list. The closed list is sent to the top head first on the
+partition's ``act_`` ports, one entry a cycle while the partition holds
+credits, and empty entries follow its last position.
+
+The merge stands in the north channel above ``u_part2`` and ``u_part3``. It
+keeps a window of seven entries for each list and compares the six heads in
+every cycle. The highest activity wins, and equal activities rank the lower
+global position (6 x local index + lane) first. Each take returns a credit to
+its list. A credit goes round in five cycles for ``u_part1`` to ``u_part4``
+and in seven for ``u_part0`` and ``u_part5``, whose entries and credits pass
+one more register each way, so seven credits keep a take in every cycle from
+any list. Every list starts with seven credits at its close, and its head
+empties the list's window of the entries that the previous merge did not
+take.
+
+Sixteen takes give the global top 16, which is published in the RANK
+registers and, with CTRL.rank_en, as a ranking record. Fewer than 16
+positions leave the later entries invalid (all zero). Counted in edges from
+the close, at which the head stands in the partition's send register and
+``act_close`` is high:
+
+====  ==========================================================
+edge  step
+====  ==========================================================
+c     list closed, head sent
+c+1   register on the way from ``u_part0`` and ``u_part5``
+c+2   arrival registers at the merge
+c+3   first take, every head in its window
+c+18  sixteenth take
+c+20  last RANK entry written, ranking record ready
+====  ==========================================================
+
+The list closes 16 cycles after the partition's port register samples the
+position of index 63 (t+16), so the ranking is published 38 cycles after the
+top's input register samples that position. The last credits of a merge
+reach the lists up to 21 cycles after the close, so lists that close fewer
+than 22 cycles apart, which only a snapshot of fewer than 22 positions can
+cause, leave the rankings around them undefined. A read of RANK0 has the merge
+stream the newest ranking's 16 entries and its S, one a cycle and never while
+a merge writes, into the held set beside the register file, so the read
+takes about 30 cycles longer than others.
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
@@ -554,10 +589,11 @@ The die is a rectangle of about 2.5 to 1, fixed at RTL freeze, with every
 functional port on the south edge. The six partitions stand in one row, west
 to east in lane order. A south channel (at most 12 um) holds the snapshot
 input, distribution, flag and register port under their pins; a north channel
-(at most 12 um) holds ranking, the readout lanes and beat bus, the
+(at most 12 um) holds the ranking merge, the readout lanes and beat bus, the
 configuration bus and BIST control; vertical channels between partitions
-(8 um) carry configuration and register traffic. The readout beat goes down
-to its pins on M7 over ``u_part4`` and ``u_part5``.
+(8 um) carry configuration and register traffic. The ranking lists stand in
+the partitions. The readout beat goes down to its pins on M7 over ``u_part4``
+and ``u_part5``.
 
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
@@ -627,9 +663,10 @@ readout beat                at the bus start above ``u_part0``, beside each
                             at the ``rd_*`` pins, which return a credit
                             for each beat that leaves through a register on
                             the way back
-ranking                     beside each partition's pins, at each list, one
-                            each way between each list and the merge, and
-                            five places a list at the merge
+ranking                     at each partition's ports, one each way
+                            between ``u_part0`` or ``u_part5`` and the
+                            merge, and an arrival and a credit register and
+                            seven places a list at the merge
 flag events                 between each three partitions and the flag
 configuration and BIST      in the vertical channel, at a hub in the north
 start                       channel, on the way to each pair of partitions,
