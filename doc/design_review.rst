@@ -16,7 +16,8 @@ records and a command queue in each partition, fewer top buffers, a register
 at each end of every long path); that change has not had a review of its
 own yet, and the bench runs named here passed on it. Rows 18 to 24 come from
 a reading of the restructured specification and interface by a reviewer who
-had no part in them, and are open.
+had no part in them. Row 25 comes from the top's placement and routing
+trials, which moved the ranking lists into the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +341,24 @@ had no part in them, and are open.
        over a held beat and a raised flag; ``+test=quiet`` checks that a
        lone snapshot's history starts within 40 cycles.
      - closed: the runs pass
+   * - 25
+     - The top does not route. Its north channel holds the readout lanes and
+       beat bus together with two three-lane ranking lists and their merge,
+       and global routing ends with about 50,000 tracks of overflow. With
+       the lists' activity pins moved to the south edge the lists follow
+       them, and the south channel overflows instead
+       (runs/hebden_das_channel_trials.rst).
+     - high
+     - One list per lane, as the plan's ranking unit has it, kept inside
+       each partition, which sends its sorted list head first over the
+       activity port with credits. The top keeps only a merge of six lists.
+       The partition's ranking, configuration and BIST ports move to its
+       south edge, so that the merge, the configuration bus and BIST
+       control stand in the south channel beside the register file and
+       only the RANK registers and the ranking record stay in the north
+       channel with the readout (specification, sections Ranking and
+       Floorplan; interface, Partition ports).
+     - The top's global route (runs/README.rst); ``+test=regs`` and the
+       sustained runs compare every RANK set and ranking record with the
+       model.
+     - open

@@ -221,8 +221,10 @@ Partition ports
 ---------------
 
 All partition ports are registered inside the partition. South-edge ports
-carry the latency-critical snapshot and event paths and the scan ports, which
-face the top's scan pins; north-edge ports the rest. ``NF = BANDS + 10``.
+carry the latency-critical snapshot and event paths, the ranking,
+configuration and BIST ports, which face the top's merge, configuration bus
+and BIST control in the south channel, and the scan ports, which face the
+top's scan pins. North-edge ports carry the readout. ``NF = BANDS + 10``.
 
 ==============  =====  =====  =====  ============================================
 port            edge   dir    width  function
@@ -234,13 +236,13 @@ pos_sop         S      in     1      that position starts a snapshot
 pos_data        S      in     80     position word, with pos_valid
 evt_valid       S      out    1      a transient event
 evt_index       S      out    6      its local index
-act_valid       N      out    1      a ranking entry is sent
-act_ranked      N      out    1      the entry holds a position (0: empty)
-act_index       N      out    6      its local index
-act_value       N      out    16     its activity
-act_open        N      out    1      a ranking list opened (pulse)
-act_close       N      out    1      a list closed, this entry is its head
-act_credit      N      in     1      the top took an entry (pulse)
+act_valid       S      out    1      a ranking entry is sent
+act_ranked      S      out    1      the entry holds a position (0: empty)
+act_index       S      out    6      its local index
+act_value       S      out    16     its activity
+act_open        S      out    1      a ranking list opened (pulse)
+act_close       S      out    1      a list closed, this entry is its head
+act_credit      S      in     1      the top took an entry (pulse)
 ro_cmd_valid    N      in     1      queue a readout command
 ro_cmd_energy   N      in     1      1: send the oldest held energy record;
                                      0: send the history of ro_cmd_slot
@@ -253,12 +255,12 @@ en_pending      N      out    1      a held energy record has no command yet
 en_drop         N      out    1      an energy record was dropped (pulse)
 hist_done       N      out    1      a snapshot's history is complete (pulse)
 hist_snap       N      out    16     its count S
-cfg_valid       N      in     1      configuration write
-cfg_addr        N      in     8      PCFG index
-cfg_wdata       N      in     32     data
-bist_start      N      in     1      start memory BIST (pulse)
-bist_done       N      out    1      BIST finished (level until next start)
-bist_fail       N      out    NF     fail bit per macro
+cfg_valid       S      in     1      configuration write
+cfg_addr        S      in     8      PCFG index
+cfg_wdata       S      in     32     data
+bist_start      S      in     1      start memory BIST (pulse)
+bist_done       S      out    1      BIST finished (level until next start)
+bist_fail       S      out    NF     fail bit per macro
 scan_en         S      in     1      scan shift enable
 test_mode       S      in     1      test mode
 scan_in         S      in     8      scan chain inputs

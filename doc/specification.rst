@@ -588,12 +588,15 @@ Floorplan
 The die is a rectangle of about 2.5 to 1, fixed at RTL freeze, with every
 functional port on the south edge. The six partitions stand in one row, west
 to east in lane order. A south channel (at most 12 um) holds the snapshot
-input, distribution, flag and register port under their pins; a north channel
-(at most 12 um) holds the ranking merge, the readout lanes and beat bus, the
-configuration bus and BIST control; vertical channels between partitions
-(8 um) carry configuration and register traffic. The ranking lists stand in
-the partitions. The readout beat goes down to its pins on M7 over ``u_part4``
-and ``u_part5``.
+input, distribution, flag and register port under their pins, and the
+ranking merge, configuration bus and BIST control beside the partitions'
+south ports for them. A north channel (at most 12 um) holds the readout lanes
+and beat bus, with the RANK registers and the ranking record beside the bus
+register that takes the record. Vertical channels between partitions (8 um)
+carry register traffic and the merge's results north, and hold cells only
+near their ends, because the top has no east-west track across a partition.
+The ranking lists stand in the partitions. The readout beat goes down to its
+pins on M7 over ``u_part4`` and ``u_part5``.
 
 The snapshot pins follow the equalizer's order, which interleaves the six
 lanes bit by bit: south pin k of the snapshot group, counted from west, is
@@ -610,8 +613,8 @@ Only M2, M4 and M6 run east to west, so the channels' horizontal tracks are
 scarce: 12 um gives about 700 raw tracks, about 530 usable. The middle of the
 south channel carries about 270 wires.
 
-Inside a partition the input and event logic lie at the south end and the
-readout, activity, configuration and BIST logic at the north end. The
+Inside a partition the input, event, ranking, configuration and BIST logic
+lie at the south end and the readout at the north end. The
 regfiles form two inner columns of six with pins facing the central datapath;
 the history banks form two outer columns of four against the west and east
 edges, pins facing inward (west macros mirrored). Macros have pins on one
@@ -668,7 +671,7 @@ ranking                     at each partition's ports, one each way
                             merge, and an arrival and a credit register and
                             seven places a list at the merge
 flag events                 between each three partitions and the flag
-configuration and BIST      in the vertical channel, at a hub in the north
+configuration and BIST      in a vertical channel, at a hub in the south
 start                       channel, on the way to each pair of partitions,
                             and between each two partitions
 BIST status                 between each two partitions, whose fail bits
