@@ -26,6 +26,7 @@
     "rtl/das_snapshot_input.sv",
     "rtl/das_flag.sv",
     "rtl/das_rank_merge.sv",
+    "rtl/das_rank_store.sv",
     "rtl/das_skid_buffer.sv",
     "rtl/das_readout_lane.sv",
     "rtl/das_readout_merge.sv",

@@ -36,6 +36,7 @@ module hebden_das
   logic                register_reset_n;
   logic                channel_reset_n;
   logic                north_reset_n;
+  logic                merge_reset_n;
   logic [1:0]          half_reset_n;
   logic [5:0]          part_reset_n;
 
@@ -138,7 +139,14 @@ module hebden_das
   logic                channel_last;
   logic [31:0]         channel_data;
 
-  // ranking
+  // ranking, the merge in the south channel and its results in the north
+  logic                merge_begin;
+  logic                merging;
+  logic [15:0]         merge_snapshot;
+  logic                result_write;
+  logic                result_last;
+  logic [3:0]          result_entry;
+  logic [27:0]         result;
   logic                rank_ready;
   logic [15:0]         rank_snapshot;
   logic [447:0]        rank_record;
@@ -172,6 +180,7 @@ module hebden_das
     register_reset_n <= core_reset_n;
     channel_reset_n <= core_reset_n;
     north_reset_n <= core_reset_n;
+    merge_reset_n <= core_reset_n;
     half_reset_n <= {2{core_reset_n}};
     part_reset_n <= {{3{half_reset_n[1]}}, {3{half_reset_n[0]}}};
   end
@@ -242,20 +251,41 @@ module hebden_das
     .flag_position(flag_position)
   );
 
-  // ranking, the merge of the partitions' lists
+  // ranking, the merge of the partitions' lists beside their ports in the
+  // south channel, and the RANK registers and the record in the north, beside
+  // the beat bus stage that takes the record
   das_rank_merge u_rank_merge (
+    .clk           (core_clk),
+    .rst_n         (merge_reset_n),
+    .enable_rise   (channel_enable_rise),
+    .list_opened   (act_open[0]),
+    .send_valid    (act_valid),
+    .send_first    (act_close),
+    .send_ranked   (act_ranked),
+    .send_index    (act_index),
+    .send_value    (act_value),
+    .credit        (act_credit),
+    .merge_begin   (merge_begin),
+    .merging       (merging),
+    .merge_snapshot(merge_snapshot),
+    .result_write  (result_write),
+    .result_last   (result_last),
+    .result_entry  (result_entry),
+    .result        (result)
+  );
+
+  das_rank_store u_rank_store (
     .clk            (core_clk),
     .rst_n          (north_reset_n),
     .test_mode      (test_mode),
-    .enable_rise    (channel_enable_rise),
     .rank_enable    (channel_rank_en),
-    .list_opened    (act_open[0]),
-    .send_valid     (act_valid),
-    .send_first     (act_close),
-    .send_ranked    (act_ranked),
-    .send_index     (act_index),
-    .send_value     (act_value),
-    .credit         (act_credit),
+    .merge_begin    (merge_begin),
+    .merging        (merging),
+    .merge_snapshot (merge_snapshot),
+    .result_write   (result_write),
+    .result_last    (result_last),
+    .result_entry   (result_entry),
+    .result         (result),
     .record_ready   (rank_ready),
     .record_snapshot(rank_snapshot),
     .record_entries (rank_record),
