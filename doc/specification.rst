@@ -481,21 +481,27 @@ opens a new list. The closed list is sent to the top head first on the
 partition's ``act_`` ports, one entry a cycle while the partition holds
 credits, and empty entries follow its last position.
 
-The merge stands in the north channel above ``u_part2`` and ``u_part3``. It
-keeps a window of seven entries for each list and compares the six heads in
-every cycle. The highest activity wins, and equal activities rank the lower
-global position (6 x local index + lane) first. Each take returns a credit to
-its list. A credit goes round in five cycles for ``u_part1`` to ``u_part4``
-and in seven for ``u_part0`` and ``u_part5``, whose entries and credits pass
-one more register each way, so seven credits keep a take in every cycle from
-any list. Every list starts with seven credits at its close, and its head
-empties the list's window of the entries that the previous merge did not
-take.
+The merge stands in the south channel under ``u_part2`` and ``u_part3``,
+beside the partitions' ranking ports. It keeps a window of seven entries for
+each list and compares the six heads in every cycle. The highest activity
+wins, and equal activities rank the lower global position (6 x local index +
+lane) first. Each take returns a credit to its list. A credit goes round in
+five cycles for ``u_part1`` to ``u_part4`` and in seven for ``u_part0`` and
+``u_part5``, whose entries and credits pass one more register each way, so
+seven credits keep a take in every cycle from any list. Every list starts with
+seven credits at its close, and its head empties the list's window of the
+entries that the previous merge did not take.
 
-Sixteen takes give the global top 16, which is published in the RANK
-registers and, with CTRL.rank_en, as a ranking record. Fewer than 16
-positions leave the later entries invalid (all zero). Counted in edges from
-the close, at which the head stands in the partition's send register and
+Sixteen takes give the global top 16, which is published in the RANK registers
+and, with CTRL.rank_en, as a ranking record. Fewer than 16 positions leave the
+later entries invalid (all zero). The RANK registers and the record buffer
+stand in the north channel beside the beat bus register that takes the record,
+about 250 um north of the merge. Every signal between the two crosses in one
+hop, from a register at the merge to a register beside the RANK registers:
+each result (entry word, index, write strobe and last mark), the start and run
+of each merge, and the snapshot count of the ranking being merged. The north
+side therefore sees the whole merge exactly one cycle late. Counted in edges
+from the close, at which the head stands in the partition's send register and
 ``act_close`` is high:
 
 ====  ==========================================================
@@ -506,18 +512,29 @@ c+1   register on the way from ``u_part0`` and ``u_part5``
 c+2   arrival registers at the merge
 c+3   first take, every head in its window
 c+18  sixteenth take
-c+20  last RANK entry written, ranking record ready
+c+19  sixteenth result registered at the merge
+c+20  sixteenth result registered beside the RANK registers
+c+21  last RANK entry written, ranking record ready
 ====  ==========================================================
 
 The list closes 16 cycles after the partition's port register samples the
-position of index 63 (t+16), so the ranking is published 38 cycles after the
+position of index 63 (t+16), so the ranking is published 39 cycles after the
 top's input register samples that position. The last credits of a merge
 reach the lists up to 21 cycles after the close, so lists that close fewer
 than 22 cycles apart, which only a snapshot of fewer than 22 positions can
-cause, leave the rankings around them undefined. A read of RANK0 has the merge
-stream the newest ranking's 16 entries and its S, one a cycle and never while
-a merge writes, into the held set beside the register file, so the read
-takes about 30 cycles longer than others.
+cause, leave the rankings around them undefined.
+
+The rules of the north side hold in its own time, with every input from the
+merge one cycle late. A ranking record that waits in the RANK registers is
+dropped only when the north side sees the next merge begin, at least a cycle
+before that merge's first result is written there, and each record carries
+the snapshot count that arrived with its last entry. A read of RANK0 streams
+the newest ranking's 16 entries and its S from the RANK registers, one a
+cycle, into the held set beside the register file, so the read takes about 30
+cycles longer than others. The stream starts only in a cycle in which the
+north side sees no merge begin, run or write. A merge that begins later
+writes each entry no earlier than the edge at which the stream reads it, so
+every word is of one ranking.
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
@@ -571,9 +588,9 @@ control do.
 The synchronized core reset goes straight to the readout and ``pol_flag`` pin
 registers, so that both pins are low from the first cycle of a reset. It
 reaches the south units (snapshot input, register file, flag collection)
-through one register, and the north units and every partition through two, the
-second beside the unit or inside the partition. The units therefore share at
-least 13 of the 16 cycles of the shortest reset.
+through one register, and the ranking merge, the north units and every
+partition through two, the second beside the unit or inside the partition. The
+units therefore share at least 13 of the 16 cycles of the shortest reset.
 
 Full scan covers every flop but the synchronizers. Each partition has 8
 chains wired straight to top pins; the top has 8 ``core_clk`` chains and one
@@ -668,8 +685,10 @@ readout beat                at the bus start above ``u_part0``, beside each
                             the way back
 ranking                     at each partition's ports, one each way
                             between ``u_part0`` or ``u_part5`` and the
-                            merge, and an arrival and a credit register and
-                            seven places a list at the merge
+                            merge, an arrival and a credit register and
+                            seven places a list at the merge, and each
+                            result at the merge and again beside the RANK
+                            registers in the north channel
 flag events                 between each three partitions and the flag
 configuration and BIST      in a vertical channel, at a hub in the south
 start                       channel, on the way to each pair of partitions,
