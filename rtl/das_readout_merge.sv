@@ -163,6 +163,7 @@ module das_readout_merge (
   logic             end_reset_n;
   logic             rise_port;
   logic             history_port;
+  logic             energy_stage;
   logic             energy_port;
   logic             reset_n;
 
@@ -172,10 +173,15 @@ module das_readout_merge (
   end
 
   // control from the register file, registered beside this unit
+  // CTRL.energy_en takes a second register on the way, so that the one
+  // beside the fetch choice need not reach back to the vertical channel. A
+  // register write already lands a cycle early or late through the
+  // synchronizers, so the extra cycle is never seen at the ports.
   always_ff @(posedge clk) begin
     rise_port <= enable_rise;
     history_port <= hist_enable;
-    energy_port <= energy_enable;
+    energy_stage <= energy_enable;
+    energy_port <= energy_stage;
   end
 
   // Each lane's buffer sits at its partition's pins. Commands and status
