@@ -44,8 +44,12 @@ set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
+# Only the root's nets get the wider rule: with it on half the levels, the
+# tree's nets took enough of the channels' east-west tracks to raise the
+# global route's overflow after the tree from about 2,300 to 12,000 tracks.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -apply_ndr root_only \
   -sink_clustering_enable {*}$cts_args
 detailed_placement
 

@@ -30,11 +30,14 @@ foreach {west east} $channel_edges {
 }
 
 # first placement, for the scan chains
-global_placement -density 0.8
+# A target density of 0.6 spreads the north channel's cells along it, toward
+# its empty west end; at 0.8 the trial global route had 1,985 tracks of
+# overflow, at 0.6 345, and at 0.45 2,855, with slower paths.
+global_placement -density 0.6
 source flow/common/scan_stitch.tcl
 drive_beat_nets
 
-global_placement -timing_driven -routability_driven -incremental -density 0.8
+global_placement -timing_driven -routability_driven -incremental -density 0.6
 
 # the readout's registers go to legal sites near their places
 foreach inst $held_registers {

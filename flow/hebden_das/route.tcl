@@ -34,8 +34,10 @@ report_worst_slack -min
 report_tns
 
 # repair on the global routes, with the margins of the tree stage
+# Slew and load were repaired with the tree. A second repair_design here put
+# a buffer on 42,000 nets, most of them running over the partitions, and the
+# incremental route then overflowed, so timing alone is repaired.
 global_route -start_incremental
-repair_design
 repair_timing -setup_margin 5 -hold_margin 5
 detailed_placement
 global_route -end_incremental
@@ -52,9 +54,21 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_design_area
 write_db $build/4_groute.odb
 
-# Detailed routing starts only from a global route without overflow, which
-# global_route above has already required. The top's setup misses are its
-# logic's and stand in the pending list, so they do not stop the route.
+# Detailed routing starts only from a global route without overflow. The
+# router lets edges pass the capacity left after the held-back tenth, and
+# with 4,913 tracks over it detailed routing left 23,362 violations, so the
+# congestion report is summed here. A few tracks over, as the partition has,
+# are left to detailed routing. The top's setup misses are its logic's and
+# stand in the pending list, so they do not stop the route.
+set report [open $build/4_congestion.rpt]
+set overflow 0
+foreach {-> tracks} [regexp -all -inline -line {congestion:(\d+)} [read $report]] {
+  incr overflow $tracks
+}
+close $report
+if {$overflow > 100} {
+  error "route: $overflow tracks over capacity in $build/4_congestion.rpt, so detailed routing is not started"
+}
 detailed_route -output_drc $build/4_route_drc.rpt \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
