@@ -21,6 +21,7 @@ hebden_das_route             73dac49  hebden_das     groute     -61 (6)  -11,504
 das_partition_signoff        7dec86b  das_partition  sign-off   +14.7    0         +6.3 FF  0           0      62.7%
 hebden_das_readout_bus       841f61a  hebden_das     groute     +5.5     0         +6.1     62,568 (6)  -      (4)
 hebden_das_readout_bus       b63f5c7  hebden_das     groute     +10.0    0         +6.1     50,560 (6)  -      (4)
+das_partition_signoff        fc63d13  das_partition  sign-off   +17.0    0         +6.5 FF  0           0      62.6%
 ===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

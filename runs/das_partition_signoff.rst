@@ -1,45 +1,45 @@
 das_partition sign-off
 ======================
 
-The partition was rebuilt from the sources of commit 4bbf2ed (the outline
-of 106.488 x 244.62 um, derived from the routed cells and macros at 63%, the
-M5 and M6 strap pairs every 2.7 um, scan pins on the south edge, the history
-spread over all banks) with ``make gds-das_partition views`` on four
-threads, and signed off whole with ``signoff run signoff/das_partition.toml
---record``. The verdict was::
+The partition was rebuilt from the sources of commit fc63d13, which holds
+the ranking list of its own lane (design review row 25), its ranking,
+configuration and BIST ports on the south edge, and an outline of 106.488 x
+253.26 um (1972 sites by 938 rows), derived from the routed cells and macros
+at 63%. It was built with ``make route-hebden_das`` on eight threads, which
+builds the partition to its final database and views, then ``make
+gds-das_partition``, and signed off whole with ``signoff run
+signoff/das_partition.toml``. That run passed every check but the record,
+whose figures had moved with the new list and outline, and the run after it
+with ``--record`` on the same database gave::
 
    SIGNOFF PASS das_partition: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
 
-The record check had nothing to compare, since this run wrote the first
-rows of ``runs/signoff.csv``. The run before it, on the same database
-without ``--record``, failed only that check. The first sign-off run
-(das_partition_signoff_first) had failed structure, gatesim and record.
-Those three now pass: structure since the unread configuration bits were
-listed with their reason, and gatesim since the macro models match a
-netlist's instance paths.
-
 =================================  ============  ============
-figure                             first run     this run
+figure                             7dec86b       fc63d13
 =================================  ============  ============
-setup slack, SS                    +14.1 ps      +14.7 ps
-hold slack, FF                     +2.9 ps       +6.3 ps
-port registers from their mean     not kept      9.3 ps (SS)
-clock slew at registers (TT)       32.6 ps       33.3 ps
-static drop VDD / VSS (virus)      0.83% / -     0.64% / 0.60%
-power on the virus run (TT)        -             169.4 mW
-utilization                        63.9%         62.7%
-cells (final)                      50,770        63,674
+synthesized cells                  50,900        54,214
+setup slack, SS                    +14.7 ps      +17.0 ps
+hold slack, FF                     +6.3 ps       +6.5 ps
+clock skew at registers, SS        26.3 ps       35.0 ps
+port registers from their mean     9.3 ps (SS)   21.0 ps
+clock slew at registers            33.3 ps       29.0 ps
+static drop (virus)                0.64%         0.64%
+power on the virus run (TT)        169.4 mW      170.4 mW
+utilization                        62.7%         62.6%
+mutants, all / control             29/30, 18/20  29/30, 15/20
 =================================  ============  ============
 
-The final cell count includes the tree, repair, taps and fill of the new
-outline. The power counts the kit's memory views as they are (137.5 mW of
-the 169.4 mW is the macros' own), so the drop is an estimate on that
-current, as sign-off notes.
+The power counts the kit's memory views as they are (137.5 mW of the
+170.4 mW is the macros' own), so the drop is an estimate on that current,
+as sign-off notes. The mutant check passed its bars; its survivors are in
+runs/mutants.rst.
 
-The project's own checks on the same database (``make flat-timing-das_partition
-clock-skew-das_partition utilization-das_partition``) passed: setup +10.6 ps
-and hold +6.7 ps at the worst corner and mode between registers, skew 26.3,
-21.5 and 21.1 ps at SS, TT and FF against 60, and utilization 62.7% of the
-core. The drop at clock cells, 0.30% against 0.4%, is the figure of the grid
-run in runs/power_grid.rst.
+The project's own checks on the same database (``make
+flat-timing-das_partition clock-skew-das_partition
+utilization-das_partition``) passed: setup +12.7 ps and hold +6.6 ps at the
+worst corner and mode between registers, skew 34.0, 25.6 and 22.3 ps at SS,
+TT and FF against 60, and utilization 62.6% of the core. The drop at clock
+cells was not measured again on this database; the clock-drop check of
+``make signoff`` needs the top's drop as well, and the top has not been
+routed.

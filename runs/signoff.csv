@@ -1,15 +1,15 @@
 name,figure,value
 das_partition,bench_flag_latency_cycles,13
 das_partition,bench_positions_per_cycle,6
-das_partition,cell_area_um2,8470.86
-das_partition,core_area_um2,26049.1
-das_partition,die_area_um2,26049.1
+das_partition,cell_area_um2,9013.56
+das_partition,core_area_um2,26969.2
+das_partition,die_area_um2,26969.2
 das_partition,excepted_endpoints,0
 das_partition,exceptions,4
-das_partition,hold_slack_ns,0.006289
+das_partition,hold_slack_ns,0.006493
 das_partition,period_ns,0.709
-das_partition,power_mw,169.36
-das_partition,setup_slack_ns,0.014681
-das_partition,synth_cells,50900
-das_partition,timed_endpoints,39242
-das_partition,wire_length_um,344844
+das_partition,power_mw,170.449
+das_partition,setup_slack_ns,0.016992
+das_partition,synth_cells,54214
+das_partition,timed_endpoints,42226
+das_partition,wire_length_um,369755
