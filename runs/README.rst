@@ -6,30 +6,33 @@ the slow corner (SS) unless a fast one (FF) is named, in ps; overflow is the
 global router's, in tracks; DRC is the router's violation count; area is the
 utilization of the level's core, cells and macros included.
 
-===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
-record                       commit   level          stage      WNS      TNS       hold     overflow    DRC    area
-===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
-synth_first                  152cceb  das_partition  synthesis  +17 (1)  0         not run  not run     -      (2)
-synth_first                  152cceb  hebden_das     synthesis  +2 (1)   0         not run  not run     -      (2)
-das_partition_place          af4ec8e  das_partition  placement  0        0         not run  6 (3)       -      61.5%
-hebden_das_place             f7bd53c  hebden_das     placement  -1,044   -438,255  not run  240,827     -      (4)
-das_partition_route          f7824ac  das_partition  GDS        +9.7     0         +6.7 FF  0           0      64.1%
-das_partition_signoff_first  c9ca453  das_partition  sign-off   +14.1    0         +2.9 FF  0           0      63.9%
-hebden_das_place_slim        2e331b4  hebden_das     placement  -607     -75,254   not run  56,245 (5)  -      (4)
-hebden_das_place_timing      f4adec3  hebden_das     placement  -391     -49,000   not run  not run     -      (4)
-hebden_das_route             73dac49  hebden_das     groute     -61 (6)  -11,504   +5.5 FF  99,747      -      (4)
-das_partition_signoff        7dec86b  das_partition  sign-off   +14.7    0         +6.3 FF  0           0      62.7%
-hebden_das_readout_bus       841f61a  hebden_das     groute     +5.5     0         +6.1     62,568 (6)  -      (4)
-hebden_das_readout_bus       b63f5c7  hebden_das     groute     +10.0    0         +6.1     50,560 (6)  -      (4)
-das_partition_signoff        fc63d13  das_partition  sign-off   +17.0    0         +6.5 FF  0           0      62.6%
-===========================  =======  =============  =========  =======  ========  =======  ==========  =====  =====
+===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
+record                       commit   level          stage      WNS      TNS       hold     overflow    DRC     area
+===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
+synth_first                  152cceb  das_partition  synthesis  +17 (1)  0         not run  not run     -       (2)
+synth_first                  152cceb  hebden_das     synthesis  +2 (1)   0         not run  not run     -       (2)
+das_partition_place          af4ec8e  das_partition  placement  0        0         not run  6 (3)       -       61.5%
+hebden_das_place             f7bd53c  hebden_das     placement  -1,044   -438,255  not run  240,827     -       (4)
+das_partition_route          f7824ac  das_partition  GDS        +9.7     0         +6.7 FF  0           0       64.1%
+das_partition_signoff_first  c9ca453  das_partition  sign-off   +14.1    0         +2.9 FF  0           0       63.9%
+hebden_das_place_slim        2e331b4  hebden_das     placement  -607     -75,254   not run  56,245 (5)  -       (4)
+hebden_das_place_timing      f4adec3  hebden_das     placement  -391     -49,000   not run  not run     -       (4)
+hebden_das_route             73dac49  hebden_das     groute     -61 (6)  -11,504   +5.5 FF  99,747      -       (4)
+das_partition_signoff        7dec86b  das_partition  sign-off   +14.7    0         +6.3 FF  0           0       62.7%
+hebden_das_readout_bus       841f61a  hebden_das     groute     +5.5     0         +6.1     62,568 (6)  -       (4)
+hebden_das_readout_bus       b63f5c7  hebden_das     groute     +10.0    0         +6.1     50,560 (6)  -       (4)
+das_partition_signoff        fc63d13  das_partition  sign-off   +17.0    0         +6.5 FF  0           0       62.6%
+hebden_das_ranking           fc63d13  hebden_das     droute     met (6)  0         met      4,913 (7)   23,362  (4)
+hebden_das_ranking           5a3e804  hebden_das     groute     +12.2    0         +5.5     2,854 (6)   -       (4)
+===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
 um2 in the partition and 6,088 um2 in the top, before scan. (3) A trial global
 route, on six edges of the datapath column. (4) The top's cells fill 47% of
 the channel rows in the first placement. (5) A trial global route on the same
 RTL, outside the CI run. (6) After the clock tree and its repair; global
-routing stopped with the overflow given.
+routing stopped with the overflow given. (7) Over the capacity left after
+the held-back tenth of each layer; the router went on to detailed routing.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
