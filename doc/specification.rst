@@ -405,8 +405,9 @@ lane puts its oldest beat into the slot that names it as the slot passes
 stretch of the channel carries the bus once and no lane's beat runs beside
 it. The placement sets each lane and its register along the channel between
 its partition's pins and the bus, since a lane's 64-bit words are cheaper to
-carry than its beat. The ranking record joins at the register above
-``u_part3``. The end register stands in the north channel with each bit
+carry than its beat. The ranking record joins at the end register, as the
+beats of ``u_part4`` and ``u_part5`` do. The end register stands in the
+north channel with each bit
 above its own ``rd_*`` pin, over ``u_part4`` and ``u_part5``. A strong buffer
 beside each bit's register drives the bit straight down to its pin on M7,
 with no register or buffer on the way, because a buffer on the way could only
@@ -496,7 +497,7 @@ Sixteen takes give the global top 16, which is published in the RANK registers
 and, with CTRL.rank_en, as a ranking record. Fewer than 16 positions leave the
 later entries invalid (all zero). The RANK registers and the record buffer
 stand in the north channel beside the beat bus register that takes the record,
-about 250 um north of the merge. Every signal between the two crosses in one
+about 300 um from the merge. Every signal between the two crosses in one
 hop, from a register at the merge to a register beside the RANK registers:
 each result (entry word, index, write strobe and last mark), the start and run
 of each merge, and the snapshot count of the ranking being merged. The north

@@ -39,7 +39,6 @@ module das_readout_merge (
   localparam logic [5:0] LEAD = 6'd14;
   localparam int OUTPUT_DEPTH = 12;
   localparam int STAGES = 4;
-  localparam int RANK_STAGE = 3;
   localparam int LANE_DEPTH = 8;
   localparam int LANE_BITS = $clog2(LANE_DEPTH + 1);
 
@@ -681,9 +680,10 @@ module das_readout_merge (
   // beat bus
   // Stage p stands beside the buffer of lane p and puts its beat into the
   // slot that names it, so that no lane's words cross the channel and each
-  // stretch of the channel carries the bus once. The ranking joins at the
-  // stage above u_part3. The end register above u_part4 takes the beats of
-  // u_part4 and u_part5, and from there the beat goes down to the pins.
+  // stretch of the channel carries the bus once. The end register above
+  // u_part4 takes the beats of u_part4 and u_part5 and the ranking record,
+  // whose buffer stands beside it, and from there the beat goes down to the
+  // pins.
   assign bus_beat[0] = {192'd0, 4'd1, 3'd0, 9'd49, start_snapshot, 32'd0};
   assign bus_valid[0] = start_valid;
   assign bus_sop[0] = start_sop;
@@ -703,12 +703,6 @@ module das_readout_merge (
 
     always_comb begin
       beat = bus_beat[stage];
-      if (stage == RANK_STAGE && bus_rank[stage][0]) begin
-        beat = {rank_entries[191:0], rank_header};
-      end
-      if (stage == RANK_STAGE && bus_rank[stage][1]) begin
-        beat = rank_entries[447:192];
-      end
       if (bus_take[stage][stage]) begin
         beat = lane_fill[stage];
       end
@@ -728,7 +722,7 @@ module das_readout_merge (
       else begin
         bus_valid[stage+1] <= bus_valid[stage];
         bus_take[stage+1] <= bus_take[stage];
-        bus_rank[stage+1] <= stage == RANK_STAGE ? 2'd0 : bus_rank[stage];
+        bus_rank[stage+1] <= bus_rank[stage];
       end
     end
 
@@ -751,13 +745,14 @@ module das_readout_merge (
     assign bus_beat[stage+1] = stored;
   end
 
-  // the ranking buffer is free once its second beat has joined the bus
+  // the ranking buffer is free once its second beat has joined the end
+  // register
   always_ff @(posedge clk) begin
-    if (!g_stage[RANK_STAGE].stage_reset_n) begin
+    if (!end_reset_n) begin
       rank_sent <= 1'b0;
     end
     else begin
-      rank_sent <= bus_valid[RANK_STAGE] && bus_rank[RANK_STAGE][1];
+      rank_sent <= bus_valid[STAGES] && bus_rank[STAGES][1];
     end
   end
 
@@ -768,6 +763,12 @@ module das_readout_merge (
 
   always_comb begin
     end_data = bus_beat[STAGES];
+    if (bus_rank[STAGES][0]) begin
+      end_data = {rank_entries[191:0], rank_header};
+    end
+    if (bus_rank[STAGES][1]) begin
+      end_data = rank_entries[447:192];
+    end
     if (bus_take[STAGES][4]) begin
       end_data = lane_fill[4];
     end
