@@ -33,6 +33,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Repair and detailed routing start only from a global route without
+# overflow. The router lets edges pass the capacity left after the held-back
+# tenth, and with 4,913 tracks over it detailed routing left 23,362
+# violations, so the congestion report is summed here. A few tracks over, as
+# the partition has, are left to detailed routing.
+set report [open $build/4_congestion.rpt]
+set overflow 0
+foreach {-> tracks} [regexp -all -inline -line {congestion:(\d+)} [read $report]] {
+  incr overflow $tracks
+}
+close $report
+if {$overflow > 100} {
+  error "route: $overflow tracks over capacity in $build/4_congestion.rpt, so neither repair nor detailed routing is started"
+}
+
 # repair on the global routes, with the margins of the tree stage
 # Slew and load were repaired with the tree. A second repair_design here put
 # a buffer on 42,000 nets, most of them running over the partitions, and the
@@ -54,21 +69,6 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_design_area
 write_db $build/4_groute.odb
 
-# Detailed routing starts only from a global route without overflow. The
-# router lets edges pass the capacity left after the held-back tenth, and
-# with 4,913 tracks over it detailed routing left 23,362 violations, so the
-# congestion report is summed here. A few tracks over, as the partition has,
-# are left to detailed routing. The top's setup misses are its logic's and
-# stand in the pending list, so they do not stop the route.
-set report [open $build/4_congestion.rpt]
-set overflow 0
-foreach {-> tracks} [regexp -all -inline -line {congestion:(\d+)} [read $report]] {
-  incr overflow $tracks
-}
-close $report
-if {$overflow > 100} {
-  error "route: $overflow tracks over capacity in $build/4_congestion.rpt, so detailed routing is not started"
-}
 detailed_route -output_drc $build/4_route_drc.rpt \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
