@@ -24,6 +24,7 @@ hebden_das_readout_bus       b63f5c7  hebden_das     groute     +10.0    0      
 das_partition_signoff        fc63d13  das_partition  sign-off   +17.0    0         +6.5 FF  0           0       62.6%
 hebden_das_ranking           fc63d13  hebden_das     droute     met (6)  0         met      4,913 (7)   23,362  (4)
 hebden_das_ranking           5a3e804  hebden_das     groute     +12.2    0         +5.5     2,854 (6)   -       (4)
+hebden_das_ranking           b4023bf  hebden_das     groute     +6.8     0         +5.3     1,992 (6)   -       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

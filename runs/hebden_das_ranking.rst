@@ -20,19 +20,19 @@ The runs below used the flow of the commits named, eight threads, and the
 partition of the same commit (outline 106.488 x 253.26 um, signed off in
 runs/das_partition_signoff.rst).
 
-==================================  ===============  ===============  ===============
-figure                              b63f5c7          fc63d13          5a3e804
-==================================  ===============  ===============  ===============
-cells / registers at synthesis      39,157 / 14,665  30,735 / 13,394  30,735 / 13,394
-placed WNS / TNS at SS              -368 / -123 ns   -209 / -6.4 ns   -172 / -1.5 ns
-setup / hold after the tree         +10.0 / +6.1 ps  met / met        +12.2 / +5.5 ps
-skew at the top's registers, SS     35.0 ps          not kept         26.6 ps
-port registers from their mean, SS  14.7 ps          not kept         7.6 ps
-global-route overflow after the     50,560           4,913 (1)        2,854
+==================================  ===============  ===============  ===============  ===============
+figure                              b63f5c7          fc63d13          5a3e804          b4023bf
+==================================  ===============  ===============  ===============  ===============
+cells / registers at synthesis      39,157 / 14,665  30,735 / 13,394  30,735 / 13,394  30,600 / 13,396
+placed WNS / TNS at SS              -368 / -123 ns   -209 / -6.4 ns   -172 / -1.5 ns   -231 / -21.7 ns
+setup / hold after the tree         +10.0 / +6.1 ps  met / met        +12.2 / +5.5 ps  +6.8 / +5.3 ps
+skew at the top's registers, SS     35.0 ps          not kept         26.6 ps          28.6 ps
+port registers from their mean, SS  14.7 ps          not kept         7.6 ps           10.8 ps
+global-route overflow after the     50,560           4,913 (1)        2,854            1,992 (1)
 tree (tracks)
-detailed routing                    not run          23,362           not run
+detailed routing                    not run          23,362           not run          not run
                                                      violations
-==================================  ===============  ===============  ===============
+==================================  ===============  ===============  ===============  ===============
 
 (1) Over the capacity that the router leaves after the held-back tenth of
 each layer; the router reported free tracks on every such edge and went on
@@ -75,9 +75,23 @@ under ``u_part3`` in the south channel instead took the overflow to 51,423
 tracks, and moving the record's join to the stage above ``u_part1`` gave
 955 tracks at placement against 345, with slower paths.
 
-The merge in the south channel also raises the cell density under the
-snapshot pins to 40%, against the floorplan's 30%, which is listed as a
-miss; the global route has 77 tracks of overflow along that span.
+The record's join then moved from the bus stage above ``u_part3`` to the
+end register above ``u_part4`` and ``u_part5`` (commit cdccf94), which
+takes the record buffer out of the north channel over ``u_part3``. With the
+flow of b4023bf the global route after the tree ends with 1,992 tracks of
+overflow, of which the congestion report puts about 90% in the north
+channel over ``u_part4``, where the end register, the lanes of ``u_part4``
+and ``u_part5`` and the record now meet. The route stage judges the global
+route before its repair since b4023bf and stops there. The same global
+route, repaired at cdccf94, took 9,342 setup and 3,024 hold buffers, and the
+incremental route could not place them. The placed path from the merge to
+the record buffer, now about 300 um long, is the worst at placement
+(-231 ps); the repair after the tree closes it.
 
-Not run on 5a3e804: detailed routing, the final database, GDS, sign-off of
+The merge in the south channel also raises the cell density under the
+snapshot pins to 41% at b4023bf, against the floorplan's 30%, which is
+listed as a miss; the global route has 53 tracks of overflow along that
+span.
+
+Not run on 5a3e804 or b4023bf: detailed routing, the final database, GDS, sign-off of
 the top, and every project check that needs the top's final netlist.
