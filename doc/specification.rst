@@ -649,10 +649,16 @@ has the counts). At 10 the cells take about 8,000 um2 before the tree and
 repair and 9,200 after, and the macros 8 x 702 + 12 x 234 = 8,427 um2; at 7
 the macros take 8 x 702 + 9 x 234 = 7,722 um2. At 63% utilization the
 partition is about 28,000 um2, near 107 x 261 um, until the placed partition
-sets the outline at RTL freeze. Six
-partitions, two channels of 12 um, five vertical channels of 8 um and margins
-of 4 um give a die of about 692 x 285 um (2.43 to 1); the partition's aspect
-is tuned at RTL freeze to bring it to 2.5.
+sets the outline at RTL freeze.
+
+The routed partition with its own ranking list holds 9,157 um2 of cells,
+tree and repair included, and 7,725 um2 of macros. At 63% that asks for
+26,800 um2, and the outline is 106.488 x 253.26 um (1972 sites by 938 rows,
+26,969 um2), at which the routed partition fills 62.6%. Six partitions at a
+pitch of 114.48 um (vertical channels of 7.992 um, on the 0.432 um grid where
+sites and M5 tracks meet), margins of 3.888 um and north and south channels
+of 11.88 um give a die of 686.664 x 277.02 um (190,220 um2), 2.48 to 1. These
+figures stand until RTL freeze, which has not been declared.
 
 Timing budget
 ~~~~~~~~~~~~~
