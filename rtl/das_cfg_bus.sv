@@ -61,7 +61,7 @@ module das_cfg_bus (
     channel_data <= write_data[15:0];
   end
 
-  // hub in the north channel, where the memory test joins
+  // hub in the south channel, where the memory test joins
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hub_valid <= 1'b0;

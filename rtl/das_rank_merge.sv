@@ -136,8 +136,8 @@ module das_rank_merge
   // the opening of u_part0's list, beside its entries
   assign hop_opened[0] = list_opened;
 
-  always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= HOPS[0]; stage++) begin
+  for (genvar stage = 1; stage <= HOPS[0]; stage++) begin : g_opened
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         hop_opened[stage] <= 1'b0;
       end
