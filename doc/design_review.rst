@@ -17,7 +17,10 @@ at each end of every long path); that change has not had a review of its
 own yet, and the bench runs named here passed on it. Rows 18 to 24 come from
 a reading of the restructured specification and interface by a reviewer who
 had no part in them. Row 25 comes from the top's placement and routing
-trials, which moved the ranking lists into the partitions.
+trials, which moved the ranking lists into the partitions, and rows 26 to 31
+from a reading of that change by a reviewer who had no part in it, who
+checked the ranking lists, merge and store in a unit testbench of their own
+against a reference model.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +365,67 @@ trials, which moved the ranking lists into the partitions.
        sustained runs compare every RANK set and ranking record with the
        model.
      - open
+   * - 26
+     - A snapshot of 2 to 20 positions followed by one more snapshot start
+       leaves the merge waiting: the previous merge's late credits land
+       after the new handover, a list sends eight entries into a window of
+       seven, the window count wraps and the round never ends. A RANK0
+       read then waits on the round and is never acknowledged, so the
+       register port stays busy until a core reset or the next full
+       snapshot. The documents promise only undefined rankings there.
+     - medium
+     - Proposed: a generation bit on each list, toggled at every handover
+       and carried with each entry and credit, so that old credits are
+       ignored, which also removes the 22-cycle limit between closes; at
+       the least a bound on a round's length. Not yet made.
+     - No bench case yet runs snapshots under 22 positions.
+     - open
+   * - 27
+     - The interface said that a ranking record arriving while one waits is
+       dropped, but the design keeps the newest ranking in the RANK
+       registers and drops a waiting one only when the next merge begins:
+       with the output held for six rankings, S = 1 to 4 are dropped and
+       S = 0 and 5 are sent, not S = 0 and 6.
+     - low
+     - The interface's row now says what the specification and the design
+       do (interface, Requests that meet).
+     - ``+test=pauses`` counts RANK_DROPS against the model.
+     - closed: the document is corrected
+   * - 28
+     - A list cut short by clearing CTRL.enable is published after the next
+       enable with its old S (S = 3 after S had restarted at 0, 340 cycles
+       late), although S restarts at 0 at an enable.
+     - low
+     - Proposed: clear the lane's list at the partition's enable, as the
+       input stage clears its own state. Not yet made.
+     - No bench case yet disables in mid-snapshot and checks the next
+       ranking record.
+     - open
+   * - 29
+     - The hop from the merge in the south channel to the RANK registers
+       and record buffer beside the end register spans 384 to 494 um, past
+       the Timing budget's rule of about 250 um for a path between
+       registers, and is the top's worst placed path (-231 ps). The RANK0
+       read from the register file shares one channel register with the
+       BIST control.
+     - low
+     - Proposed: a register in a vertical channel on every signal of the
+       hop (RANK written at 40 cycles), and one of its own on the RANK read
+       path. Not yet made; the repair after the tree meets the path.
+     - The top's placement and tree runs (runs/hebden_das_ranking.rst).
+     - open
+   * - 30
+     - The specification said that the partitions get the core reset
+       through two registers; they get it through three, which the stated
+       13 of 16 shared cycles already assumed.
+     - low
+     - The specification now says three (section Clocks, resets and test).
+     - ``+test=resets`` runs every reset at its minimum length.
+     - closed: the document is corrected
+   * - 31
+     - The hops of ``u_part0``'s opening mark were written by an assignment
+       and a clocked loop together, two writers of one variable.
+     - low
+     - A generate loop, one writer a register.
+     - The simulator's warning is gone; the bench passes at both levels.
+     - closed: the RTL is corrected

@@ -589,9 +589,10 @@ control do.
 The synchronized core reset goes straight to the readout and ``pol_flag`` pin
 registers, so that both pins are low from the first cycle of a reset. It
 reaches the south units (snapshot input, register file, flag collection)
-through one register, and the ranking merge, the north units and every
-partition through two, the second beside the unit or inside the partition. The
-units therefore share at least 13 of the 16 cycles of the shortest reset.
+through one register, the ranking merge and the north units through two, the
+second beside the unit, and every partition through three, the last inside
+the partition. The units therefore share at least 13 of the 16 cycles of the
+shortest reset.
 
 Full scan covers every flop but the synchronizers. Each partition has 8
 chains wired straight to top pins; the top has 8 ``core_clk`` chains and one
