@@ -1845,6 +1845,7 @@ module hebden_das_tb;
       fail("the stream did not skip after the long pause");
     end
     early_pauses();
+    pause_before_header();
     register_read(ADDRESS_HIST_OVERRUNS, overruns);
     $display("overruns %0d, energy records dropped %0d, ranking records dropped %0d", overruns, energy_skipped, ranking_skipped);
     check_counters(history_jumps, energy_skipped, ranking_skipped);
@@ -1935,6 +1936,69 @@ module hebden_das_tb;
     end
   endtask
 
+  // An energy record sampled in the last cycles is fetched after the next
+  // history record, so it cannot stand between that record and the one sent.
+  function automatic bit energy_recent(int cycles);
+    foreach (model.energy_waiting[index]) begin
+      if (model.energy_waiting[index].done_edge < edge_count - cycles) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The pause starts eight beats before the end of a history record, with the
+  // next history record fetched and no energy record to go between them. The
+  // twelve beats that the stream still takes then hold the next record's
+  // header and at most three of its beats, so every partition is still
+  // reading its words when two energy commands and the history fetched after
+  // the skip queue behind it.
+  task automatic pause_before_header();
+    int jumps;
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 4; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    ready_mode = READY_ALWAYS;
+    for (int snapshot = 0; snapshot < 30; snapshot++) begin
+      queue_snapshot();
+    end
+    while (!(history_unfinished() && receiver.open_record.beat.size() == HISTORY_BEATS - 8
+             && model.history.num() >= 2 && energy_recent(40)) && pending_cycles.size() > 0) begin
+      @(negedge core_clk);
+    end
+    if (pending_cycles.size() == 0) begin
+      fail("bench: no history record ended with its successor waiting alone");
+    end
+
+    // until the successor falls behind the overrun cut
+    jumps = history_jumps;
+    cuts_seen = 0;
+    cuts_allowed = 1;
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 64; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    wait_core(100);
+    ready_mode = READY_ALWAYS;
+    drain(2000);
+    if (cuts_seen != 1 || history_jumps == jumps) begin
+      fail($sformatf("a pause before a header to the overrun cut %0d records and skipped %0d times", cuts_seen, history_jumps - jumps));
+    end
+  endtask
+
+  // A snapshot of one position a lane ranks six positions and ten empty
+  // entries. Empty entries tie and the lower lane wins a tie, so the merge
+  // reads u_part0's list down to its eleventh entry, where an entry left over
+  // from a list that a reset or a snapshot start emptied would rank. The list
+  // closes at the next snapshot start, 41 cycles later.
+  function automatic void lone_position();
+    queue_snapshot(1);
+    queue_idle(40);
+  endfunction
+
   task automatic test_snaperr();
     set_control(4'b1111);
     queue_snapshot();
@@ -1950,21 +2014,24 @@ module hebden_das_tb;
     queue_snapshot(64, 1'b1, 25);
     queue_snapshot();
 
-    // cut after local position 39 between two complete snapshots
+    // cut after local position 39, then a lone position, between two
+    // complete snapshots
     queue_snapshot(40);
+    lone_position();
     queue_snapshot();
     queue_snapshot();
     wait_queue_empty();
     drain(1000);
 
-    // core reset in mid-snapshot
+    // core reset in mid-snapshot, once every list is full
     queue_snapshot(64, 1'b1, 0, 7, 0);
     wait_marker(7);
-    wait_core(25);
+    wait_core(40);
     core_reset(16);
     wait_queue_empty();
     register_write(ADDRESS_FLAG_WIDTH, 32'd16);
     set_control(4'b1111);
+    lone_position();
     queue_snapshot();
     queue_snapshot();
     wait_queue_empty();
