@@ -1,44 +1,68 @@
 Mutants after the better tests
 ==============================
 
-The mutant check ran again at both levels on commit 43d0875, with
-sign-off's default draw and four cores, after the bench gained the tests
-named below. Every bench run passed with no mutant on, and both levels
-passed both bars:
+The mutant check ran again at both levels on commit c55a495 (the ranking
+lists in the partitions, the merge split between the channels, and the
+bench's newest tests), with sign-off's default draw and four cores. Every
+bench run passed with no mutant on, and both levels passed both bars:
 
 =========  ================  ==============  ===========
 level      all modules       control logic   run time
 =========  ================  ==============  ===========
-partition  29 of 30          18 of 20        4 min 28 s
-top        27 of 30          19 of 20        11 min 8 s
+partition  29 of 30          17 of 20        4 min 52 s
+top        29 of 30          19 of 20        10 min 30 s
 =========  ================  ==============  ===========
 
-The twelve runs took 9.9 s of Verilator time together, of which the pauses
-run took 2.5 s and the regs run 1.4 s.
+The twelve runs took 8.7 s of Verilator time together at the partition and
+8.6 s at the top.
+
+Before those tests, at commit b3d45dd, the partition's survivors were 28,
+95, 97, 100, 102 and 108 (15 of 20 in control logic):
+
+* 100, a reset that leaves entry 10 of ``u_part0``'s list valid, survived
+  because every position of the first list after a reset primes, so all
+  activities are 0 and the merge took only three entries of that list. The
+  snapshot-error run now ends a reset in mid-snapshot, 40 cycles in, with a
+  snapshot of one position in each lane, whose ranking holds six positions
+  and ten empty entries. Equal entries rank the lower lane first, so the
+  merge reads ``u_part0``'s list down to its eleventh entry and a stale one
+  ranks. The same case follows the 40-position cut snapshot.
+* 95, the command queue's shift that loses entry 1's slot, shows only when a
+  partition has three commands waiting behind one whose reads are
+  unfinished. Since the pin buffer grew to twelve beats, the pause from a
+  history header let every partition finish its reads. The pauses run now
+  also pauses eight beats before the end of a history record, with the next
+  record fetched, until the overrun cut, and fails if that case never
+  arises.
 
 Survivors
 ---------
 
 No survivor below can be caught at the pins by a test that the documents
 support, so none is a listed miss. The design was not changed for any of
-them.
+them. The numbers are those of the run on c55a495.
 
 Partition:
 
 ======  =========================  =============================================================
 number  place and change           why no test catches it
 ======  =========================  =============================================================
-27      das_goertzel_lane.sv:101,  The inverted bit adds 8 to a sum whose low 14 bits are at most
+28      das_goertzel_lane.sv:101,  The inverted bit adds 8 to a sum whose low 14 bits are at most
         bit 3 of a constant in     7 x 2048 + 8, below 2^14, so nothing carries into the bits
         the band product sum       that are kept (update[45:14]). The mutant is equivalent.
 97      das_bist.sv:38, the        The last March element (down r0) of the banks takes two
         last-element compare       cycles a word instead of one. The fail bits are the same,
         stuck at 1                 and the documents fix no BIST run length.
-101     das_bist.sv:198, the bank  The banks' elements 1 to 4 write without reading, and the
+102     das_bist.sv:198, the bank  The banks' elements 1 to 4 write without reading, and the
         phase held while busy      last element still finds a stuck bit in one of the two
         stuck at 1                 backgrounds. Only the run length and the time a fault is
                                    found change, and the fail bits are shown only when the run
                                    ends.
+108     das_rank_lane.sv:164, the  A reset clears the list's credits, and the merge returns a
+        send queue's valid bit     credit only for an entry sent after the reset, so the queue
+        kept by a reset            first moves at the list's first handover, which loads every
+                                   place. The stale bit is never read, and the mutant is
+                                   equivalent at the pins.
 ======  =========================  =============================================================
 
 Top:
@@ -46,23 +70,19 @@ Top:
 ======  =========================  =============================================================
 number  place and change           why no test catches it
 ======  =========================  =============================================================
-6       das_goertzel_lane.sv:43,   One band word is written with stale states as the reset
+5       das_goertzel_lane.sv:43,   One band word is written with stale states as the reset
         a band lane's product      ends. Every position primes after a reset and starts its
         valid set by reset         block from zero states before any energy record, so the word
                                    never reaches an output.
-28      das_reg_port.sv:60,        ``reg_ack`` rises one register cycle later in every access,
-        ``request`` inverted in    which the handshake allows. It could also acknowledge a
-        the acknowledge            request already withdrawn by a register reset, but only if
-                                   the core answered after a reset shorter than the documented
-                                   four cycles had ended.
-29      das_bist_control.sv:145,   Remote register reads go only to BIST_FAIL0 to BIST_FAIL3
-        bit 4 of the read address  (word addresses 6 to 9) and RANK0 (16). Without bit 4 a
-        stuck at 0                 RANK0 read looks like word 0, which the BIST control does
-                                   not answer either.
 97      das_bist.sv:213, the bank  The banks run the background-0 pass only. A stuck bit is
         background inverted in     found in that pass, so only the run length changes.
         the busy term
 ======  =========================  =============================================================
+
+The top's survivors 28 (``das_reg_port.sv:60``, the acknowledge one register
+cycle late) and 29 (``das_bist_control.sv:145``, bit 4 of a remote read
+address) of the run on 43d0875 do not survive in this run, whose draw
+differs.
 
 Survivors of the first run
 --------------------------
