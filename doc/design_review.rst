@@ -374,12 +374,17 @@ against a reference model.
        register port stays busy until a core reset or the next full
        snapshot. The documents promise only undefined rankings there.
      - medium
-     - Proposed: a generation bit on each list, toggled at every handover
-       and carried with each entry and credit, so that old credits are
-       ignored, which also removes the 22-cycle limit between closes; at
-       the least a bound on a round's length. Not yet made.
-     - No bench case yet runs snapshots under 22 positions.
-     - open
+     - A full window drops an entry beyond its seven places rather than
+       wrap its count, so the round ends and a RANK0 read is answered; the
+       rankings around such snapshots stay undefined (specification,
+       section Ranking). Not yet made: a generation bit on each list,
+       carried with each entry and credit, which would also remove the
+       22-cycle limit between closes.
+     - The reviewer's unit testbench of the lists, merge and store, outside
+       the project, shows no stall for snapshots of 1 to 24 positions and
+       every ranking right after them; the bench has no case under 22
+       positions yet.
+     - open: no bench case
    * - 27
      - The interface said that a ranking record arriving while one waits is
        dropped, but the design keeps the newest ranking in the RANK

@@ -523,7 +523,10 @@ position of index 63 (t+16), so the ranking is published 39 cycles after the
 top's input register samples that position. The last credits of a merge
 reach the lists up to 21 cycles after the close, so lists that close fewer
 than 22 cycles apart, which only a snapshot of fewer than 22 positions can
-cause, leave the rankings around them undefined.
+cause, leave the rankings around them undefined. A list may then send one
+entry more than its window holds, and the full window drops it, so the merge
+still takes its sixteen entries and ends its round, and a RANK0 read is
+answered.
 
 The rules of the north side hold in its own time, with every input from the
 merge one cycle late. A ranking record that waits in the RANK registers is

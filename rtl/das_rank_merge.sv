@@ -54,6 +54,7 @@ module das_rank_merge
   entry_t           arrive_entry [LISTS];
   logic [LISTS-1:0] credit_next;
   logic [COUNT_BITS-1:0] window_count [LISTS];
+  logic [LISTS-1:0] window_full;
   entry_t           window [LISTS][WINDOW];
   logic [LISTS-1:0] present;
   logic [LISTS-1:0] arrive_first;
@@ -194,7 +195,9 @@ module das_rank_merge
   // list empties the window, because the list starts its count again at the
   // handover. Every old entry came before that head, and the last credits
   // reached the list before the handover, since lists close at least 22
-  // cycles apart.
+  // cycles apart. Closer than that, a list can send one entry more than its
+  // window holds; the full window then drops it rather than wrap its count,
+  // so that the round still ends.
   for (genvar list = 0; list < LISTS; list++) begin : g_window
     logic [COUNT_BITS-1:0] kept;
 
@@ -203,13 +206,14 @@ module das_rank_merge
     assign shift[list] = taken[list] && !arrive_first[list];
     assign head[list] = window[list][0];
     assign kept = arrive_first[list] ? '0 : window_count[list];
+    assign window_full[list] = kept == COUNT_BITS'(WINDOW) && arrive_valid[list] && !shift[list];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         window_count[list] <= '0;
       end
       else begin
-        window_count[list] <= kept + COUNT_BITS'(arrive_valid[list]) - COUNT_BITS'(shift[list]);
+        window_count[list] <= window_full[list] ? kept : kept + COUNT_BITS'(arrive_valid[list]) - COUNT_BITS'(shift[list]);
       end
     end
 
