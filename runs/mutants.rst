@@ -79,6 +79,15 @@ number  place and change           why no test catches it
         the busy term
 ======  =========================  =============================================================
 
+CI's run on commit e189652, whose merge drops an entry beyond a full
+window, drew the top again with survivors 5, 8 and 97 (28 of 30, 19 of 20)
+and the partition with the same four. Number 8 there,
+``das_rank_merge.sv:120`` with the credits to the lists set rather than
+cleared by a reset, is equivalent at the pins: the spurious credits let each
+list send empty entries after the reset, which its window keeps until the head
+of the first list empties it, and no take happens before the first merge
+begins.
+
 The top's survivors 28 (``das_reg_port.sv:60``, the acknowledge one register
 cycle late) and 29 (``das_bist_control.sv:145``, bit 4 of a remote read
 address) of the run on 43d0875 do not survive in this run, whose draw
