@@ -15,6 +15,15 @@ with ``--record`` on the same database gave::
    SIGNOFF PASS das_partition: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
 
+The same database was signed off again without ``--record`` at commit
+6e338c4, after the top's merge, the bench's new tests and the documents had
+moved on (the partition's sources and layout did not change), and gave::
+
+   SIGNOFF PASS das_partition: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+with the same figures as below and the record within its 2%.
+
 =================================  ============  ============
 figure                             7dec86b       fc63d13
 =================================  ============  ============
@@ -27,8 +36,11 @@ clock slew at registers            33.3 ps       29.0 ps
 static drop (virus)                0.64%         0.64%
 power on the virus run (TT)        169.4 mW      170.4 mW
 utilization                        62.7%         62.6%
-mutants, all / control             29/30, 18/20  29/30, 15/20
+mutants, all / control             29/30, 18/20  29/30, 17/20 (1)
 =================================  ============  ============
+
+(1) At 6e338c4; the run at fc63d13, before the bench's new tests, had 15 of
+20.
 
 The power counts the kit's memory views as they are (137.5 mW of the
 170.4 mW is the macros' own), so the drop is an estimate on that current,
