@@ -18,9 +18,8 @@ own yet, and the bench runs named here passed on it. Rows 18 to 24 come from
 a reading of the restructured specification and interface by a reviewer who
 had no part in them. Row 25 comes from the top's placement and routing
 trials, which moved the ranking lists into the partitions, and rows 26 to 31
-from a reading of that change by a reviewer who had no part in it, who
-checked the ranking lists, merge and store in a unit testbench of their own
-against a reference model.
+from an independent reading of that change, in which the ranking lists,
+merge and store also ran in a unit testbench against a reference model.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +379,7 @@ against a reference model.
        section Ranking). Not yet made: a generation bit on each list,
        carried with each entry and credit, which would also remove the
        22-cycle limit between closes.
-     - The reviewer's unit testbench of the lists, merge and store, outside
+     - The review's unit testbench of the lists, merge and store, outside
        the project, shows no stall for snapshots of 1 to 24 positions and
        every ranking right after them; the bench has no case under 22
        positions yet.
