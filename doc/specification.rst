@@ -497,8 +497,10 @@ Sixteen takes give the global top 16, which is published in the RANK registers
 and, with CTRL.rank_en, as a ranking record. Fewer than 16 positions leave the
 later entries invalid (all zero). The RANK registers and the record buffer
 stand in the north channel beside the beat bus register that takes the record,
-about 300 um from the merge. Every signal between the two crosses in one
-hop, from a register at the merge to a register beside the RANK registers:
+384 to 494 um from the merge, past the rule of about 250 um a hop that the
+Timing budget states (design review row 29). Every signal between the two
+crosses in one hop, from a register at the merge to a register beside the
+RANK registers:
 each result (entry word, index, write strobe and last mark), the start and run
 of each merge, and the snapshot count of the ranking being merged. The north
 side therefore sees the whole merge exactly one cycle late. Counted in edges
