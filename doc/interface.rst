@@ -182,11 +182,13 @@ oldest unsent snapshot to fall 56 behind    complete snapshot and counts an
 a third energy record while two wait in     The new record is dropped and
 its partition                               counted in ENERGY_DROPS.
 a ranking record while one waits            The new ranking waits in the RANK
-                                            registers until the buffer is free.
-                                            A ranking still waiting there when
-                                            the next merge begins is dropped
-                                            and counted in RANK_DROPS, so the
-                                            oldest and the newest are sent.
+                                            registers until the buffer is free,
+                                            and its record follows about 19
+                                            cycles later. A ranking still
+                                            waiting there when the next merge
+                                            begins is dropped and counted in
+                                            RANK_DROPS, so the oldest and the
+                                            newest are sent.
 snapshot of 63 cycles, missing              No false event. Missing positions
 ``snap_sop``, gaps in ``snap_valid``        prime in the next snapshot; local
                                             indices restart at every

@@ -406,7 +406,8 @@ stretch of the channel carries the bus once and no lane's beat runs beside
 it. The placement sets each lane and its register along the channel between
 its partition's pins and the bus, since a lane's 64-bit words are cheaper to
 carry than its beat. The ranking record joins at the end register, as the
-beats of ``u_part4`` and ``u_part5`` do. The end register stands in the
+beats of ``u_part4`` and ``u_part5`` do, from a record buffer whose bits
+stand beside the end register bits that they feed. The end register stands in the
 north channel with each bit
 above its own ``rd_*`` pin, over ``u_part4`` and ``u_part5``. A strong buffer
 beside each bit's register drives the bit straight down to its pin on M7,
@@ -495,15 +496,13 @@ entries that the previous merge did not take.
 
 Sixteen takes give the global top 16, which is published in the RANK registers
 and, with CTRL.rank_en, as a ranking record. Fewer than 16 positions leave the
-later entries invalid (all zero). The RANK registers and the record buffer
-stand in the north channel beside the beat bus register that takes the record,
-384 to 494 um from the merge, past the rule of about 250 um a hop that the
-Timing budget states (design review row 29). Every signal between the two
-crosses in one hop, from a register at the merge to a register beside the
-RANK registers:
-each result (entry word, index, write strobe and last mark), the start and run
-of each merge, and the snapshot count of the ranking being merged. The north
-side therefore sees the whole merge exactly one cycle late. Counted in edges
+later entries invalid (all zero). The RANK registers stand apart from the
+merge, so every signal between the two passes a register at the merge, one
+on the way and one beside the RANK registers, each hop within the rule of
+about 250 um that the Timing budget states: each result (entry word, index,
+write strobe and last mark), the start and run of each merge, and the
+snapshot count of the ranking being merged. The RANK side therefore sees the
+whole merge exactly two cycles late. Counted in edges
 from the close, at which the head stands in the partition's send register and
 ``act_close`` is high:
 
@@ -516,12 +515,14 @@ c+2   arrival registers at the merge
 c+3   first take, every head in its window
 c+18  sixteenth take
 c+19  sixteenth result registered at the merge
-c+20  sixteenth result registered beside the RANK registers
-c+21  last RANK entry written, ranking record ready
+c+20  sixteenth result registered on the way
+c+21  sixteenth result registered beside the RANK registers
+c+22  last RANK entry written, ranking record ready
+c+23  last entry written in the record buffer
 ====  ==========================================================
 
 The list closes 16 cycles after the partition's port register samples the
-position of index 63 (t+16), so the ranking is published 39 cycles after the
+position of index 63 (t+16), so the ranking is published 40 cycles after the
 top's input register samples that position. The last credits of a merge
 reach the lists up to 21 cycles after the close, so lists that close fewer
 than 22 cycles apart, which only a snapshot of fewer than 22 positions can
@@ -530,17 +531,26 @@ entry more than its window holds, and the full window drops it, so the merge
 still takes its sixteen entries and ends its round, and a RANK0 read is
 answered.
 
-The rules of the north side hold in its own time, with every input from the
-merge one cycle late. A ranking record that waits in the RANK registers is
-dropped only when the north side sees the next merge begin, at least a cycle
-before that merge's first result is written there, and each record carries
-the snapshot count that arrived with its last entry. A read of RANK0 streams
-the newest ranking's 16 entries and its S from the RANK registers, one a
-cycle, into the held set beside the register file, so the read takes about 30
-cycles longer than others. The stream starts only in a cycle in which the
-north side sees no merge begin, run or write. A merge that begins later
-writes each entry no earlier than the edge at which the stream reads it, so
-every word is of one ranking.
+The rules of the RANK side hold in its own time, with every input from the
+merge two cycles late. When the record buffer is free at the start of a
+merge, each result is also written into the buffer, one register later, and
+the record is ready with the last entry. Otherwise the ranking waits in the
+RANK registers. Once the buffer is free, it is copied there one entry a cycle
+in order, and the record is ready 19 cycles later. A waiting ranking is
+dropped only when the RANK side sees the next merge begin before its copy
+has started. A copy that starts in the cycle of that begin reads each entry
+no later than the edge at which the new merge writes it, so it copies one
+whole ranking. While a copy runs, a merge that begins writes the RANK
+registers only, and its ranking waits in turn. Each record carries the
+snapshot count that arrived with its last entry. Only one 28-bit word a cycle
+runs from the RANK registers to the buffer, never the whole ranking.
+
+A read of RANK0 streams the newest ranking's 16 entries and its S from the
+RANK registers, one a cycle, into the held set beside the register file, so
+the read takes about 30 cycles longer than others. The stream starts only in
+a cycle in which the RANK side sees no merge begin, run or write. A merge
+that begins later writes each entry no earlier than the edge at which the
+stream reads it, so every word is of one ranking.
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
@@ -615,10 +625,13 @@ to east in lane order. A south channel (at most 12 um) holds the snapshot
 input, distribution, flag and register port under their pins, and the
 ranking merge, configuration bus and BIST control beside the partitions'
 south ports for them. A north channel (at most 12 um) holds the readout lanes
-and beat bus, with the RANK registers and the ranking record beside the bus
-register that takes the record. Vertical channels between partitions (8 um)
-carry register traffic and the merge's results north, and hold cells only
-near their ends, because the top has no east-west track across a partition.
+and beat bus, with the record buffer along the end register that takes the
+record. Vertical channels between partitions (8 um) carry register traffic
+and the merge's results north, and hold cells only near their ends, because
+the top has no east-west track across a partition. The one exception is the
+RANK registers with their stream and copy, which connect only north and
+south and which placement puts in the channel between ``u_part2`` and
+``u_part3``, between the merge and the record buffer.
 The ranking lists stand in the partitions. The readout beat goes down to its
 pins on M7 over ``u_part4`` and ``u_part5``.
 
@@ -699,9 +712,11 @@ readout beat                at the bus start above ``u_part0``, beside each
 ranking                     at each partition's ports, one each way
                             between ``u_part0`` or ``u_part5`` and the
                             merge, an arrival and a credit register and
-                            seven places a list at the merge, and each
-                            result at the merge and again beside the RANK
-                            registers in the north channel
+                            seven places a list at the merge, each
+                            result at the merge, on the way and beside
+                            the RANK registers, and each word for the
+                            record buffer beside the RANK registers and
+                            on the way
 flag events                 between each three partitions and the flag
 configuration and BIST      in a vertical channel, at a hub in the south
 start                       channel, on the way to each pair of partitions,

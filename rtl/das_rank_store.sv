@@ -33,7 +33,24 @@ module das_rank_store (
   logic [27:0]      write_word;
   logic             through;
   logic             buffer_free;
-  logic             record_load;
+  logic             copy_start;
+  logic             copying;
+  logic             copy_busy;
+  logic [3:0]       copy_entry;
+  logic             copy_read;
+  logic [3:0]       copy_read_entry;
+  logic             copy_write;
+  logic [3:0]       copy_index;
+  logic [1:0]       copy_pick;
+  logic [27:0]      copy_quarter [4];
+  logic [27:0]      copy_word;
+  logic             copy_finish;
+  logic             fill_valid;
+  logic [3:0]       fill_entry;
+  logic [27:0]      fill_word;
+  logic             fill_go;
+  logic [3:0]       fill_index;
+  logic [27:0]      fill_data;
   logic             deferred;
   logic             record_pending;
   logic [447:0]     rank_entries;
@@ -66,9 +83,9 @@ module das_rank_store (
   end
 
   // arrival registers of the merge's results
-  // The merge stands in the south channel, about 250 um away across the
-  // partition, so every signal from it lands here in a register of its own.
-  // All that follows sees the merge exactly one cycle late.
+  // The merge stands in the south channel, across the partitions, so every
+  // signal from it lands here in a register of its own. All that follows
+  // sees the whole merge late by the same number of cycles.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       round_begin <= 1'b0;
@@ -114,13 +131,16 @@ module das_rank_store (
   end
 
   // ranking record buffer
-  // With no record waiting at the close, the merge writes the buffer beside
-  // the RANK registers, so the record is ready with the last entry. A record
-  // published while the previous one still waits for the output stays in the
-  // RANK registers and moves to the buffer once it is free. It is dropped
-  // only when the next merge begins to overwrite those registers.
+  // With no record waiting at the close, the merge writes the buffer as it
+  // writes the RANK registers, so the record is ready with the last entry. A
+  // record published while the previous one still waits for the output stays
+  // in the RANK registers and is copied to the buffer, one entry a cycle,
+  // once it is free. It is dropped only when the next merge begins before
+  // the copy. The buffer stands along the end register of the beat bus, and
+  // only a 28-bit word runs to it, never the whole ranking.
   assign buffer_free = !record_pending || record_sent;
-  assign record_load = deferred && buffer_free;
+  assign copy_busy = copying || copy_read || copy_write;
+  assign copy_start = deferred && buffer_free && !copy_busy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -132,10 +152,10 @@ module das_rank_store (
     end
     else begin
       if (round_begin) begin
-        through <= rank_port && !record_pending && !deferred;
+        through <= rank_port && !record_pending && !deferred && !copy_busy;
       end
-      record_ready <= record_load || (write_last && through);
-      if (record_load || (write_last && through)) begin
+      record_ready <= copy_finish || (write_last && through);
+      if (copy_finish || (write_last && through)) begin
         record_pending <= 1'b1;
       end
       else if (record_sent) begin
@@ -144,17 +164,75 @@ module das_rank_store (
       if (write_last && rank_port && !through) begin
         deferred <= 1'b1;
       end
-      else if (record_load || round_begin) begin
+      else if (copy_start || round_begin) begin
         deferred <= 1'b0;
       end
-      rank_drop <= deferred && round_begin && !record_load;
+      rank_drop <= deferred && round_begin && !copy_start;
     end
+  end
+
+  // The copy reads entry k no later than the edge at which a merge that
+  // begins with it writes entry k, so every entry is of the deferred ranking.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copying <= 1'b0;
+      copy_entry <= 4'd0;
+      copy_read <= 1'b0;
+      copy_write <= 1'b0;
+    end
+    else begin
+      if (copy_start) begin
+        copying <= 1'b1;
+        copy_entry <= 4'd0;
+      end
+      else if (copying) begin
+        copying <= copy_entry != 4'd15;
+        copy_entry <= copy_entry + 4'd1;
+      end
+      copy_read <= copying;
+      copy_write <= copy_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      copy_quarter[quarter] <= rank_entries[28*(4*quarter+int'(copy_entry[1:0])) +: 28];
+    end
+    copy_pick <= copy_entry[3:2];
+    copy_read_entry <= copy_entry;
+    copy_word <= copy_quarter[copy_pick];
+    copy_index <= copy_read_entry;
+  end
+
+  assign copy_finish = copy_write && copy_index == 4'd15;
+
+  // One word a cycle into the buffer, from the merge or from the copy. The
+  // buffer stands along the beat bus's end register, far from this unit, so
+  // the word takes a register on the way. The last entry is therefore written
+  // in the cycle that record_ready is high, at least five cycles before the
+  // end register reads it.
+  assign fill_valid = copy_write || (through && write_valid);
+  assign fill_entry = copy_write ? copy_index : write_entry;
+  assign fill_word = copy_write ? copy_word : write_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_go <= 1'b0;
+    end
+    else begin
+      fill_go <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_index <= fill_entry;
+    fill_data <= fill_word;
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_record
     das_clock_gate u_record_gate (
       .clk        (clk),
-      .enable     (record_load || (through && write_valid && write_entry == 4'(entry))),
+      .enable     (fill_go && fill_index == 4'(entry)),
       .test_enable(test_mode),
       .gated_clk  (record_clk[entry])
     );
@@ -162,7 +240,7 @@ module das_rank_store (
     logic [27:0] held;
 
     always_ff @(posedge record_clk[entry]) begin
-      held <= record_load ? rank_entries[28*entry +: 28] : write_word;
+      held <= fill_data;
     end
 
     assign record_entries[28*entry +: 28] = held;
@@ -171,7 +249,7 @@ module das_rank_store (
   // A deferred record takes the count of the ranking it holds, which the
   // next close may already have moved on in round_snapshot.
   always_ff @(posedge clk) begin
-    if (record_load) begin
+    if (copy_start) begin
       record_snapshot <= published_snapshot;
     end
     else if (write_last && through) begin

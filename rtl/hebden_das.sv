@@ -147,6 +147,13 @@ module hebden_das
   logic                result_last;
   logic [3:0]          result_entry;
   logic [27:0]         result;
+  logic                hop_begin;
+  logic                hop_merging;
+  logic [15:0]         hop_snapshot;
+  logic                hop_write;
+  logic                hop_last;
+  logic [3:0]          hop_entry;
+  logic [27:0]         hop_result;
   logic                rank_ready;
   logic [15:0]         rank_snapshot;
   logic [447:0]        rank_record;
@@ -252,8 +259,8 @@ module hebden_das
   );
 
   // ranking, the merge of the partitions' lists beside their ports in the
-  // south channel, and the RANK registers and the record in the north, beside
-  // the beat bus stage that takes the record
+  // south channel, the RANK registers apart from it, and the record buffer
+  // along the beat bus register that takes the record
   das_rank_merge u_rank_merge (
     .clk           (core_clk),
     .rst_n         (merge_reset_n),
@@ -274,18 +281,41 @@ module hebden_das
     .result        (result)
   );
 
+  // The results take one register on the way to the RANK registers, so that
+  // the store can stand up to about 500 um from the merge.
+  always_ff @(posedge core_clk) begin
+    if (!merge_reset_n) begin
+      hop_begin <= 1'b0;
+      hop_merging <= 1'b0;
+      hop_write <= 1'b0;
+      hop_last <= 1'b0;
+    end
+    else begin
+      hop_begin <= merge_begin;
+      hop_merging <= merging;
+      hop_write <= result_write;
+      hop_last <= result_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    hop_snapshot <= merge_snapshot;
+    hop_entry <= result_entry;
+    hop_result <= result;
+  end
+
   das_rank_store u_rank_store (
     .clk            (core_clk),
     .rst_n          (north_reset_n),
     .test_mode      (test_mode),
     .rank_enable    (channel_rank_en),
-    .merge_begin    (merge_begin),
-    .merging        (merging),
-    .merge_snapshot (merge_snapshot),
-    .result_write   (result_write),
-    .result_last    (result_last),
-    .result_entry   (result_entry),
-    .result         (result),
+    .merge_begin    (hop_begin),
+    .merging        (hop_merging),
+    .merge_snapshot (hop_snapshot),
+    .result_write   (hop_write),
+    .result_last    (hop_last),
+    .result_entry   (hop_entry),
+    .result         (hop_result),
     .record_ready   (rank_ready),
     .record_snapshot(rank_snapshot),
     .record_entries (rank_record),
