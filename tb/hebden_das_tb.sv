@@ -78,6 +78,10 @@ module hebden_das_tb;
   localparam int HISTORY_IDLE_START = 40;
   localparam int RANKING_MARGIN = 40;
   localparam int ENERGY_MARGIN = 48;
+  // rd_ready released this many cycles after a RANK0 request reaches the
+  // core clock puts the stream of the RANK registers inside the copy of a
+  // waiting ranking
+  localparam int COPY_READ_DELAY = 6;
 
   typedef struct packed {
     logic         valid;
@@ -142,6 +146,7 @@ module hebden_das_tb;
   int last_energy_lane;
   int history_start_latency;
   int rank_sets_spanning;
+  int ranking_arrival [int];
   int ready_phase;
   int burst_left;
 
@@ -793,6 +798,7 @@ module hebden_das_tb;
         fail($sformatf("ranking header of snapshot %0d: %h, expected %h", snapshot, seen[63:0], wanted[63:0]));
       end
     end
+    ranking_arrival[snapshot] = record.start_edge;
     if (test_name == "quiet" && snapshot > 0 && snapshot < 7) begin
       for (int rank = 0; rank < RANK_ENTRIES; rank++) begin
         if (seen[64 + 28 * rank + 27] && int'(seen[64 + 28 * rank + 18 +: 9]) % 6 < 3) begin
@@ -1849,6 +1855,7 @@ module hebden_das_tb;
     register_read(ADDRESS_HIST_OVERRUNS, overruns);
     $display("overruns %0d, energy records dropped %0d, ranking records dropped %0d", overruns, energy_skipped, ranking_skipped);
     check_counters(history_jumps, energy_skipped, ranking_skipped);
+    waiting_ranking_cases();
   endtask
 
   // The pause starts with snapshot 4 and lasts paused snapshots, and after
@@ -1987,6 +1994,155 @@ module hebden_das_tb;
     if (cuts_seen != 1 || history_jumps == jumps) begin
       fail($sformatf("a pause before a header to the overrun cut %0d records and skipped %0d times", cuts_seen, history_jumps - jumps));
     end
+  endtask
+
+  // A ranking that closes while the record before it still waits for the
+  // output stays in the RANK registers, and is copied into the record buffer
+  // one entry a cycle once that record has left. Both cases below run with
+  // ranking records alone, so no drop is allowed and every counter must stay
+  // at zero.
+  task automatic waiting_ranking_cases();
+    int delays [3] = '{COPY_READ_DELAY - 6, COPY_READ_DELAY, COPY_READ_DELAY + 6};
+    set_control(4'b0101);
+    register_write(ADDRESS_HIST_OVERRUNS, 32'd0);
+    register_write(ADDRESS_ENERGY_DROPS, 32'd0);
+    register_write(ADDRESS_RANK_DROPS, 32'd0);
+    drops_allowed = 1'b0;
+    foreach (delays[index]) begin
+      rank_read_over_copy(delays[index]);
+    end
+    core_reset_over_copy();
+  endtask
+
+  // With rd_ready low, six ranking records fill the beat buffer at the pins,
+  // the seventh waits in the record buffer and the eighth in the RANK
+  // registers. The snapshot count of the eighth is returned.
+  task automatic hold_ranking_back(output int newest);
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 8; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    wait_core(RANKING_MARGIN + 20);
+    newest = model.published[model.published.size() - 1].snapshot;
+    ranking_arrival.delete();
+  endtask
+
+  // rd_ready high from the next edge, which is returned
+  task automatic release_ready(output int release_edge);
+    ready_mode = READY_ALWAYS;
+    @(posedge core_clk iff rd_ready === 1'b1);
+    release_edge = edge_count + 1;
+  endtask
+
+  // The buffer frees only after rd_ready rises, and the record ahead has left
+  // it before its first beat reaches the pins, so the copy starts after the
+  // release and no later than that beat. It lasts 19 cycles, so it surely
+  // runs from the record ahead at the pins to 19 cycles after the release.
+  function automatic bit surely_copying(int release_edge, int ahead_edge, int first_edge, int last_edge);
+    return ahead_edge <= release_edge + 19 && first_edge <= release_edge + 19 && last_edge >= ahead_edge;
+  endfunction
+
+  function automatic string overlap_text(bit overlapped);
+    if (overlapped) begin
+      return "overlapped";
+    end
+    return "not overlapped";
+  endfunction
+
+  // Case 1: a read of RANK0 while the waiting ranking is copied. rd_ready is
+  // released delay cycles after the request reaches the core clock, so that
+  // over the three trials the read ends after the copy, lies inside it and
+  // starts before it. A copied record comes out at least 19 cycles after the
+  // record ahead of it.
+  task automatic rank_read_over_copy(int delay);
+    int newest;
+    int request_edge;
+    int acknowledge_edge;
+    int release_edge;
+    int ahead_edge;
+    int copied_edge;
+    bit overlapped;
+    hold_ranking_back(newest);
+    request_edge = 0;
+    acknowledge_edge = 0;
+    release_edge = 0;
+    fork
+      read_rank_set();
+      begin
+        @(posedge core_clk iff reg_req === 1'b1);
+        request_edge = edge_count + 1;
+        @(posedge core_clk iff reg_ack === 1'b1);
+        acknowledge_edge = edge_count + 1;
+      end
+      begin
+        @(posedge core_clk iff reg_req === 1'b1);
+        wait_core(delay);
+        release_ready(release_edge);
+      end
+    join
+    drain(1000);
+
+    // the RANK set against the newest ranking, and the copied record
+    if (model.rank_held_snapshot != newest) begin
+      fail($sformatf("RANK set read during the copy holds snapshot %0d, the newest ranking is snapshot %0d",
+                     model.rank_held_snapshot, newest));
+    end
+    if (!ranking_arrival.exists(newest - 1) || !ranking_arrival.exists(newest)) begin
+      fail($sformatf("ranking record of snapshot %0d or %0d missing after a RANK0 read during the copy", newest - 1, newest));
+      return;
+    end
+    ahead_edge = ranking_arrival[newest - 1];
+    copied_edge = ranking_arrival[newest];
+    overlapped = surely_copying(release_edge, ahead_edge, request_edge, acknowledge_edge) && copied_edge - ahead_edge >= 19;
+    $display("copy with RANK0 read: %s, request edge %0d, acknowledge edge %0d, release edge %0d, record ahead at edge %0d, copied record of snapshot %0d at edge %0d",
+             overlap_text(overlapped), request_edge, acknowledge_edge, release_edge, ahead_edge, newest, copied_edge);
+    check_counters(0, 0, 0);
+  endtask
+
+  // Case 2: a core reset at its minimum length while the waiting ranking is
+  // copied, asserted once the record ahead has been taken at the pins. No
+  // part of the copied ranking may come out after the reset. A ranking held
+  // back again after the reset must be copied whole.
+  task automatic core_reset_over_copy();
+    int newest;
+    int release_edge;
+    int ahead_edge;
+    int reset_edge;
+    int beats;
+    hold_ranking_back(newest);
+    release_ready(release_edge);
+    while (!ranking_arrival.exists(newest - 1)) begin
+      @(negedge core_clk);
+    end
+    ahead_edge = ranking_arrival[newest - 1];
+    core_reset(16);
+    reset_edge = core_reset_edge + 1;
+    $display("core reset over the copy: %s, release edge %0d, record ahead at edge %0d, reset from edge %0d",
+             overlap_text(surely_copying(release_edge, ahead_edge, reset_edge, reset_edge)),
+             release_edge, ahead_edge, reset_edge);
+
+    // nothing comes out, and every register is back at its reset value
+    beats = receiver.beats;
+    wait_core(200);
+    if (receiver.beats != beats) begin
+      fail($sformatf("%0d readout beats after a core reset during the copy of the ranking of snapshot %0d",
+                     receiver.beats - beats, newest));
+    end
+    check_quiet_registers();
+    check_register(ADDRESS_RANK_SNAP, "after a core reset during the copy");
+    check_counters(0, 0, 0);
+
+    // the same again after the reset
+    set_control(4'b0101);
+    hold_ranking_back(newest);
+    release_ready(release_edge);
+    drain(1000);
+    if (!ranking_arrival.exists(newest)) begin
+      fail($sformatf("ranking record of snapshot %0d never arrived after the reset", newest));
+    end
+    read_rank_set();
+    check_counters(0, 0, 0);
   endtask
 
   // A snapshot of one position a lane ranks six positions and ten empty
