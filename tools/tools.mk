@@ -105,6 +105,7 @@ CTS_ARGS := -max_skew 50
 # hooks of the layout stages
 PRE_CTS_TCL := tools/estimates.tcl
 PRE_GLOBAL_ROUTE_TCL := tools/estimates.tcl
+ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 
 # gate-level simulation checks
 include tools/sim.mk
