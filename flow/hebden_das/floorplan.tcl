@@ -150,7 +150,10 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 set snapshot [dict get $groups snapshot]
 place_group $snapshot $foot_1 [expr {($foot_3 - $foot_1) / ([llength $snapshot] - 1)}]
 place_group [dict get $groups clock] [expr {$foot_3 + $step}] $step
-place_group [dict get $groups readout] [expr {$foot_3 + 3 * $step}] $step
+
+# The readout pins spread over the width that the pin buffer needs, so that
+# every bit of the buffer and of the end register stands right above its pin.
+place_group [dict get $groups readout] [expr {$foot_3 + 3 * $step}] 0.70
 
 # register port west of the snapshot group, its test pins west of it
 set register [place_group [dict get $groups register] $west_of_span -$step]

@@ -43,13 +43,17 @@ proc pin_x {bit} {
 # the pin span drawn onto x0 to x1, each bit's registers one above the other
 # from a row that moves on with the bit, so that no row fills.
 proc hold_under_pins {pattern x0 y0 x1 y1} {
-  global held_registers row_height site_width
-  set first [pin_x 0]
-  set last [pin_x 255]
   set by_bit [dict create]
   foreach inst [registers_named $pattern] {
     dict lappend by_bit [bit_of $inst] $inst
   }
+  hold_by_bit $by_bit $pattern $x0 $y0 $x1 $y1 0
+}
+
+proc hold_by_bit {by_bit what x0 y0 x1 y1 offset} {
+  global held_registers row_height site_width
+  set first [pin_x 0]
+  set last [pin_x 255]
   set rows [expr {int(($y1 - $y0) / $row_height)}]
   set count 0
   dict for {bit registers} $by_bit {
@@ -57,7 +61,7 @@ proc hold_under_pins {pattern x0 y0 x1 y1} {
     set step [expr {max(1, $rows / [llength $registers])}]
     set index 0
     foreach inst $registers {
-      set row [expr {round(($y0 + (($index * $step + $bit) % $rows) * $row_height - 0.54) / $row_height)}]
+      set row [expr {round(($y0 + (($index * $step + $bit + $offset) % $rows) * $row_height - 0.54) / $row_height)}]
       $inst setLocation [expr {round($x / $site_width) * 54}] [expr {540 + $row * 270}]
       $inst setPlacementStatus FIRM
       lappend held_registers $inst
@@ -65,15 +69,29 @@ proc hold_under_pins {pattern x0 y0 x1 y1} {
       incr count
     }
   }
-  puts "readout places: $count registers of $pattern held under the pins, x $x0 to $x1"
+  puts "readout places: $count registers of $what held under the pins, x $x0 to $x1"
 }
 
-# both ends take one span, a little wider than the pins to keep the density
-# below that of placement
-set beat_west [expr {[pin_x 0] + 5}]
-set beat_east [expr {[pin_x 255] + 60}]
+# both ends take the span of the pins
+set beat_west [pin_x 0]
+set beat_east [pin_x 255]
 hold_under_pins {^u_readout\.end_beat} $beat_west $north_bottom $beat_east $north_top
 hold_under_pins {^u_readout\.u_output\.(g_slot|out_data)} $beat_west $south_bottom $beat_east $south_top
+
+# The ranking record's buffer stands beside the end register bits that it
+# feeds, entry bit e at beat bit e + 64 of the first beat or e - 192 of the
+# second. Left free, it stood with the RANK registers over u_part3 and
+# u_part4, and its 448 wires ran along the channel to the end register, where
+# the beat bus and the lanes of u_part4 and u_part5 also arrive.
+set by_bit [dict create]
+foreach inst [registers_named {^u_rank_store\.g_record}] {
+  if {![regexp {g_record\\\[(\d+)\\\]} [$inst getName] -> entry]} {
+    continue
+  }
+  set entry_bit [expr {28 * $entry + [bit_of $inst]}]
+  dict lappend by_bit [expr {$entry_bit < 192 ? $entry_bit + 64 : $entry_bit - 192}] $inst
+}
+hold_by_bit $by_bit "the ranking record" $beat_west $north_bottom $beat_east $north_top 20
 
 # The beat goes down over u_part4 and u_part5 on M7 as one wire a bit,
 # driven by a strong buffer held beside its register. Buffers on the wire could
