@@ -48,30 +48,23 @@ ci-function:
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(PARTITION)_function
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/$(TOP)_function
 
-# Until the top first routes, it goes as far as it can: its routing may
-# fail only while signoff/pending lists it, and a listed level that routes
-# fails, so that its row is removed.
-ci-flow: place views cts-$(TOP)
+# Every level is routed and finished. A router violation or a negative slack
+# may remain only while signoff/pending lists it with its figure, and a row
+# that covers nothing fails.
+ci-flow: place views final-$(TOP)
 	python3 scripts/check_slack.py $(PARTITION) place $(BUILD)/$(PARTITION)/2_place.log
 	python3 scripts/check_slack.py $(PARTITION) cts $(BUILD)/$(PARTITION)/3_cts.log
 	python3 scripts/check_slack.py $(PARTITION) route $(BUILD)/$(PARTITION)/4_route.log
 	python3 scripts/check_slack.py $(PARTITION) final $(BUILD)/$(PARTITION)/5_final.log
 	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
 	python3 scripts/check_slack.py $(TOP) cts $(BUILD)/$(TOP)/3_cts.log
-	if $(MAKE) route-$(TOP); then ! grep -q '^route_$(TOP) ' signoff/pending \
-	  && $(MAKE) final-$(TOP) \
-	  && python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_route.log \
-	  && python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log; \
-	else grep -q '^route_$(TOP) ' signoff/pending; fi
+	python3 scripts/check_route.py $(TOP) $(BUILD)/$(TOP)/4_eco.log
+	python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_eco.log
+	python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
 
-# The partition's final netlist is proved, and the top's synthesized one
-# until the top routes. An unproved level may land only while
-# signoff/pending lists it, and a listed level that proves fails, so that its
-# row is removed.
-ci-equiv: equiv-final-$(PARTITION)
-	if $(MAKE) equiv-$(TOP); then ! grep -q '^equiv_$(TOP) ' signoff/pending; \
-	else grep -q '^equiv_$(TOP) ' signoff/pending; fi
+# The final netlist of each level is proved equal to its RTL.
+ci-equiv: equiv-final-$(PARTITION) equiv-final-$(TOP)

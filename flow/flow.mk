@@ -111,6 +111,19 @@ runs/$(1)_route.png: $(BUILD)/$(1)/5_final.def flow/common/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call routing_stages,$(level))))
 
+# The top's timing is repaired on its routed wires, in a stage of its own
+# between the route and the final database.
+.PHONY: eco-$(TOP)
+eco-$(TOP): $(BUILD)/$(TOP)/4_eco.odb
+
+$(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl constraints/$(TOP).sdc \
+    $(CORNER_SCRIPTS) $(ROUTED_REPAIR_TCL) $(PARTITION_VIEWS)
+	LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
+	  $(PNR_SCRIPT_RUNNER) flow/$(TOP)/eco.tcl \
+	  > $(BUILD)/$(TOP)/4_eco.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/4_eco.log; false)
+
+$(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_eco.odb
+
 # The top's stages time the partitions by their views, and its GDS takes in
 # the routed partition's.
 TOP_STAGE_SCRIPTS := flow/$(TOP)/clock_report.tcl
@@ -118,8 +131,8 @@ $(BUILD)/$(TOP)/3_cts.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
 $(BUILD)/$(TOP)/4_route.odb: $(PARTITION_VIEWS)
 $(BUILD)/$(TOP)/5_final.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
 $(BUILD)/$(TOP)/5_final.gds: $(BUILD)/$(PARTITION)/5_final.gds $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
-$(BUILD)/$(TOP)/5_final.gds: GDS_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
-$(BUILD)/$(TOP)/5_final.gds: GDS_LAYOUTS = $(BUILD)/$(PARTITION)/5_final.gds
+$(BUILD)/$(TOP)/5_final.gds: private GDS_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+$(BUILD)/$(TOP)/5_final.gds: private GDS_LAYOUTS = $(BUILD)/$(PARTITION)/5_final.gds
 runs/$(TOP)_route.png: PICTURE_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 
 # views of the routed partition also need its parasitics

@@ -1,0 +1,31 @@
+set build $::env(LEVEL_DIR)
+set views [file dirname $build]/das_partition/views
+source flow/common/corners.tcl
+foreach corner $corners {
+  read_liberty -corner $corner $views/das_partition_$corner.lib
+}
+read_db $build/4_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/hebden_das.sdc
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFH*_R SDFH*_SL SDFL* ICG*_R ICG*_SL DFFHQN*_R DFFHQN*_SL DFFASRHQN*_R DFFASRHQN*_SL}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# timing repair on the routed wires
+# The route stage repairs nothing (see there), so setup and hold are
+# repaired here on extracted parasitics, and the router then routes only the
+# nets that changed. Each round that makes timing or routing worse is undone.
+define_process_corner -ext_model_index 0 X
+source $::env(ROUTED_REPAIR_TCL)
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations left by the router"
+check_antennas
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/4_eco.odb
