@@ -19,7 +19,10 @@ a reading of the restructured specification and interface by a reviewer who
 had no part in them. Row 25 comes from the top's placement and routing
 trials, which moved the ranking lists into the partitions, and rows 26 to 31
 from an independent reading of that change, in which the ranking lists,
-merge and store also ran in a unit testbench against a reference model.
+merge and store also ran in a unit testbench against a reference model. Row
+32 comes from the top's routing trials, and rows 33 to 35 from an
+independent reading of the record buffer's change that row 32 made, in which
+the store ran in a unit testbench of its own against a reference model.
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +416,17 @@ merge and store also ran in a unit testbench against a reference model.
        read from the register file shares one channel register with the
        BIST control.
      - low
-     - Proposed: a register in a vertical channel on every signal of the
-       hop (RANK written at 40 cycles), and one of its own on the RANK read
-       path. Not yet made; the repair after the tree meets the path.
-     - The top's placement and tree runs (runs/hebden_das_ranking.rst).
-     - open
+     - Every result now passes a register on the way to the RANK
+       registers, and the record buffer is fed one word a cycle through a
+       register of its own (row 32), so the ranking is published at 40
+       cycles. The RANK0 stream still shares the channel register, and the
+       routed top misses setup on that stream's last selection, whose output
+       register stands beside the shared one. A register of its own on the
+       stream was made and passed the bench, but the placement it led to put
+       the RANK registers in the south channel and detailed routing did not
+       close, so it is not in.
+     - The top's route run (runs/hebden_das_first_route.rst).
+     - open: the read path
    * - 30
      - The specification said that the partitions get the core reset
        through two registers; they get it through three, which the stated
@@ -433,3 +442,51 @@ merge and store also ran in a unit testbench against a reference model.
      - A generate loop, one writer a register.
      - The simulator's warning is gone; the bench passes at both levels.
      - closed: the RTL is corrected
+   * - 32
+     - The record buffer was loaded from all 448 RANK bits in one cycle, so
+       448 wires ran along the north channel from the store to the end
+       register, where the beat bus and the beats of ``u_part4`` and
+       ``u_part5`` also arrive. Global routing after the tree had 682 tracks
+       of overflow there.
+     - high
+     - The buffer is filled one 28-bit word a cycle, from the merge or by a
+       copy of a waiting ranking, entry by entry, once the buffer is free,
+       and its bits stand beside the end register bits that they feed
+       (specification, section Ranking).
+     - The top's route run (runs/hebden_das_first_route.rst); the bench's
+       ``+test=pauses`` and ``+test=regs`` compare every ranking record with
+       the model.
+     - closed: the run routes the north channel
+   * - 33
+     - The specification's section Arbitration and overrun said that a
+       ranking record finding its buffer full is dropped, against the
+       section Ranking and the interface, where it waits in the RANK
+       registers and is copied later.
+     - low
+     - The sentence now refers to the rule of section Ranking.
+     - None needed.
+     - closed: the document is corrected
+   * - 34
+     - No bench run reads RANK0 or resets the core while a waiting ranking
+       is copied into the buffer, so faults of that overlap would pass.
+     - low
+     - Two cases in ``+test=pauses``: a RANK0 read and a core reset within
+       the copy's 19 cycles.
+     - ``+test=pauses`` passes both; a store altered so that the copy
+       shares the RANK0 read's entry select failed the read case in each of
+       its three trials.
+     - closed: the run passes
+   * - 35
+     - Around snapshots of fewer than 22 positions the ranking records can
+       be mixed, repeated or missing, not only the rankings undefined: two
+       lists that close 16 cycles apart make one merge end as the next
+       begins, and a copy then overwrites the buffer that the new merge
+       writes directly. The effect ends within about 100 cycles and nothing
+       stalls; the previous design did the same.
+     - low
+     - The specification says so (section Ranking). Not made: counting the
+       waiting ranking as dropped when its last result meets the next
+       merge's start.
+     - The review's unit testbench, outside the project; the bench has no
+       case under 22 positions (row 26).
+     - open

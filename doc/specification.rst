@@ -447,9 +447,10 @@ fetched as soon as its partition holds it. The oldest unsent complete
 snapshot's history is fetched when the history record being sent has 14 beats
 left, and at once while no history record is being sent or fetched. An energy
 record that arrives after that fetch follows the history record, which then
-starts within about 16 cycles. Each partition holds two energy records and
-the top one ranking record. A record that finds its buffer full is dropped and
-counted (ENERGY_DROPS, RANK_DROPS).
+starts within about 16 cycles. Each partition holds two energy records, and
+an energy record that finds both places full is dropped and counted
+(ENERGY_DROPS). The top holds one ranking record, and a ranking that finds it
+full waits as section Ranking describes (RANK_DROPS).
 
 History is sent in order of S. Snapshots that never completed (cut short)
 are passed over. When the newest complete snapshot is 56 or more ahead of
@@ -526,7 +527,9 @@ position of index 63 (t+16), so the ranking is published 40 cycles after the
 top's input register samples that position. The last credits of a merge
 reach the lists up to 21 cycles after the close, so lists that close fewer
 than 22 cycles apart, which only a snapshot of fewer than 22 positions can
-cause, leave the rankings around them undefined. A list may then send one
+cause, leave the rankings around them undefined, and their ranking records
+may be mixed, repeated or missing for up to about 100 cycles after the last
+such snapshot. A list may then send one
 entry more than its window holds, and the full window drops it, so the merge
 still takes its sixteen entries and ends its round, and a RANK0 read is
 answered.
