@@ -34,10 +34,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# the register handshake between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "core_rst_n", "reg_rst_n"]
-reason = "register request level and both resets are asynchronous to the clocks that read them"
+from = ["u_reg_port.request", "u_reg_file.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshake, each through two flip-flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data"]
+to = ["u_reg_file.access_write", "u_reg_file.access_address", "u_reg_file.access_data"]
+reason = "held while the request level is high and taken only after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held while the acknowledge level is high and taken only after its synchroniser"
+
+# each reset into its own synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "asynchronous assertion, deassertion synchronised to core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+reason = "asynchronous assertion, deassertion synchronised to reg_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words at byte addresses, so address bits 1 and 0 select nothing, and no writable field lies above bit 15 (Hebden-DAS interface, Registers)"
 
 # The 14 x 6 bumps on a 50 um grid over the die, VDD and VSS alternating in
 # rows and columns, are the only feed points. Each is fed where its own net's

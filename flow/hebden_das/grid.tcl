@@ -50,13 +50,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The rows within the partitions' halo are cut into short pieces between the
+# partitions and in the margins, and one stack in four left 1,250 of their
+# pins without supply, so every stack there stays.
+set band 1500
+
 set removed 0
 set kept 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y >= $partition_bottom && $y <= $partition_top} {
+      if {$y >= $partition_bottom - $band && $y <= $partition_top + $band} {
         continue
       }
       if {[$box isVia]} {
