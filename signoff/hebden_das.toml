@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Synthesis joins the beat bus's valid, start and energy marks with their
+# copies in the start register, so the bus's registers and those they enable
+# lose their partners. Unused register address and read bits are removed. The
+# equivalence check proves the final netlist equal to the RTL.
+[[retimed]]
+registers = ["u_readout.g_stage*", "u_readout.bus_*", "u_readout.end_*", "u_readout.rank_sent", "u_readout.energy_lane*", "u_reg_file.access_address*", "u_reg_file.body_address*", "u_reg_file.read_result*"]
+reason = "synthesis joins equal registers of the beat bus and drops unused register bits; the equivalence check proves the final netlist"
+
 # the register handshake between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
