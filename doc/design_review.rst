@@ -363,10 +363,12 @@ the store ran in a unit testbench of its own against a reference model.
        only the RANK registers and the ranking record stay in the north
        channel with the readout (specification, sections Ranking and
        Floorplan; interface, Partition ports).
-     - The top's global route (runs/README.rst); ``+test=regs`` and the
+     - The top's route run (runs/hebden_das_first_route.rst) ends with no
+       router violation, after the record buffer's change (row 32) and the
+       partition's abstract clipped to its outline; ``+test=regs`` and the
        sustained runs compare every RANK set and ranking record with the
        model.
-     - open
+     - closed: the top routes
    * - 26
      - A snapshot of 2 to 20 positions followed by one more snapshot start
        leaves the merge waiting: the previous merge's late credits land
@@ -419,12 +421,13 @@ the store ran in a unit testbench of its own against a reference model.
      - Every result now passes a register on the way to the RANK
        registers, and the record buffer is fed one word a cycle through a
        register of its own (row 32), so the ranking is published at 40
-       cycles. The RANK0 stream still shares the channel register, and the
-       routed top misses setup on that stream's last selection, whose output
-       register stands beside the shared one. A register of its own on the
-       stream was made and passed the bench, but the placement it led to put
-       the RANK registers in the south channel and detailed routing did not
-       close, so it is not in.
+       cycles. The RANK0 stream still shares the channel register. The first
+       routed top missed setup by 174 ps on that stream's output register,
+       which stood beside the shared one; the present one meets it (+5.5 ps)
+       only as placed. A register of its own on the stream was made and
+       passed the bench, but the placement it led to put the RANK registers
+       in the south channel and detailed routing did not close, so it is
+       not in.
      - The top's route run (runs/hebden_das_first_route.rst).
      - open: the read path
    * - 30

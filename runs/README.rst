@@ -25,8 +25,9 @@ das_partition_signoff        fc63d13  das_partition  sign-off   +17.0    0      
 hebden_das_ranking           fc63d13  hebden_das     droute     met (6)  0         met      4,913 (7)   23,362  (4)
 hebden_das_ranking           5a3e804  hebden_das     groute     +12.2    0         +5.5     2,854 (6)   -       (4)
 hebden_das_ranking           b4023bf  hebden_das     groute     +6.8     0         +5.3     1,992 (6)   -       (4)
-hebden_das_first_route       57dde17  hebden_das     groute     -852     -90,400   met      1,716 (7)   -       (4)
+hebden_das_first_route       57dde17  hebden_das     placement  -852     -90,400   not run  1,716 (5)   -       (4)
 hebden_das_first_route       6586408  hebden_das     GDS        -173.9   -6,734    +5.1 FF  1,634 (7)   0       (4)
+hebden_das_first_route       1d0b018  hebden_das     sign-off   -18.5    -159      -7.7 FF  2,298 (7)   0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

@@ -85,34 +85,43 @@ tenth, on the final flow).
 Result
 ------
 
-The flow of commit 6586408 (eight threads for routing) gave, stage by stage:
+The flow of commit 6586408 gave the first routed top. Sign-off's grid check
+on it then found 787 VDD and 463 VSS pins without supply, all in the rows
+within the partitions' halo, which are cut into short pieces between the
+partitions and in the margins, where the grid kept one supply stack in four
+and left some pieces with none; its LVS check found the same as two opens.
+Commit 1900cc9 keeps every stack in those rows. That moved placement and
+routing, and the second column is the result (commit 1d0b018 has the same
+flow with the pending list updated). Eight threads for routing in both.
 
-==================================  =====================================
-stage                               figure
-==================================  =====================================
-synthesis                           30,887 cells, 13,638 registers
-placement                           WNS -270.7 ps, TNS -14.8 ns
-after the tree                      WNS -5.7 ps, hold met
-global route                        1,634 tracks over the adjusted
-                                    capacity, estimate WNS -140 ps
-detailed route                      0 violations, 0 antenna violations,
-                                    207 s
-repair on the routed wires          31 rounds, setup -173.9 ps (the
-                                    router's extraction), hold +5.1 ps,
-                                    0 violations
-final database, SS                  setup -173.9 ps, TNS -6.7 ns, hold
-                                    +10.6 ps
-final database, FF                  setup +139.6 ps, hold +5.1 ps
-clock skew at the top's registers   82.1 ps SS, 52.6 ps FF (mean 507.9
-                                    ps at SS)
-final cells                         46,762, SLVT 7.7%
-equivalence, final netlist          EQUIVALENT (10 s)
-==================================  =====================================
+==================================  ======================  ======================
+stage                               6586408                 1d0b018
+==================================  ======================  ======================
+synthesis                           30,887 cells, 13,638    the same
+                                    registers
+placement WNS / TNS                 -270.7 ps / -14.8 ns    -1,104 ps / -110.9 ns
+after the tree                      WNS -5.7 ps             met
+global route, over the adjusted     1,634 tracks            2,298 tracks
+capacity
+detailed route                      0 violations, 207 s     0 violations, 206 s
+repair on the routed wires          31 rounds, setup        50 rounds, setup
+                                    -173.9 ps               +5.5 ps, hold +5.1 ps
+final database, SS setup / hold     -173.9 ps / +10.6 ps    +5.5 ps / +10.4 ps
+final database, FF setup / hold     +139.6 ps / +5.1 ps     +138.0 ps / +5.1 ps
+clock skew at the top's registers   82.1 ps                 69.7 ps (port
+(SS)                                                        registers within
+                                                            38.5 ps of the mean)
+final cells, SLVT                   46,762, 7.7%            47,802, 7.6%
+equivalence, final netlist          EQUIVALENT              EQUIVALENT (sign-off)
+==================================  ======================  ======================
 
-Every failing setup path ends at the RANK0 stream's output register
-(``u_rank_store.remote_data``, the worst at bit 1), which placement puts
-beside the shared channel register near the register file, far from the
-RANK registers and the stream's last selection:
+The project's flat timing across the hierarchy on 1d0b018 (the top and the
+six partition copies with their own parasitics, both modes, three corners)
+passes: setup +5.5 ps at SS, hold +5.1 ps at FF. Its clock-skew check puts
+each partition copy at 34.0 ps and every partition edge within 35.2 ps.
+
+On 6586408 the setup misses all ended at the RANK0 stream's output
+register:
 
 ::
 
@@ -125,10 +134,12 @@ the stream before the shared channel register (design review row 29) passed
 the bench, but its placement put the RANK registers in the south channel
 beside the merge: global routing had 6,615 tracks over, 6,602 of them in the
 south channel, and detailed routing still had 4,753 violations after seven
-rounds, so it was not taken in. The same lottery showed in every change of
-placement this session: the south channel's middle, where the merge, the
-snapshot registers and, in some runs, the RANK registers meet, decides
-whether the top routes.
+rounds, so it was not taken in. Every change of placement in these trials
+showed the same sensitivity: the south channel's middle, where the merge,
+the snapshot registers and, in some runs, the RANK registers meet, decides
+whether the top routes. On 1d0b018 placement put the stream's register
+nearer its source and the path meets timing, but its margin rests on that
+placement, so design review row 29 stays open.
 
 The repair at global route, as the flow had it before, placed buffers at
 the foot of the channel between ``u_part4`` and ``u_part5``, and detailed
@@ -138,4 +149,39 @@ reroute of the eight nets of the shorts alone, moving the 429 cells around
 them, and removing the rows at the foot of every vertical channel gave 6, 8,
 73 and 2,825 violations. Without that repair the route is clean.
 
-SIGNOFF_RESULT
+Sign-off of the top
+-------------------
+
+The whole sign-off run on 1d0b018 (``signoff run signoff/hebden_das.toml``)
+passed lock, size, design, structure, bench, placement, equiv, coverage,
+parasitics, corners, gatesim, grid, macros, power, rtl, mutants, lvs,
+exceptions, constrained, sdc, ir and routing. Its other lines:
+
+::
+
+   FAIL  crossings    489 crossings with no [[crossing]] entry: core_rst_n
+                      (asynchronous) to u_readout.u_output.write_slot[3] (core_clk)
+   FAIL  electrical   slew/func/SS: 4 pins over; worst _46765_/A 0.3638 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.018523 ns ... 26 of 28073 endpoints miss
+                      hold/func/FF: -0.007671 ns ... 61 of 28071 endpoints miss
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.042747 ns (at most 0.03545),
+                      u_rank_store.g_rank[4].stored[24]$_DFF_P_/CLK; 1 of 965
+
+Static drop at virus power, with the 378 bump points of each net as the only
+sources: 1.00% on VDD and 0.85% on VSS, within the level's 1.2%.
+
+The crossing is a fault of the netlist's structure, not of its function:
+synthesis built the reset synchroniser's test bypass (``test_mode ? rst_n :
+second_stage``) as an OA222 with a consensus term, so the pin still reaches
+the synchronised reset through a gate that ``test_mode = 0`` does not block.
+The slew and timing misses come from the difference between the repair
+stage's extraction and sign-off's: the flow reads +5.5 ps setup and +5.1 ps
+hold where sign-off reads -18.5 and -7.7 ps. Each stands in
+``signoff/pending`` with its figure.
+
+The project's own checks on the same database passed: flat timing across
+the hierarchy, clock skew, utilization and channels, SLVT share (7.6% at the
+top, 11.9% with six partitions), the scan shift through every chain and the
+four-state reset on both levels' final netlists, and the bench's BIST, fault
+and flag runs on those netlists together. The drop at clock cells was not
+run, because it needs the partition's sign-off run of the same machine.
