@@ -155,7 +155,8 @@ Sign-off of the top
 The whole sign-off run on 1d0b018 (``signoff run signoff/hebden_das.toml``)
 passed lock, size, design, structure, bench, placement, equiv, coverage,
 parasitics, corners, gatesim, grid, macros, power, rtl, mutants, lvs,
-exceptions, constrained, sdc, ir and routing. Its other lines:
+exceptions, constrained, sdc, ir, routing, drc (merged GDS, 2,046 s into the
+run) and goals, and ended in SIGNOFF FAIL. Its other lines:
 
 ::
 
@@ -166,6 +167,8 @@ exceptions, constrained, sdc, ir and routing. Its other lines:
                       hold/func/FF: -0.007671 ns ... 61 of 28071 endpoints miss
    FAIL  clocks       port_skew/func/SS/core_clk: 0.042747 ns (at most 0.03545),
                       u_rank_store.g_rank[4].stored[24]$_DFF_P_/CLK; 1 of 965
+   FAIL  levels       das_partition: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for hebden_das
 
 Static drop at virus power, with the 378 bump points of each net as the only
 sources: 1.00% on VDD and 0.85% on VSS, within the level's 1.2%.
