@@ -128,7 +128,7 @@ $(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_eco.odb
 # the routed partition's.
 TOP_STAGE_SCRIPTS := flow/$(TOP)/clock_report.tcl
 $(BUILD)/$(TOP)/3_cts.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
-$(BUILD)/$(TOP)/4_route.odb: $(PARTITION_VIEWS)
+$(BUILD)/$(TOP)/4_route.odb: $(PARTITION_VIEWS) flow/$(TOP)/clock_stacks.tcl
 $(BUILD)/$(TOP)/5_final.odb: $(PARTITION_VIEWS) $(TOP_STAGE_SCRIPTS)
 $(BUILD)/$(TOP)/5_final.gds: $(BUILD)/$(PARTITION)/5_final.gds $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 $(BUILD)/$(TOP)/5_final.gds: private GDS_LEFS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef

@@ -36,7 +36,9 @@ pdngen
 # strap keeps its stack on one rail in four of its net, a different rail at
 # each strap, so every rail still meets a stack every fourth strap (10.8 um)
 # and no column of pads spans a channel. Straps on M3 were tried instead and
-# left no gap wide enough for a scan flop between them.
+# left no gap wide enough for a scan flop between them. Once the clock tree
+# stands, the route stage puts the stacks back beside its cells and along
+# the bottom rows' VDD rail (clock_stacks.tcl).
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set strap_pitch 2700

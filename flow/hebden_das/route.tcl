@@ -19,6 +19,7 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # A tenth of each layer is held back, less than the partition's quarter,
 # because only M2, M4 and M6 cross the channels east to west.
 set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/hebden_das/clock_stacks.tcl
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
