@@ -20,13 +20,23 @@ clean:
 # and floorplan checks
 signoff:
 	status=0; \
-	{ $(MAKE) gds-$(PARTITION) views && \
+	{ $(MAKE) gds-$(PARTITION) views macro-views && \
 	  signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION); } || status=1; \
 	{ $(MAKE) gds-$(TOP) && \
 	  signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); } || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
 	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop || status=1; \
 	exit $$status
+
+# The memories' views for sign-off: the kit's, with their power taken out,
+# since each memory counts at the specification's figure (macro_mw).
+MACRO_VIEWS := $(foreach macro,fakeregfile_64x64 fakeram_256x64,$(BUILD)/macros/$(macro).lib)
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.py
+	mkdir -p $(@D)
+	python3 scripts/macro_views.py $< $@
 
 # static drop at clock buffers and gates, per level and combined, from the
 # drop files of the sign-off runs
@@ -45,7 +55,7 @@ CI_DIR := $(BUILD)/ci
 ci: ci-function ci-flow ci-early check-floorplan ci-equiv
 
 # coverage and mutants from RTL freeze on
-ci-function:
+ci-function: macro-views
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(PARTITION)_function
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(TOP)_function
 
@@ -63,7 +73,7 @@ ci-flow: place views final-$(TOP)
 	python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_eco.log
 	python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log
 
-ci-early: ci-flow
+ci-early: ci-flow macro-views
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
 

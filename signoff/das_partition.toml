@@ -22,13 +22,20 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The kit's memory views charge an energy on every clock edge and a leakage
+# of their own, and the specification counts each memory once at its own
+# figure (power.macro_mw). Sign-off reads copies of the kit's views with
+# their power groups taken out and their timing unchanged, which
+# scripts/macro_views.py writes ('make macro-views').
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
