@@ -150,8 +150,11 @@ the store ran in a unit testbench of its own against a reference model.
        and 20 mA per VDD bump.
      - The partition's sign-off power report, which must show the macros
        at the required figures once each: 36.2 mW at BANDS = 7 (9 x 1.8 mW
-       and 8 x 2.5 mW).
-     - open
+       and 8 x 2.5 mW). At 296dc60 sign-off reads the views that
+       ``scripts/macro_views.py`` writes, and its report gives the memories
+       36.6 mW: 36.2 mW from the figures and 0.4 mW switching on the nets
+       they drive, of a partition's 69.6 mW (runs/das_partition_signoff.rst).
+     - closed: the power report counts each macro once
    * - 10
      - The clock-cell limit (1.6% at virus power) was not shared between the
        levels. With the top's grid at 1.6%, any drop at a clock buffer inside

@@ -762,4 +762,7 @@ The static drop limit of 3% per rail at 1.25 times power-virus power (2.4% at
 virus power) is shared as 1.2% in the top grid and 1.2% inside a partition.
 At clock buffers and gates the limit of 2% at 1.25 times (1.6% at virus power)
 is shared as 1.2% at the top and 0.4% inside a partition. Each macro counts
-once at 1.8 mW (regfile) or 2.5 mW (history bank) at full access rate.
+once at 1.8 mW (regfile) or 2.5 mW (history bank) at full access rate. The
+kit's memory views are placeholders that charge an energy on every clock
+edge, so the power analysis reads copies of them with their power groups
+taken out and their timing unchanged, and adds these figures.

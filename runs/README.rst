@@ -33,6 +33,8 @@ hebden_das_channel_rails     c76f047  hebden_das     droute     -668     (8)    
 hebden_das_channel_rails     a70a036  hebden_das     sign-off   +19.0    0         +1.8 FF  228 (7)     0       (4)
 hebden_das_clock_stacks      98455b4  hebden_das     sign-off   +11.6    0         -2.9 FF  259 (7)     0       (4)
 hebden_das_clock_stacks      65cdfbc  hebden_das     sign-off   +14.9    0         +0.5 FF  259 (7)     0       (4)
+das_partition_signoff        296dc60  das_partition  sign-off   +17.0    0         +6.5 FF  0           0       62.6%
+hebden_das_clock_stacks      296dc60  hebden_das     sign-off   +14.9    0         +0.5 FF  259 (7)     0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

@@ -44,7 +44,7 @@ mutants, all / control             29/30, 18/20  29/30, 17/20 (1)
 
 The power counts the kit's memory views as they are (137.5 mW of the
 170.4 mW is the macros' own), so the drop is an estimate on that current,
-as sign-off notes. The mutant check passed its bars; its survivors are in
+as sign-off notes. That is mended below. The mutant check passed its bars; its survivors are in
 runs/mutants.rst.
 
 The project's own checks on the same database (``make
@@ -55,3 +55,39 @@ TT and FF against 60, and utilization 62.6% of the core. The drop at clock
 cells was not measured again on this database; the clock-drop check of
 ``make signoff`` needs the top's drop as well, and the top has not been
 routed.
+
+Memories counted once
+---------------------
+
+The kit's memory views charge 1.345 pJ on every clock edge and a leakage of
+their own: 101.3 mW on the virus run, on top of the 36.2 mW that
+``power.macro_mw`` adds for the 17 memories at BANDS = 7 (9 x 1.8 mW and 8 x
+2.5 mW). Commit 296dc60 gives sign-off copies of the two views with their
+``internal_power`` and ``leakage_power`` groups taken out and their timing
+unchanged (``scripts/macro_views.py``, ``make macro-views``; design review
+row 9). The layout is that of f7e3f22. The whole run with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 252 s
+   PASS  drc          3 of 3 items passed, 961 s
+   SIGNOFF PASS das_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+=================================  ==============================
+figure                             296dc60
+=================================  ==============================
+power on the virus run (TT)        69.6 mW, of which the memories
+                                   36.6 mW (36.2 mW from their
+                                   figures, 0.4 mW switching on the
+                                   nets they drive)
+static drop (virus)                0.33% VDD, 0.34% VSS, both at
+                                   clock buffers of the memories
+setup / hold slack                 +17.0 ps (SS) / +6.5 ps (FF)
+port registers from their mean     21.0 ps (SS)
+coverage, lines / branches         99.7% / 99.7%
+mutants, all / control             29/30, 17/20
+=================================  ==============================
+
+Timing, coverage and mutants are those of the runs above; only the power
+and the drop moved.

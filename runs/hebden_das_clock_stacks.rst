@@ -178,6 +178,35 @@ merge's arrival registers of ``u_part2``'s ranking entries. Both are inside
 the specification's limits, but a later change at the top can take them
 away, and the ECO stage then needs the same margin on those registers.
 
+Sign-off with the memories counted once
+---------------------------------------
+
+Commit 296dc60 gives the partition's sign-off copies of the memories' views
+without their power groups, so that each memory counts once at the
+specification's figure (design review row 9; runs/das_partition_signoff.rst).
+The partition then draws 69.6 mW on the virus run instead of 170.4 mW. Both
+levels' whole sign-off runs were repeated on the same databases with
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   PASS  power        4 of 4 items passed, 685 s
+           note: each das_partition counts with the 69.57 mW of its own run
+   PASS  ir           2 of 2 items passed, 1329 s
+   SIGNOFF PASS hebden_das: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's power on the virus run is 444.1 mW (1,049 mW before), its static
+drop 0.62% on VDD and 0.70% on VSS, at the same two clock buffers in the
+vertical channel between ``u_part2`` and ``u_part3``. Timing and every other
+figure are those of 65cdfbc above. ``make clock-drop`` passed: partition
+clock cells 0.33% and 0.34% (0.4%), the top's 0.58% and 0.61% (1.2%), and
+combined at 1.25 times virus power 0.92% and 0.97% at clock cells and at any
+cell (2% and 3%). The clock stacks of 98455b4 were made against the larger
+current; with the memories at their figures the top would have met its
+limit without them, and they are kept.
+
 .. image:: hebden_das_route.png
    :width: 600
 

@@ -8,7 +8,7 @@ das_partition,excepted_endpoints,0
 das_partition,exceptions,4
 das_partition,hold_slack_ns,0.006493
 das_partition,period_ns,0.709
-das_partition,power_mw,170.449
+das_partition,power_mw,69.5744
 das_partition,setup_slack_ns,0.016992
 das_partition,synth_cells,54214
 das_partition,timed_endpoints,42226
@@ -23,7 +23,7 @@ hebden_das,exceptions,12
 hebden_das,hold_slack_ns,0.000525
 hebden_das,max_delays_ns,10.709
 hebden_das,period_ns,0.709
-hebden_das,power_mw,1049.37
+hebden_das,power_mw,444.118
 hebden_das,setup_slack_ns,0.014908
 hebden_das,synth_cells,30742
 hebden_das,timed_endpoints,56850
