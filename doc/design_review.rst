@@ -179,8 +179,11 @@ the store ran in a unit testbench of its own against a reference model.
        south channel carries about 270 wires, and the die grows to about
        692 x 285 um (sections Floorplan and Sizes and margins).
      - The top's global route record in runs/ (no overflow) and the floorplan
-       check of channel widths and pin sides.
-     - open
+       check of channel widths and pin sides. At 65cdfbc a global route with
+       no capacity held back ends with no overflow on any layer, the flow's
+       detailed route ends with no violation (runs/hebden_das_clock_stacks.rst),
+       and CI's floorplan check passes.
+     - closed: the channels route
    * - 12
      - A half-wave polarization change, from xx = yy = 256 to xx = 256 and
        yy = -256, gives Re = Im = 0 while both powers are good. The plan's
