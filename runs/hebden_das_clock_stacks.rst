@@ -83,9 +83,10 @@ sign-off static drop, VDD / VSS          1.05% / 1.06%    1.02% / 1.07%
 =======================================  ===============  ===============
 
 Both runs read the same tree database with the same stacks at eight
-threads, but the trial sourced the script through the route stage's hook
-for experiments rather than from the stage itself; their global routes
-differ (410 and 259 tracks), and so does all that follows. The flow's run
+threads, but the trial put the stacks script in the route stage's hook in
+place of the script that hook reads in the flow, which makes the wire
+estimates follow the extraction rules; so the trial's global route (410
+tracks) and all that follows differ from the flow's (259 tracks). The flow's run
 was reproduced exactly by CI from a fresh clone of 65cdfbc (259 tracks,
 50,023 final cells, the same final slacks). The figures of the trial come
 from ``signoff run --only ir`` on a copy of the configuration pointing at
