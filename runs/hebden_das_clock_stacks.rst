@@ -213,12 +213,12 @@ Global route at the full capacity
 
 The route stage holds a tenth of each layer back and counts its overflow
 against what is left (259 tracks at 65cdfbc). A trial global route of the
-same tree database, with the same clock stacks and no capacity held back
-(a script outside the project, four threads), ended with no overflow on any
-layer: usage 22% on M2, 32% on M4 and 34% on M6, the layers that cross the
-channels east to west. Its tightest area, at (262.2, 11.4) um where the
-south channel meets ``u_part2``, came to 126% of what the router estimates
-detailed routing can fill; the flow's detailed route ends there with no
+same tree database, with the same clock stacks and wire estimates and no
+capacity held back (a script outside the project, four threads), ended with
+no overflow on any layer: usage 22% on M2, 32% on M4 and 34% on M6, the
+layers that cross the channels east to west. Its tightest area, at (249.7,
+11.4) um where the south channel meets ``u_part2``, came to 123% of what
+the router estimates detailed routing can fill; the flow's detailed route ends there with no
 violation. This is the global route without overflow that design review
 row 11 asks for.
 
