@@ -5,7 +5,7 @@ source flow/common/corners.tcl
 foreach corner $corners {
   read_liberty -corner $corner $views/das_partition_$corner.lib
 }
-read_db $build/4_eco.odb
+read_db $build/4_pads.odb
 set ::clock_tree_built 1
 read_sdc constraints/hebden_das.sdc
 source $kit/setRC.tcl

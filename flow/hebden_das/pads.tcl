@@ -1,0 +1,28 @@
+set build $::env(LEVEL_DIR)
+set views [file dirname $build]/das_partition/views
+source flow/common/corners.tcl
+foreach corner $corners {
+  read_liberty -corner $corner $views/das_partition_$corner.lib
+}
+read_db $build/4_eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/hebden_das.sdc
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+
+source flow/hebden_das/eco_settings.tcl
+
+# hold pads at the register inputs that the routed repair leaves short of
+# hold, with the router's extraction
+define_process_corner -ext_model_index 0 X
+source flow/hebden_das/hold_pads.tcl
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations left by the router"
+check_antennas
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/4_pads.odb
