@@ -17,6 +17,8 @@ source flow/hebden_das/eco_settings.tcl
 # repaired here on extracted parasitics, and the router then routes only the
 # nets that changed. Each round that makes timing or routing worse is undone.
 define_process_corner -ext_model_index 0 X
+source flow/hebden_das/extracted.tcl
+read_extracted $build/4_route.spef flow/hebden_das/eco_settings.tcl
 source $::env(ROUTED_REPAIR_TCL)
 
 set violations [detailed_route_num_drvs]

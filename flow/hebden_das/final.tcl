@@ -54,11 +54,8 @@ write_sdc $build/5_final.sdc
 # extracted parasitics of the top, read for each corner, with the partitions
 # timed by their views
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/5_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/5_final.spef
-}
+source flow/hebden_das/extracted.tcl
+read_extracted $build/5_final.spef {}
 
 # timing
 foreach corner {slow fast} {

@@ -16,9 +16,11 @@
 # the hold that the end lacks, so that one round mends most ends. Ends
 # without the setup room for a pad are listed and left alone.
 
-# least hold slack, in ps, that a register input keeps at every corner; it
-# covers the difference between this extraction and sign-off's
-set pad_margin 3.0
+# least hold slack, in ps, that a register input keeps at every corner. It
+# covers the difference between this stage's timing and sign-off's, which at
+# commit d875ffe read hold 6 to 14 ps below this stage's figure on ten scan
+# and readout paths at FF, most of it in the clock's long wires.
+set pad_margin 8.0
 # Each reroute in the crowded south channel moves the hold slack of nearby
 # ends by a picosecond or two, so the rounds after the first act only on
 # ends below this slack, in ps, and do not chase the margin.
@@ -37,12 +39,8 @@ set pad_rounds 4
 set pad_route_calls 8
 
 proc pad_extract {} {
-  global kit build corners
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $build/4_pads.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build/4_pads.spef
-  }
+  global build
+  read_extracted $build/4_pads.spef flow/hebden_das/eco_settings.tcl
 }
 
 # the hold pad that drives an end pin, or an empty string

@@ -15,6 +15,7 @@ source flow/hebden_das/eco_settings.tcl
 # hold pads at the register inputs that the routed repair leaves short of
 # hold, with the router's extraction
 define_process_corner -ext_model_index 0 X
+source flow/hebden_das/extracted.tcl
 source flow/hebden_das/hold_pads.tcl
 
 set violations [detailed_route_num_drvs]
