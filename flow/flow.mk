@@ -114,21 +114,15 @@ $(foreach level,$(LEVELS),$(eval $(call routing_stages,$(level))))
 # The top's timing is repaired on its routed wires, in a stage of its own
 # between the route and the final database.
 .PHONY: eco-$(TOP)
-eco-$(TOP): $(BUILD)/$(TOP)/4_pads.odb
+eco-$(TOP): $(BUILD)/$(TOP)/4_eco.odb
 
-$(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/eco_settings.tcl flow/$(TOP)/extracted.tcl \
-    constraints/$(TOP).sdc $(CORNER_SCRIPTS) $(ROUTED_REPAIR_TCL) $(PARTITION_VIEWS)
+$(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl constraints/$(TOP).sdc \
+    $(CORNER_SCRIPTS) $(ROUTED_REPAIR_TCL) $(PARTITION_VIEWS)
 	LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	  $(PNR_SCRIPT_RUNNER) flow/$(TOP)/eco.tcl \
 	  > $(BUILD)/$(TOP)/4_eco.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/4_eco.log; false)
 
-# Hold pads, in a stage of their own after the repair.
-$(BUILD)/$(TOP)/4_pads.odb: $(BUILD)/$(TOP)/4_eco.odb flow/$(TOP)/pads.tcl flow/$(TOP)/hold_pads.tcl flow/$(TOP)/extracted.tcl \
-    flow/$(TOP)/eco_settings.tcl constraints/$(TOP).sdc $(CORNER_SCRIPTS) $(PARTITION_VIEWS)
-	LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) $(PNR_SCRIPT_RUNNER) flow/$(TOP)/pads.tcl \
-	  > $(BUILD)/$(TOP)/4_pads.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/4_pads.log; false)
-
-$(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_pads.odb flow/$(TOP)/extracted.tcl
+$(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_eco.odb
 
 # The top's stages time the partitions by their views, and its GDS takes in
 # the routed partition's.

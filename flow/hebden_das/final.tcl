@@ -5,7 +5,7 @@ source flow/common/corners.tcl
 foreach corner $corners {
   read_liberty -corner $corner $views/das_partition_$corner.lib
 }
-read_db $build/4_pads.odb
+read_db $build/4_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/hebden_das.sdc
 source $kit/setRC.tcl
@@ -54,8 +54,11 @@ write_sdc $build/5_final.sdc
 # extracted parasitics of the top, read for each corner, with the partitions
 # timed by their views
 define_process_corner -ext_model_index 0 X
-source flow/hebden_das/extracted.tcl
-read_extracted $build/5_final.spef {}
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/5_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_final.spef
+}
 
 # timing
 foreach corner {slow fast} {
