@@ -440,7 +440,9 @@ the store ran in a unit testbench of its own against a reference model.
        repair. A register of its own on the stream was made and
        passed the bench, but the placement it led to put the RANK registers
        in the south channel and detailed routing did not close, so it is
-       not in.
+       not in. A setup repair at the end of placement meets the placed
+       path, but no route it led to signed off, so it is not in either
+       (runs/hebden_das_place_repair.rst).
      - The top's route run (runs/hebden_das_first_route.rst).
      - open: the read path
    * - 30

@@ -35,6 +35,9 @@ hebden_das_clock_stacks      98455b4  hebden_das     sign-off   +11.6    0      
 hebden_das_clock_stacks      65cdfbc  hebden_das     sign-off   +14.9    0         +0.5 FF  259 (7)     0       (4)
 das_partition_signoff        296dc60  das_partition  sign-off   +17.0    0         +6.5 FF  0           0       62.6%
 hebden_das_clock_stacks      296dc60  hebden_das     sign-off   +14.9    0         +0.5 FF  259 (7)     0       (4)
+hebden_das_place_repair      d875ffe  hebden_das     placement  0.00     0         not run  not run     -       (4)
+hebden_das_place_repair      d875ffe  hebden_das     sign-off   -6.8     -85.8     -4.9 FF  283 (7)     0       (4)
+hebden_das_place_repair      233f5b3  hebden_das     droute     +9.1     0         +2.6 FF  291 (7)     48 (9)  (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
@@ -45,7 +48,8 @@ RTL, outside the CI run. (6) After the clock tree and its repair; global
 routing stopped with the overflow given. (7) Over the capacity left after
 the held-back tenth of each layer; the router went on to detailed routing.
 (8) WNS is the placed one, and TNS was not kept; detailed routing was
-stopped after eleven passes.
+stopped after eleven passes. (9) Left after the hold pads; the ECO stage
+before them ended with 0.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
