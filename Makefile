@@ -69,8 +69,8 @@ ci-flow: place views final-$(TOP)
 	python3 scripts/check_slack.py $(PARTITION) final $(BUILD)/$(PARTITION)/5_final.log
 	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
 	python3 scripts/check_slack.py $(TOP) cts $(BUILD)/$(TOP)/3_cts.log
-	python3 scripts/check_route.py $(TOP) $(BUILD)/$(TOP)/4_eco.log
-	python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_eco.log
+	python3 scripts/check_route.py $(TOP) $(BUILD)/$(TOP)/4_pads.log
+	python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_pads.log
 	python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log
 
 ci-early: ci-flow macro-views

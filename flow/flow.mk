@@ -91,7 +91,7 @@ $(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/3_cts.odb flow/$(1)/route.tcl constrain
 
 $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.def $(BUILD)/$(1)/5_final.v $(BUILD)/$(1)/5_final.sdc \
     $(BUILD)/$(1)/5_final.spef &: $(BUILD)/$(1)/4_route.odb flow/$(1)/final.tcl constraints/$(1).sdc $(CORNER_SCRIPTS)
-	LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(PNR_SCRIPT_RUNNER) flow/$(1)/final.tcl \
+	$$(RCX_ENV) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(PNR_SCRIPT_RUNNER) flow/$(1)/final.tcl \
 	  > $(BUILD)/$(1)/5_final.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_final.log; false)
 	grep "^final:" $(BUILD)/$(1)/5_final.log
 
@@ -114,15 +114,24 @@ $(foreach level,$(LEVELS),$(eval $(call routing_stages,$(level))))
 # The top's timing is repaired on its routed wires, in a stage of its own
 # between the route and the final database.
 .PHONY: eco-$(TOP)
-eco-$(TOP): $(BUILD)/$(TOP)/4_eco.odb
+eco-$(TOP): $(BUILD)/$(TOP)/4_pads.odb
 
-$(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl constraints/$(TOP).sdc \
-    $(CORNER_SCRIPTS) $(ROUTED_REPAIR_TCL) $(PARTITION_VIEWS)
+$(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/eco_settings.tcl \
+    flow/$(TOP)/eco_margins.tcl flow/$(TOP)/extracted.tcl \
+    constraints/$(TOP).sdc $(CORNER_SCRIPTS) $(ROUTED_REPAIR_TCL) $(PARTITION_VIEWS)
 	LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	  $(PNR_SCRIPT_RUNNER) flow/$(TOP)/eco.tcl \
 	  > $(BUILD)/$(TOP)/4_eco.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/4_eco.log; false)
 
-$(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_eco.odb
+# Setup sizing and hold pads on OpenRCX's extraction, in a stage of their
+# own after the repair. The final stage times the top on it too.
+RCX_ENV = OPENROAD=$(OPENROAD) RCX_LEFS="$(KIT_LEFS) $(BUILD)/$(PARTITION)/views/$(PARTITION).lef"
+$(BUILD)/$(TOP)/4_pads.odb: $(BUILD)/$(TOP)/4_eco.odb flow/$(TOP)/pads.tcl flow/$(TOP)/hold_pads.tcl flow/$(TOP)/extracted.tcl \
+    flow/$(TOP)/eco_settings.tcl flow/common/rcx.tcl constraints/$(TOP).sdc $(CORNER_SCRIPTS) $(PARTITION_VIEWS)
+	$(RCX_ENV) LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) $(PNR_SCRIPT_RUNNER) flow/$(TOP)/pads.tcl \
+	  > $(BUILD)/$(TOP)/4_pads.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/4_pads.log; false)
+
+$(BUILD)/$(TOP)/5_final.odb: $(BUILD)/$(TOP)/4_pads.odb flow/$(TOP)/extracted.tcl flow/common/rcx.tcl
 
 # The top's stages time the partitions by their views, and its GDS takes in
 # the routed partition's.

@@ -5,7 +5,7 @@ source flow/common/corners.tcl
 foreach corner $corners {
   read_liberty -corner $corner $views/das_partition_$corner.lib
 }
-read_db $build/4_eco.odb
+read_db $build/4_pads.odb
 set ::clock_tree_built 1
 read_sdc constraints/hebden_das.sdc
 source $kit/setRC.tcl
@@ -51,14 +51,10 @@ write_def $build/5_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/5_final.v
 write_sdc $build/5_final.sdc
 
-# extracted parasitics of the top, read for each corner, with the partitions
-# timed by their views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/5_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/5_final.spef
-}
+# parasitics of the top by OpenRCX, read for each corner, with the
+# partitions timed by their views
+source flow/hebden_das/extracted.tcl
+read_extracted $build/5_final.spef {} rcx
 
 # timing
 foreach corner {slow fast} {

@@ -48,6 +48,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# setup repair
+# The design repair drives long nets through chains of slew buffers, and
+# those chains, not logic depth, made the worst placed paths of the top (11
+# buffers after the store's reset register). Rebuffered for timing here, the
+# placement meets setup before the tree is built.
+estimate_parasitics -placement
+report_tns
+report_wns
+repair_timing -setup -setup_margin 5
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

@@ -96,11 +96,15 @@ hold_by_bit $by_bit "the ranking record" $beat_west $north_bottom $beat_east $no
 # The beat goes down over u_part4 and u_part5 on M7 as one wire a bit,
 # driven by a strong buffer held beside its register. Buffers on the wire could
 # only stand in the vertical channel between the two partitions, which then
-# could not carry the beat, so repair leaves the wire alone. The scan stitch
-# must run first, because the scan path stays on the register's side.
+# could not carry the beat, so repair leaves the wire alone. The driver is
+# the kit's strongest buffer, held out of repair: with the placement's setup
+# repair the drivers had been sized down to BUFx10 and BUFx12 of RVT, and
+# sign-off read the slew at the far end of four wires at 0.36 to 0.38 ns,
+# over the 0.32 ns limit. The scan stitch must run first, because the scan
+# path stays on the register's side.
 proc drive_beat_nets {} {
   global block held_registers
-  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set count 0
   foreach inst [registers_named {^u_readout\.end_beat}] {
     foreach iterm [$inst getITerms] {
@@ -120,6 +124,7 @@ proc drive_beat_nets {} {
       [$driver findITerm Y] connect $wire
       $driver setLocation {*}[$inst getLocation]
       $driver setPlacementStatus FIRM
+      $driver setDoNotTouch 1
       lappend held_registers $driver
       $wire setDoNotTouch 1
       incr count
