@@ -106,6 +106,11 @@ proc pad_route {} {
 set pad_count 0
 set pad_routed 1
 set pad_route_ran 0
+
+# late port registers first, on a first extraction
+pad_extract
+source flow/hebden_das/port_clocks.tcl
+
 for {set round 1} {$round <= $pad_rounds} {incr round} {
   pad_extract
   set setup_worst [sta::worst_slack -max -scene slow]
