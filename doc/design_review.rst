@@ -435,16 +435,17 @@ the store ran in a unit testbench of its own against a reference model.
        cycles. The RANK0 stream still shares the channel register. The first
        routed top missed setup by 174 ps on that stream's output register,
        which stood beside the shared one; at 65cdfbc placement misses by
-       378 ps on the stream's request register, the tree stage's repair
-       meets it and sign-off reads +14.9 ps, so the path closes only through
-       repair. A register of its own on the stream was made and
-       passed the bench, but the placement it led to put the RANK registers
-       in the south channel and detailed routing did not close, so it is
-       not in. A setup repair at the end of placement meets the placed
-       path, but no route it led to signed off, so it is not in either
-       (runs/hebden_das_place_repair.rst).
-     - The top's route run (runs/hebden_das_first_route.rst).
-     - open: the read path
+       378 ps on the stream's request register, through 11 slew buffers of
+       the placement's design repair. A register of its own on the stream
+       was made and passed the bench, but the placement it led to put the
+       RANK registers in the south channel and detailed routing did not
+       close, so it is not in. A setup repair at the end of placement
+       rebuffers the path for timing and meets it (placed WNS 0.00), and
+       the last routed repair, judged on the parasitics that sign-off
+       times, closes the route it leads to (runs/hebden_das_aligned_eco.rst).
+     - The top's route run (runs/hebden_das_first_route.rst); the placed
+       and signed-off top of runs/hebden_das_aligned_eco.rst.
+     - closed: the run passes
    * - 30
      - The specification said that the partitions get the core reset
        through two registers; they get it through three, which the stated

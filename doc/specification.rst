@@ -690,7 +690,9 @@ RTL freeze is declared on this outline, with the RTL of commit c76f047: die
 um2, 62.6% filled when routed), vertical channels 7.992 um and north and
 south channels 11.88 um. The flag latency stands at 13 cycles. From here an
 RTL change needs a reason from a report, a review row or a failing test;
-review rows 28, 29 and 35 name the changes that remain proposed.
+review rows 28 and 35 name the changes that remain proposed. Row 29's
+register of its own for the RANK0 stream is not made: the placement's setup
+repair meets that path.
 
 Timing budget
 ~~~~~~~~~~~~~

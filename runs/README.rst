@@ -38,6 +38,10 @@ hebden_das_clock_stacks      296dc60  hebden_das     sign-off   +14.9    0      
 hebden_das_place_repair      d875ffe  hebden_das     placement  0.00     0         not run  not run     -       (4)
 hebden_das_place_repair      d875ffe  hebden_das     sign-off   -6.8     -85.8     -4.9 FF  283 (7)     0       (4)
 hebden_das_place_repair      233f5b3  hebden_das     droute     +9.1     0         +2.6 FF  291 (7)     48 (9)  (4)
+hebden_das_aligned_eco       05345e9  hebden_das     placement  0.00     0         not run  not run     -       (4)
+hebden_das_aligned_eco       c6cdd7e  hebden_das     sign-off   +2.3     0         +1.6 FF  291 (7)     0       (4)
+                                                     (10)
+hebden_das_aligned_eco       86610d2  hebden_das     sign-off   +1.9     0         +1.8 FF  291 (7)     0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
@@ -49,7 +53,8 @@ routing stopped with the overflow given. (7) Over the capacity left after
 the held-back tenth of each layer; the router went on to detailed routing.
 (8) WNS is the placed one, and TNS was not kept; detailed routing was
 stopped after eleven passes. (9) Left after the hold pads; the ECO stage
-before them ended with 0.
+before them ended with 0. (10) The whole sign-off run failed one item of
+the clocks group: a port register 47.2 ps after the mean clock arrival.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
