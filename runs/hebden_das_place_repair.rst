@@ -262,3 +262,12 @@ picoseconds, rather than a larger margin.
 The d875ffe sign-off run was made before any partition sign-off run on
 this machine; its power figure (26.8 mW, against 444.1 mW at 296dc60) is
 not comparable and was not looked into further.
+
+Later
+-----
+
+Commit 05345e9 takes back the setup repair at placement and the held
+``BUFx24`` beat drivers, and ends the routed repair with a stage judged on
+OpenRCX's parasitics, the extraction that sign-off times; with the clock
+gate mend of 86610d2 the top's whole sign-off passes on that flow
+(runs/hebden_das_aligned_eco.rst).
