@@ -149,7 +149,12 @@ under a minute a round is the extraction.
 
 The cell density under the snapshot span is 40.5% (37.5% before the
 placement repair; ``make check-floorplan-hebden_das``), still listed in
-``signoff/pending``.
+``signoff/pending``. Of the span's rows (229 x 11.3 um), the ranking merge's
+registers fill 13.9%, unnamed logic 13.0%, the snapshot registers 5.6% and
+the repair's buffers the rest. One trial outside the flow (six threads, not
+committed) put a blockage of at most 25% density over those rows before the
+first placement: the placement before its repair read WNS -2,103 ps, and
+legalization stopped on the row-end cells that stand under the blockage.
 
 .. image:: hebden_das_place.png
    :width: 600
