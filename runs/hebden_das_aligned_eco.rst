@@ -15,8 +15,8 @@ Where the two timings part
 --------------------------
 
 On the final database of the flow of 19fa970 (that of the README's
-sign-off at 296dc60, rebuilt in session at 5ac5078), the router's session
-timed chosen ends with each of three parasitics files, and with one corner
+sign-off at 296dc60, rebuilt from the committed files at 5ac5078), a
+session of the router timed chosen ends with each of three parasitics files, and with one corner
 or all three loaded; sign-off's figures are those of its whole run on the
 same database. The router's extraction is the flow's own (with the
 extraction rules of the kit's platform); OpenRCX is OpenROAD's
