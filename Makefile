@@ -50,9 +50,16 @@ clock-drop:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv
+.PHONY: ci ci-checks ci-function ci-flow ci-early ci-equiv
 
-ci: ci-function ci-flow ci-early check-floorplan ci-equiv
+# The checks run side by side, so that the function checks, the early runs
+# and the partition's own checks take no time beyond the top's flow.
+CI_JOBS := 3
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks THREADS=$(THREADS)
+
+ci-checks: ci-function ci-flow ci-early check-floorplan ci-equiv
 
 # coverage and mutants from RTL freeze on
 ci-function: macro-views
@@ -62,20 +69,30 @@ ci-function: macro-views
 # Every level is routed and finished. A router violation or a negative slack
 # may remain only while signoff/pending lists it with its figure, and a row
 # that covers nothing fails.
-ci-flow: place views final-$(TOP)
+ci-flow: ci-flow-$(PARTITION) ci-flow-$(TOP)
+
+ci-flow-$(PARTITION): final-$(PARTITION)
 	python3 scripts/check_slack.py $(PARTITION) place $(BUILD)/$(PARTITION)/2_place.log
 	python3 scripts/check_slack.py $(PARTITION) cts $(BUILD)/$(PARTITION)/3_cts.log
 	python3 scripts/check_slack.py $(PARTITION) route $(BUILD)/$(PARTITION)/4_route.log
 	python3 scripts/check_slack.py $(PARTITION) final $(BUILD)/$(PARTITION)/5_final.log
+
+ci-flow-$(TOP): final-$(TOP)
 	python3 scripts/check_slack.py $(TOP) place $(BUILD)/$(TOP)/2_place.log
 	python3 scripts/check_slack.py $(TOP) cts $(BUILD)/$(TOP)/3_cts.log
 	python3 scripts/check_route.py $(TOP) $(BUILD)/$(TOP)/4_pads.log
 	python3 scripts/check_slack.py $(TOP) route $(BUILD)/$(TOP)/4_pads.log
 	python3 scripts/check_slack.py $(TOP) final $(BUILD)/$(TOP)/5_final.log
 
-ci-early: ci-flow macro-views
-	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/2_place.def --out $(CI_DIR)/$(PARTITION)_early
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/2_place.def --out $(CI_DIR)/$(TOP)_early
+# each on its level's placed layout, while the later stages run
+ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
+
+define early_run
+.PHONY: ci-flow-$(1) ci-early-$(1)
+ci-early-$(1): place-$(1) macro-views
+	$$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/2_place.def --out $(CI_DIR)/$(1)_early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_run,$(level))))
 
 # The final netlist of each level is proved equal to its RTL.
 ci-equiv: equiv-final-$(PARTITION) equiv-final-$(TOP)
