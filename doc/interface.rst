@@ -169,6 +169,12 @@ CTRL.enable set while the readout holds     Refused: enable stays clear and
 a pending or unfinished history record      STATUS.enable_refused is set.
                                             Clearing CTRL.enable lets the
                                             stream drain.
+CTRL.enable cleared in a snapshot and set   The snapshot is cut short and
+again                                       never ranked: setting the enable
+                                            discards every partition's open
+                                            ranking list. Rankings of the
+                                            snapshots completed before the
+                                            clear are published as usual.
 BIST start while enabled, or with a         Refused: STATUS.bist_refused is
 pending or unfinished history record        set, BIST does not run.
 BIST start while BIST runs                  Ignored; the running test goes on.
@@ -275,8 +281,10 @@ scan_out        S      out    8      scan chain outputs
 A ranking list opens with the first accepted position of a snapshot, and
 ``act_open`` is high 16 cycles after the port register samples that
 position. The list closes 16 cycles after it samples the position of index
-63, or the next ``pos_sop`` of an open list. The partition then sends the
-list's positions (at most 16), highest activity first and equal ones in
+63, or the next ``pos_sop`` of an open list. A list still open in the cycle
+in which the partition's CTRL mirror sets its enable is discarded, so it
+never closes and sends nothing. The partition then sends the list's
+positions (at most 16), highest activity first and equal ones in
 order of index, followed by empty entries (``act_ranked``, ``act_index`` and
 ``act_value`` zero) while credits last. ``act_close`` is high with the first
 entry. Every close gives the partition 7 credits. Each entry sent spends

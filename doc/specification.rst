@@ -484,7 +484,12 @@ inserted as its statistics are written back. An equal activity already in the
 list stays ahead, because positions arrive in order of local index and so of
 global position. The list opens at the first position of a snapshot and
 closes after index 63, or at the next snapshot start, whose position then
-opens a new list. The closed list is sent to the top head first on the
+opens a new list. A list still open when the partition sees CTRL.enable set
+belongs to a snapshot cut short by clearing the enable. It is discarded there
+and never sent, so that no ranking from before the enable is published with
+a snapshot count from after it. Two register writes are at least four
+``reg_clk`` cycles (28 core cycles) apart, so every position accepted before
+the enable was cleared has reached the list by then. The closed list is sent to the top head first on the
 partition's ``act_`` ports, one entry a cycle while the partition holds
 credits, and empty entries follow its last position.
 
