@@ -373,6 +373,7 @@ module das_partition
     .test_mode  (test_mode),
     .valid      (activity_valid),
     .sop        (activity_sop),
+    .discard    (enable_rise),
     .index      (activity_index),
     .activity   (activity_value),
     .send_valid (act_valid),

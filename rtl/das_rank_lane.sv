@@ -6,6 +6,7 @@ module das_rank_lane
   input  logic        test_mode,
   input  logic        valid,
   input  logic        sop,
+  input  logic        discard,
   input  logic [5:0]  index,
   input  logic [15:0] activity,
   output logic        send_valid,
@@ -50,14 +51,17 @@ module das_rank_lane
   // list open from the first position of a snapshot until index 63 or the
   // next snapshot start
   // The list is handed over with index 63 inserted, or without the position
-  // that starts the next snapshot, which then begins an empty list.
-  assign accept = valid && (sop || open);
-  assign restart = valid && sop && open;
+  // that starts the next snapshot, which then begins an empty list. A list
+  // still open when the intake is enabled again belongs to a snapshot cut
+  // short, and is dropped without a handover so that it is never ranked under
+  // the new snapshot count.
+  assign accept = valid && (sop || open) && !discard;
+  assign restart = valid && sop && open && !discard;
   assign last = accept && !sop && index == 6'd63;
   assign handover = last || restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       open <= 1'b0;
     end
     else if (accept && sop) begin
@@ -98,14 +102,14 @@ module das_rank_lane
 
   das_clock_gate u_fill_gate (
     .clk        (clk),
-    .enable     (!rst_n || accept),
+    .enable     (!rst_n || discard || accept),
     .test_enable(test_mode),
     .gated_clk  (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!rst_n) begin
+      if (!rst_n || discard) begin
         fill[entry].valid <= 1'b0;
       end
       else begin
