@@ -696,6 +696,9 @@ package das_model_pkg;
           part[lane].clear_maps();
         end
         published.delete();
+
+        // list of a snapshot cut short, never ranked
+        ranking_open = 1'b0;
       end
       enable = value[CTRL_ENABLE];
       history_enable = value[CTRL_HIST];

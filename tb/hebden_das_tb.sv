@@ -154,6 +154,7 @@ module hebden_das_tb;
   int history_start_latency;
   int rank_sets_spanning;
   int ranking_arrival [int];
+  int ranking_order [$];
   int ready_phase;
   int burst_left;
 
@@ -798,6 +799,7 @@ module hebden_das_tb;
       fail($sformatf("ranking header %h", header));
       return;
     end
+    ranking_order.push_back(snapshot);
 
     // content undefined, not checked
     if (ranking_undefined(snapshot)) begin
@@ -2419,7 +2421,79 @@ module hebden_das_tb;
     drain(1000);
     check_quiet_registers();
     check_counters(0, 0, 0);
+    enable_cleared_in_snapshot();
     short_snapshots();
+  endtask
+
+  // CTRL.enable cleared in the middle of a snapshot and set again. The write
+  // returns only after the snapshot would have ended, so the model takes the
+  // clear at the acknowledge. Positions taken around it leave no trace,
+  // because the enable clears the arrival maps and the list.
+  task automatic enable_cleared_in_snapshot();
+    logic [31:0] unused;
+    bit completed;
+    int cut_index;
+    int cut_snapshot;
+    string order;
+
+    // one complete snapshot, then one cut short
+    queue_snapshot();
+    queue_snapshot(64, 1'b1, 0, 9, 0);
+    wait_marker(9);
+    cut_index = -1;
+    fork
+      register_access(1'b1, ADDRESS_CTRL, 32'hE, unused, completed);
+      begin
+        @(posedge reg_ack);
+        model.write_register(ADDRESS_CTRL, 32'hE);
+        cut_index = model.index;
+      end
+    join
+    if (!completed) begin
+      fail("clear of CTRL.enable in mid-snapshot was not completed");
+    end
+    if (!model.ranking_open) begin
+      fail($sformatf("bench: CTRL.enable was cleared after index %0d, not inside the snapshot", cut_index));
+    end
+    cut_snapshot = model.snapshot;
+    wait_queue_empty();
+    drain(1000);
+
+    // the complete snapshot is ranked as usual, the cut one not yet
+    if (!ranking_arrival.exists(cut_snapshot - 1)) begin
+      fail($sformatf("no ranking record of snapshot %0d, completed before the clear", cut_snapshot - 1));
+    end
+    read_rank_set();
+    if (model.rank_held_snapshot != cut_snapshot - 1) begin
+      fail($sformatf("RANK set after the clear holds snapshot %0d, expected %0d", model.rank_held_snapshot, cut_snapshot - 1));
+    end
+
+    // enable again, and S starts at 0
+    ranking_order.delete();
+    set_control(4'b1111);
+    queue_snapshot();
+    wait_queue_empty();
+    wait_core(RANKING_MARGIN + 20);
+    read_rank_set();
+    if (model.rank_held_snapshot != 0) begin
+      fail($sformatf("RANK set after the first snapshot since the enable holds snapshot %0d, expected 0", model.rank_held_snapshot));
+    end
+    queue_snapshot();
+    queue_snapshot();
+    wait_queue_empty();
+    drain(1000);
+    read_rank_set();
+
+    // exactly the rankings of S = 0 to 2, in order
+    order = "";
+    foreach (ranking_order[index]) begin
+      order = {order, $sformatf(" %0d", ranking_order[index])};
+    end
+    if (ranking_order.size() != 3 || ranking_order[0] != 0 || ranking_order[1] != 1 || ranking_order[2] != 2) begin
+      fail($sformatf("ranking records after the enable are of snapshots%s, expected 0 1 2", order));
+    end
+    $display("CTRL.enable cleared at index %0d of snapshot %0d and set again: ranking records of snapshots%s after the enable",
+             cut_index, cut_snapshot, order);
   endtask
 
   task automatic test_quiet();
