@@ -15,6 +15,13 @@ detailed_placement
 improve_placement
 check_placement
 
+# The tree's repair would close the few picoseconds that placement leaves,
+# but every stage is held to its own slack, so placement meets setup itself.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 report_design_area
 report_tns
