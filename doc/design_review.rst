@@ -416,11 +416,14 @@ the store ran in a unit testbench of its own against a reference model.
        enable with its old S (S = 3 after S had restarted at 0, 340 cycles
        late), although S restarts at 0 at an enable.
      - low
-     - Proposed: clear the lane's list at the partition's enable, as the
-       input stage clears its own state. Not yet made.
-     - No bench case yet disables in mid-snapshot and checks the next
-       ranking record.
-     - open
+     - The partition discards a list still open when its enable is set, as
+       the input stage clears its own state there (specification, section
+       Ranking; interface, Requests that meet).
+     - ``+test=snaperr`` clears CTRL.enable at index 44 of a snapshot, sets
+       it again and requires the ranking records that follow to be exactly
+       those of S = 0, 1 and 2. Before the fix the run failed with a record
+       of S = 4 first.
+     - closed: the run passes
    * - 29
      - The hop from the merge in the south channel to the RANK registers
        and record buffer beside the end register spans 384 to 494 um, past
