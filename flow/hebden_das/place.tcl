@@ -9,6 +9,10 @@ source flow/hebden_das/readout_places.tcl
 # placer spread into the middle of two channels were joined across the
 # partition between them, where the top has no east-west track, and global
 # routing overflowed there. The blockages are soft, so that the taps stay.
+# The channel between u_part2 and u_part3 is open above its lower half for
+# the RANK registers, which connect only north and south. Held to the ends
+# of that channel, some of their bit slices fell into the south channel
+# beside the merge, and global routing overflowed there by 6,183 tracks.
 set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "das_partition"} {
     continue
@@ -24,8 +28,14 @@ foreach partition $partitions {
   lappend channel_edges [lindex $partition 0] [lindex $partition 1]
 }
 lappend channel_edges [[$block getDieArea] xMax]
+set store_channel_west [lindex $partitions 2 1]
+set store_bottom [expr {[lindex $partitions 0 2] + round(130.0 * $micron)}]
 foreach {west east} $channel_edges {
-  set blockage [odb::dbBlockage_create $block $west $middle_bottom $east $middle_top]
+  set top $middle_top
+  if {$west == $store_channel_west} {
+    set top $store_bottom
+  }
+  set blockage [odb::dbBlockage_create $block $west $middle_bottom $east $top]
   $blockage setSoft
 }
 
