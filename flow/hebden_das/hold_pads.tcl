@@ -1,7 +1,7 @@
 # The last repair of the routed top, judged on OpenRCX's extraction, whose
 # timing equals sign-off's (runs/hebden_das_aligned_eco.rst): setup sizing
 # where an end misses, and one delay buffer right before each register input
-# short of hold.
+# short of hold, or before the buffer of an output port short of it.
 #
 # The routed repair mends hold by buffering paths as a whole. Where the
 # short path ends at a register whose clock arrives late at FF (a long wired
@@ -66,6 +66,21 @@ proc pad_driver {pin} {
     set inst [get_cells -of_objects $driver]
     if {[string match *hold_pad* [get_full_name $inst]]} {
       return $inst
+    }
+  }
+  return ""
+}
+
+# the input pin of the buffer that drives an output port, or an empty string
+proc port_buffer_input {port} {
+  set net [get_nets -quiet -of_objects [get_ports $port]]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    if {[llength $inputs] == 1} {
+      return $inputs
     }
   }
   return ""
@@ -141,9 +156,14 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     if {$round > 1 && $slack >= $pad_floor} {
       continue
     }
+    # an output port's pad goes before the port's buffer
     if {[get_pins -quiet $name] eq ""} {
-      puts "hold pads: $name is a port, left alone ($report)"
-      continue
+      set end [port_buffer_input $name]
+      if {$end eq ""} {
+        puts "hold pads: $name is a port without a buffer, left alone ($report)"
+        continue
+      }
+      set name [get_full_name $end]
     }
     set setup [get_property $end slack_max]
     append report ", setup [format %.1f $setup] ps"
