@@ -2388,6 +2388,11 @@ module hebden_das_tb;
     drain(1000);
 
     // core reset in mid-snapshot, once every list is full
+    // The snapshot before it is cut after local position 11, so the positions
+    // in flight at the reset only prime and send activity 0, no more than any
+    // entry that the lists hold.
+    queue_snapshot(12);
+    queue_idle(40);
     queue_snapshot(64, 1'b1, 0, 7, 0);
     wait_marker(7);
     wait_core(40);
@@ -2469,9 +2474,14 @@ module hebden_das_tb;
     end
 
     // enable again, and S starts at 0
+    // The first two snapshots hold one position a lane. Each of their rankings
+    // has six positions and ten empty entries, and equal entries rank the
+    // lower lane first, so the merge reads u_part0's list down to its eleventh
+    // entry, past every place that the discarded list filled.
     ranking_order.delete();
     set_control(4'b1111);
-    queue_snapshot();
+    lone_position();
+    lone_position();
     wait_queue_empty();
     wait_core(RANKING_MARGIN + 20);
     read_rank_set();
@@ -2484,13 +2494,13 @@ module hebden_das_tb;
     drain(1000);
     read_rank_set();
 
-    // exactly the rankings of S = 0 to 2, in order
+    // exactly the rankings of S = 0 to 3, in order
     order = "";
     foreach (ranking_order[index]) begin
       order = {order, $sformatf(" %0d", ranking_order[index])};
     end
-    if (ranking_order.size() != 3 || ranking_order[0] != 0 || ranking_order[1] != 1 || ranking_order[2] != 2) begin
-      fail($sformatf("ranking records after the enable are of snapshots%s, expected 0 1 2", order));
+    if (ranking_order.size() != 4 || ranking_order[0] != 0 || ranking_order[1] != 1 || ranking_order[2] != 2 || ranking_order[3] != 3) begin
+      fail($sformatf("ranking records after the enable are of snapshots%s, expected 0 1 2 3", order));
     end
     $display("CTRL.enable cleared at index %0d of snapshot %0d and set again: ranking records of snapshots%s after the enable",
              cut_index, cut_snapshot, order);
