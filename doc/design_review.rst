@@ -421,8 +421,9 @@ the store ran in a unit testbench of its own against a reference model.
        Ranking; interface, Requests that meet).
      - ``+test=snaperr`` clears CTRL.enable at index 44 of a snapshot, sets
        it again and requires the ranking records that follow to be exactly
-       those of S = 0, 1 and 2. Before the fix the run failed with a record
-       of S = 4 first.
+       those of S = 0 to 3, the first two of one-position snapshots, so the
+       merge reads each list past every place of the discarded one. Before
+       the fix the run failed with a record of S = 4 first.
      - closed: the run passes
    * - 29
      - The hop from the merge in the south channel to the RANK registers
