@@ -93,6 +93,33 @@ cycle late) and 29 (``das_bist_control.sv:145``, bit 4 of a remote read
 address) of the run on 43d0875 do not survive in this run, whose draw
 differs.
 
+Survivor of the ranking list's discard
+--------------------------------------
+
+The partition's whole sign-off on commit 3b76292, whose ranking list drops
+an open list at the enable (design review row 28), passed both bars (29 of
+30, 16 of 20 in control logic). Its survivors were 28, 98, 102 and 108 of
+the table above (98 there as 97, 108 now at line 168) and a new one:
+
+======  =========================  =============================================================
+number  place and change           why the bench missed it, and the test now
+======  =========================  =============================================================
+96      das_rank_lane.sv:112, the  The draw sticks the clear of one entry only (entry 9 of
+        clear of a list entry at   ``u_part0``'s list), which then stays valid over a reset or
+        a reset or discard stuck   a discard until the list's next handover. The next list
+        at 0                       primes with activity 0, so the stale entry keeps its place,
+                                   but the first ranking after the enable came from a full
+                                   snapshot and the merge took only three entries a list; after
+                                   the reset the stale entry was shifted out by chance. The
+                                   snapshot-error run now follows the enable with two snapshots
+                                   of one position a lane, whose rankings read each list down to
+                                   its eleventh entry, and cuts a snapshot after position 11
+                                   before the reset, so the positions in flight there only
+                                   prime. On the mutated RTL the run fails in both cases
+                                   (``ranking of snapshot 0 entry 14: 95003b6, expected
+                                   0000000``).
+======  =========================  =============================================================
+
 Survivors of the first run
 --------------------------
 
