@@ -120,6 +120,27 @@ number  place and change           why the bench missed it, and the test now
                                    0000000``).
 ======  =========================  =============================================================
 
+The top's whole sign-off on commit b174fbe (its mutant runs built before
+that case was added) passed both bars with survivors 6, 10 and 97, which
+are the top's 5, 8 and 97 above, and a new one:
+
+======  =========================  =============================================================
+number  place and change           why no test catches it
+======  =========================  =============================================================
+0       das_rank_lane.sv:116, the  The draw keeps entry 15 of ``u_part0``'s list valid over a
+        write of a list entry's    reset or a discard, as number 96 does for entry 9; the new
+        valid bit forced on        snapshot-error cases do not catch it either (run of the
+                                   sign-off's mutated RTL with the bench of eb15dea). The entry
+                                   lasts only until the first handover, and in that first list
+                                   every position primes with activity 0. Every snapshot has at
+                                   least one position in each lane, and an empty entry ranks
+                                   below every position, so the merge takes at most 11 entries
+                                   of any list there (one position and ten empty entries of
+                                   ``u_part0`` when each lane has one position). Entries 11 to
+                                   15 of that list are never read, and the mutant is equivalent
+                                   at the pins.
+======  =========================  =============================================================
+
 Survivors of the first run
 --------------------------
 
