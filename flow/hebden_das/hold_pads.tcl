@@ -125,6 +125,7 @@ set pad_route_ran 0
 # late port registers first, on a first extraction
 pad_extract
 source flow/hebden_das/port_clocks.tcl
+source flow/hebden_das/beat_wires.tcl
 
 for {set round 1} {$round <= $pad_rounds} {incr round} {
   pad_extract
