@@ -42,6 +42,12 @@ hebden_das_aligned_eco       05345e9  hebden_das     placement  0.00     0      
 hebden_das_aligned_eco       c6cdd7e  hebden_das     sign-off   +2.3     0         +1.6 FF  291 (7)     0       (4)
                                                      (10)
 hebden_das_aligned_eco       86610d2  hebden_das     sign-off   +1.9     0         +1.8 FF  291 (7)     0       (4)
+hebden_das_store_channel     3b76292  das_partition  sign-off   +12.7    0         +7.5 FF  0           0       62.3%
+hebden_das_store_channel     3b76292  hebden_das     groute     -122.8   -9,110    -25.0    6,183 (7)   -       (4)
+hebden_das_store_channel     4e53d4d  hebden_das     droute     -73.0    -197      +1.3     251 (7)     0       (4)
+hebden_das_store_channel     b174fbe  hebden_das     sign-off   +6.0     0         +1.7 FF  251 (7)     0       (4)
+                                                     (11)
+hebden_das_store_channel     de5ee56  hebden_das     sign-off   +5.2     0         +1.8 FF  251 (7)     0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
@@ -55,6 +61,8 @@ the held-back tenth of each layer; the router went on to detailed routing.
 stopped after eleven passes. (9) Left after the hold pads; the ECO stage
 before them ended with 0. (10) The whole sign-off run failed one item of
 the clocks group: a port register 47.2 ps after the mean clock arrival.
+(11) The whole sign-off run failed the electrical group only: four loads of
+two beat wires over the slew limit (0.39 ns against 0.32 ns).
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own
