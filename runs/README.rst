@@ -48,6 +48,7 @@ hebden_das_store_channel     4e53d4d  hebden_das     droute     -73.0    -197   
 hebden_das_store_channel     b174fbe  hebden_das     sign-off   +6.0     0         +1.7 FF  251 (7)     0       (4)
                                                      (11)
 hebden_das_store_channel     de5ee56  hebden_das     sign-off   +5.2     0         +1.8 FF  251 (7)     0       (4)
+hebden_das_store_channel     de5ee56  das_partition  sign-off   +12.7    0         +7.5 FF  0           0       62.3%
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184

@@ -120,6 +120,10 @@ number  place and change           why the bench missed it, and the test now
                                    0000000``).
 ======  =========================  =============================================================
 
+The partition's whole sign-off on commit de5ee56, with that bench, caught
+number 96 (29 of 30, 17 of 20); its survivors were 28, 98, 102 and 108 as
+above.
+
 The top's whole sign-off on commit b174fbe (its mutant runs built before
 that case was added) passed both bars with survivors 6, 10 and 97, which
 are the top's 5, 8 and 97 above, and a new one:
