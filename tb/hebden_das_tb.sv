@@ -191,7 +191,7 @@ module hebden_das_tb;
   realtime ack_rise_time;
   realtime core_release_time;
 
-  // helpers
+  // reporting and plusargs
 
   function automatic void fail(string message);
     errors++;
