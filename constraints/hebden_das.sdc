@@ -74,7 +74,8 @@ set_output_delay {*}$register_outside -max $register_quarter [get_ports {scan_ou
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[56]}]
 
 # Both resets are asynchronous at the pin. They reach their two-stage
-# synchronizers and, in test mode, every register through the bypass.
+# synchronizers (the core reset a second one on reg_clk, for the register
+# port) and, in test mode, every register through the bypass.
 # Assertion is bounded to 10 ns, one shift period and well inside the 16 core
 # cycles that a reset is held, and release is synchronized, so no hold check
 # applies from the pin.

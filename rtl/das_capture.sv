@@ -19,6 +19,7 @@ module das_capture (
 
   logic [15:0] snapshot;
   logic        pending;
+  logic        missed;
   logic        even;
   logic        odd;
   logic        flush;
@@ -41,6 +42,7 @@ module das_capture (
     if (!rst_n) begin
       snapshot <= 16'd0;
       pending <= 1'b0;
+      missed <= 1'b0;
       wr_valid <= 1'b0;
       hist_done <= 1'b0;
     end else begin
@@ -52,8 +54,14 @@ module das_capture (
       end else if (odd) begin
         pending <= 1'b0;
       end
+      // a pair left out while hist_en was clear keeps the snapshot from completing
+      if (valid && sop) begin
+        missed <= 1'b0;
+      end else if ((odd | flush) & ~hist_en) begin
+        missed <= 1'b1;
+      end
       wr_valid <= write;
-      hist_done <= write & (pair == 5'd31);
+      hist_done <= write & (pair == 5'd31) & ~missed;
     end
   end
 

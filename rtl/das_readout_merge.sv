@@ -19,7 +19,6 @@ module das_readout_merge (
   output logic [255:0] rd_data,
   input  logic         rd_ready,
   input  logic         enable_rise,
-  input  logic         hist_enable,
   input  logic         energy_enable,
   input  logic         rank_ready,
   input  logic [15:0]  rank_snapshot,
@@ -161,7 +160,6 @@ module das_readout_merge (
   logic [256:0]     end_beat;
   logic             end_reset_n;
   logic             rise_port;
-  logic             history_port;
   logic             energy_stage;
   logic             energy_port;
   logic             reset_n;
@@ -178,7 +176,6 @@ module das_readout_merge (
   // synchronizers, so the extra cycle is never seen at the ports.
   always_ff @(posedge clk) begin
     rise_port <= enable_rise;
-    history_port <= hist_enable;
     energy_stage <= energy_enable;
     energy_port <= energy_stage;
   end
@@ -293,7 +290,7 @@ module das_readout_merge (
   // more is registered from the present state, a cycle late, which only
   // moves a skip by a cycle; the cycle after a skip, whose lag is still the
   // old one, takes no second skip.
-  assign history_skip = history_port && next_held && next_late && !history_overrun;
+  assign history_skip = next_held && next_late && !history_overrun;
 
   // fetch, every waiting energy record before history
   // Energy records are fetched only while no history record waits fetched,
@@ -310,7 +307,7 @@ module das_readout_merge (
 
   // An energy record that turns up in the very cycle of a history fetch
   // waits behind that record, which still starts within its margin.
-  assign history_fetch = fetch_room && history_port && next_held && !next_late && open_lane == 6'h3F;
+  assign history_fetch = fetch_room && next_held && !next_late && open_lane == 6'h3F;
   assign energy_fetch = !next_valid && !history_fetch && energy_fetchable != 6'd0;
 
   always_comb begin

@@ -14,7 +14,6 @@ module das_reg_file
   output logic                acknowledge,
   output logic [31:0]         read_data,
   output logic                ctrl_enable,
-  output logic                ctrl_hist_en,
   output logic                ctrl_rank_en,
   output logic                ctrl_energy_en,
   output logic                enable_rise,
@@ -80,6 +79,8 @@ module das_reg_file
   logic                  request_synced;
   logic                  access_start;
   logic                  access_busy;
+  logic                  access_end;
+  logic                  access_dropped;
   logic                  access_write;
   logic [15:0]           access_address;
   logic [31:0]           access_data;
@@ -152,6 +153,8 @@ module das_reg_file
   logic                  held_clk;
   logic [27:0]           held [ENTRIES];
 
+  logic                  ctrl_hist_en;
+
   // request level from the register clock
   das_sync u_request_sync (
     .clk  (clk),
@@ -161,10 +164,15 @@ module das_reg_file
   );
 
   assign access_start = request_synced && !access_busy;
+  assign access_end = (step[STEPS] && !answer_wait) || (answer_wait && remote_stage && remote_stage_last);
 
+  // A request that falls before its acknowledge was given up by a register
+  // reset. Its access still ends, remote answer included, but unanswered, so
+  // that a request raised in the meantime waits and gets its own answer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_busy <= 1'b0;
+      access_dropped <= 1'b0;
       step <= '0;
       answer_wait <= 1'b0;
       answer_first <= 1'b0;
@@ -175,8 +183,14 @@ module das_reg_file
       if (access_start) begin
         access_busy <= 1'b1;
       end
-      else if (acknowledge && !request_synced) begin
+      else if ((acknowledge && !request_synced) || (access_end && (access_dropped || !request_synced))) begin
         access_busy <= 1'b0;
+      end
+      if (access_start) begin
+        access_dropped <= 1'b0;
+      end
+      else if (access_busy && !acknowledge && !request_synced) begin
+        access_dropped <= 1'b1;
       end
       step <= {step[STEPS-1:1], access_start};
       if (step[2]) begin
@@ -188,7 +202,7 @@ module das_reg_file
         answer_wait <= answer_wait && !remote_stage_last;
         answer_first <= 1'b0;
       end
-      if ((step[STEPS] && !answer_wait) || (answer_wait && remote_stage && remote_stage_last)) begin
+      if (access_end && !access_dropped && request_synced) begin
         acknowledge <= 1'b1;
       end
       else if (!request_synced) begin

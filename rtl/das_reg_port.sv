@@ -1,6 +1,7 @@
 module das_reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_ready,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -17,6 +18,7 @@ module das_reg_port (
 
   logic request_pin;
   logic acknowledge_synced;
+  logic answered;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -44,6 +46,11 @@ module das_reg_port (
     .q    (acknowledge_synced)
   );
 
+  // An acknowledge counts only while the core is out of reset. The core's
+  // reset clears an acknowledge that may already be in the synchronizer, so
+  // the request stays up and the core performs the access again after it.
+  assign answered = request && acknowledge_synced && core_ready;
+
   // four-phase handshake with the core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,13 +58,13 @@ module das_reg_port (
       reg_ack <= 1'b0;
     end
     else begin
-      if (request && acknowledge_synced) begin
+      if (answered) begin
         request <= 1'b0;
       end
       else if (request_pin && !reg_ack && !acknowledge_synced) begin
         request <= 1'b1;
       end
-      if (request && acknowledge_synced) begin
+      if (answered) begin
         reg_ack <= 1'b1;
       end
       else if (!request_pin) begin
@@ -68,7 +75,7 @@ module das_reg_port (
 
   // read data is stable in the core while its acknowledge is high
   always_ff @(posedge clk) begin
-    if (request && acknowledge_synced) begin
+    if (answered) begin
       reg_rdata <= read_data;
     end
   end

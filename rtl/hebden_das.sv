@@ -31,6 +31,7 @@ module hebden_das
   // resets
   logic                core_reset_n;
   logic                reg_reset_n;
+  logic                port_core_ready;
   logic                snapshot_reset_n;
   logic                flag_reset_n;
   logic                register_reset_n;
@@ -88,7 +89,6 @@ module hebden_das
 
   // control and status
   logic                ctrl_enable;
-  logic                ctrl_hist_en;
   logic                ctrl_rank_en;
   logic                ctrl_energy_en;
   logic                enable_rise;
@@ -120,7 +120,6 @@ module hebden_das
 
   // register traffic in the vertical channel
   logic                channel_enable;
-  logic                channel_hist_en;
   logic                channel_rank_en;
   logic                channel_energy_en;
   logic                channel_enable_rise;
@@ -176,6 +175,14 @@ module hebden_das
     .sync_rst_n(reg_reset_n)
   );
 
+  // the register port's view of the core reset
+  das_reset_sync u_port_core_reset (
+    .clk       (reg_clk),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_n),
+    .sync_rst_n(port_core_ready)
+  );
+
   // reset distribution
   // The readout and flag pins take the synchronizer's output itself, so they
   // are low from the first cycle of a reset. Everything else gets a register
@@ -221,7 +228,6 @@ module hebden_das
 
   always_ff @(posedge core_clk) begin
     channel_enable <= ctrl_enable;
-    channel_hist_en <= ctrl_hist_en;
     channel_rank_en <= ctrl_rank_en;
     channel_energy_en <= ctrl_energy_en;
     channel_address <= remote_address;
@@ -349,7 +355,6 @@ module hebden_das
     .rd_data        (rd_data),
     .rd_ready       (rd_ready),
     .enable_rise    (channel_enable_rise),
-    .hist_enable    (channel_hist_en),
     .energy_enable  (channel_energy_en),
     .rank_ready     (rank_ready),
     .rank_snapshot  (rank_snapshot),
@@ -364,6 +369,7 @@ module hebden_das
   das_reg_port u_reg_port (
     .clk            (reg_clk),
     .rst_n          (reg_reset_n),
+    .core_ready     (port_core_ready),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -389,7 +395,6 @@ module hebden_das
     .acknowledge    (acknowledge),
     .read_data      (read_data),
     .ctrl_enable    (ctrl_enable),
-    .ctrl_hist_en   (ctrl_hist_en),
     .ctrl_rank_en   (ctrl_rank_en),
     .ctrl_energy_en (ctrl_energy_en),
     .enable_rise    (enable_rise),

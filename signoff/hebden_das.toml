@@ -73,6 +73,12 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
 reason = "asynchronous assertion, deassertion synchronised to reg_clk"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_port_core_reset.first_stage", "u_port_core_reset.second_stage"]
+reason = "the core reset as the register port sees it: asynchronous assertion, deassertion synchronised to reg_clk"
+
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
