@@ -5,10 +5,14 @@ import sys
 USAGE = "usage: check_slack.py LEVEL STAGE LOG [PENDING]"
 
 
-def last_value(text, name):
-    values = re.findall(rf"^{name} max (\S+)\s*$", text, re.MULTILINE)
+# hold is judged from the clock tree on
+HOLD_STAGES = ("cts", "route", "final")
+
+
+def last_value(text, name, kind="max"):
+    values = re.findall(rf"^{name} {kind} (\S+)\s*$", text, re.MULTILINE)
     if not values:
-        raise ValueError(f"no '{name} max' line")
+        raise ValueError(f"no '{name} {kind}' line")
     return float(values[-1])
 
 
@@ -31,30 +35,45 @@ def main():
         return 2
     level, stage, log = sys.argv[1:4]
     pending = sys.argv[4] if len(sys.argv) == 5 else "signoff/pending"
-    key = f"slack_{level}_{stage}"
-
-    # a negative slack needs a pending row, and a row needs a negative slack
+    if stage == "place":
+        checks = ["setup"]
+    elif stage in HOLD_STAGES:
+        checks = ["setup", "hold"]
+    else:
+        print(f"FAIL slack_{level}_{stage}: unknown stage {stage}")
+        return 1
 
     try:
         with open(log) as stream:
             text = stream.read()
-        wns = last_value(text, "wns")
-        tns = last_value(text, "tns")
+        figures = {"setup": (last_value(text, "wns"), last_value(text, "tns"))}
+        if "hold" in checks:
+            figures["hold"] = (last_value(text, "worst slack", "min"), None)
     except (OSError, ValueError) as error:
-        print(f"FAIL {key}: {log}: {error}")
+        print(f"FAIL slack_{level}_{stage}: {log}: {error}")
         return 1
 
-    listed = key in pending_keys(pending)
-    figure = f"WNS {wns:.1f} ps, TNS {tns:.1f} ps"
-    if wns < 0 and not listed:
-        print(f"FAIL {key}: {figure}, not listed in {pending}")
-        return 1
-    if wns >= 0 and listed:
-        print(f"FAIL {key}: {figure}, but {pending} still lists it")
-        return 1
-    state = "PENDING" if listed else "PASS"
-    print(f"{state} {key}: {figure}")
-    return 0
+    # a negative slack needs a pending row, and a row needs a negative slack
+    keys = pending_keys(pending)
+    status = 0
+    for check in checks:
+        key = f"slack_{level}_{stage}" if check == "setup" else f"hold_{level}_{stage}"
+        worst, total = figures[check]
+        if check == "setup":
+            figure = f"WNS {worst:.1f} ps, TNS {total:.1f} ps"
+        else:
+            figure = f"worst hold slack {worst:.1f} ps"
+        listed = key in keys
+        if worst < 0 and not listed:
+            print(f"FAIL {key}: {figure}, not listed in {pending}")
+            status = 1
+        elif worst >= 0 and listed:
+            print(f"FAIL {key}: {figure}, but {pending} still lists it")
+            status = 1
+        else:
+            state = "PENDING" if listed else "PASS"
+            print(f"{state} {key}: {figure}")
+    return status
 
 
 if __name__ == "__main__":
