@@ -39,6 +39,21 @@ foreach {west east} $channel_edges {
   $blockage setSoft
 }
 
+# The lower half of the foot of the channel between u_part4 and u_part5
+# stays clear too. The readout's pin buffer fills the south channel there,
+# and select logic that the placer moved up into the foot sent its wires back
+# down through the channel's 8 um mouth: global routing overflowed there by
+# 415 tracks and detailed routing stalled near 600 violations. With the foot
+# clear up to 24 um the overflow there was gone; clear up to the 48 um of the
+# other blockages, the logic crowded the south channel and the overflow rose
+# to 1,482 tracks.
+set foot_west [lindex $partitions 4 1]
+set foot_east [lindex $partitions 5 0]
+set foot_bottom [lindex $partitions 0 2]
+set foot_top [expr {$foot_bottom + round(24.0 * $micron)}]
+set blockage [odb::dbBlockage_create $block $foot_west $foot_bottom $foot_east $foot_top]
+$blockage setSoft
+
 # first placement, for the scan chains
 # A target density of 0.6 spreads the north channel's cells along it, toward
 # its empty west end; at 0.8 the trial global route had 1,985 tracks of
