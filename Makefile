@@ -6,7 +6,9 @@ LEVELS := $(PARTITION) $(TOP)
 
 .PHONY: all synth place signoff clean
 
-all: place
+# every level to GDS, with the netlists, parasitics, constraints and views
+# that go to chip integration
+all: views $(foreach level,$(LEVELS),gds-$(level))
 
 include tools/tools.mk
 include flow/flow.mk
@@ -20,9 +22,9 @@ clean:
 # and floorplan checks
 signoff:
 	status=0; \
-	{ $(MAKE) gds-$(PARTITION) views macro-views && \
+	{ $(MAKE) gds-$(PARTITION) views-$(PARTITION) macro-views && \
 	  signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION); } || status=1; \
-	{ $(MAKE) gds-$(TOP) && \
+	{ $(MAKE) gds-$(TOP) views-$(TOP) && \
 	  signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); } || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
 	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop || status=1; \

@@ -2,14 +2,18 @@ OPENROAD ?= openroad
 PARTITION_VIEW_STAGE ?= 5_final
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
+TOP_VIEWS := $(BUILD)/$(TOP)/views/$(TOP).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
 KIT_SCRIPTS := flow/common/kit.tcl
 
-.PHONY: floorplan views pictures check-floorplan
+.PHONY: floorplan views views-$(PARTITION) views-$(TOP) pictures check-floorplan
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) picture-$(level) check-floorplan-$(level))
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
-views: $(PARTITION_VIEWS)
+views: views-$(PARTITION) views-$(TOP)
+views-$(PARTITION): $(PARTITION_VIEWS)
+views-$(TOP): $(TOP_VIEWS)
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
@@ -52,12 +56,22 @@ flow/$(TOP)/south_pins.txt: scripts/pin_order.py
 # Each corner's view is written in a session of its own, so that no view
 # takes another corner's delays.
 $(BUILD)/$(PARTITION)/views/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb \
-    flow/$(PARTITION)/views.tcl flow/$(PARTITION)/setup.tcl constraints/$(PARTITION).sdc $(KIT_SCRIPTS)
+    flow/$(PARTITION)/views.tcl flow/$(PARTITION)/setup.tcl flow/common/abstract.tcl constraints/$(PARTITION).sdc $(KIT_SCRIPTS)
 	mkdir -p $(@D)
 	CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) LEVEL_DIR=$(BUILD)/$(PARTITION) THREADS=$(THREADS) \
 	  $(PNR_SCRIPT_RUNNER) flow/$(PARTITION)/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 
 $(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+	test -f $@
+
+# the top's hand-off views, from its final database and extraction
+$(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/5_final.odb $(BUILD)/$(TOP)/5_final.spef \
+    flow/$(TOP)/views.tcl flow/$(TOP)/setup.tcl flow/common/abstract.tcl constraints/$(TOP).sdc $(KIT_SCRIPTS) $(PARTITION_VIEWS)
+	mkdir -p $(@D)
+	CORNER=$* LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(THREADS) \
+	  $(PNR_SCRIPT_RUNNER) flow/$(TOP)/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+
+$(BUILD)/$(TOP)/views/$(TOP).lef: $(BUILD)/$(TOP)/views/$(TOP)_slow.lib
 	test -f $@
 
 # Clock tree, routing and the final database. The router runs on a pinned
