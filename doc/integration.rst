@@ -8,15 +8,16 @@ contains six copies of the hardened partition ``das_partition`` and runs at
 1.41 GHz. The equalizer abuts the block's south edge, where every functional
 port sits.
 
-The block is not yet signed off. Its measured area, timing, clock and IR drop
-figures will be given in the README and in the run records under runs/, and
-until then every figure in this document is a target or a plan estimate.
+The delivered layout is signed off. The sign-off runs of the partition and of
+the top each end in SIGNOFF PASS. The measured area, timing, clock and IR drop
+figures stand in the overview "Hebden-DAS", section Targets and results, and
+in the run records under runs/.
 
 Instance
 --------
 
 The chip instantiates ``hebden_das`` with no parameter override. The number
-of bands (``BANDS``) is fixed at 10 in the package ``das_pkg``, because a
+of bands (``BANDS``) is fixed at 7 in the package ``das_pkg``, because a
 hardened block cannot take an override. The Hebden-DAS interface, section
 Top-level ports, specifies every port. The table groups them by interface
 with the part of the cycle that the path outside the block may take.
@@ -35,12 +36,25 @@ test       ``scan_en``, ``test_mode``, ``scan_in[56:0]`` in,   shift     25% of 
            ``scan_out[56:0]`` out
 =========  ==================================================  ========  ==================
 
-The budgets are counted from the clock edge at the block's own clock pin, so
-the block's clock insertion delay lies inside them. The snapshot stream has no
-backpressure. The readout stream holds its beat while ``rd_ready`` is low, and
-the register port is a four-phase request and acknowledge handshake in the
-``reg_clk`` domain. The Hebden-DAS interface gives their exact rules, the
-registers, and the outcome of requests that meet.
+Every budget counts from the mean clock arrival at the top's registers, not
+from the clock pin, and the registers on port paths lie within 30 ps of that
+mean (the Hebden-DAS specification, section Timing budget). The chip's clock tree must balance the block's insertion
+delay from the pin to that mean. The table gives it for the layout of commit
+4a853a4 at each sign-off corner, as the top's view build prints it (``make
+views-hebden_das``).
+
+=============  ===========================  ===========================
+corner         ``core_clk`` insertion (ps)  ``reg_clk`` insertion (ps)
+=============  ===========================  ===========================
+slow (SS)      456                          52
+typical (TT)   350                          40
+fast (FF)      291                          33
+=============  ===========================  ===========================
+
+The snapshot stream has no backpressure. The readout stream holds its beat
+while ``rd_ready`` is low, and the register port is a four-phase request and
+acknowledge handshake in the ``reg_clk`` domain. The Hebden-DAS interface
+gives their exact rules, the registers, and the outcome of requests that meet.
 
 Clocks, resets and test signals
 -------------------------------
@@ -60,11 +74,12 @@ signal          requirement
 ==============  ==============================================================
 
 ``core_clk`` and ``reg_clk`` are asynchronous, and the chip need not relate
-them in phase or frequency. Each reset is synchronized inside the block in its
-own domain, so either can be asserted alone or with the other at any time.
-The Hebden-DAS interface, section Resets, gives what each one clears. After a
-core reset CTRL.enable is clear and snapshots are dropped until software sets
-it again. ``test_mode`` and ``scan_en`` are held low in functional operation.
+them in phase or frequency. Each reset is synchronized inside the block in
+every clock domain that uses it (the core reset in both), so either can be
+asserted alone or with the other at any time. The Hebden-DAS interface,
+section Resets, gives what each one clears. After a core reset CTRL.enable is
+clear and snapshots are dropped until software sets it again. ``test_mode``
+and ``scan_en`` are held low in functional operation.
 
 Snapshot pin order
 ------------------
@@ -117,21 +132,24 @@ clock buffers and gates    2%              1.6%         1.2%       0.4%
 =========================  ==============  ===========  =========  =========
 
 The top's share holds at any point of its grid, partition pins included. The
-plan estimates about 90 mW per partition, 0.6 W for the block and 20 mA per
-VDD bump at virus power. These are estimates until the sign-off power run.
+plan estimated about 90 mW per partition, 0.6 W for the block and 20 mA per
+VDD bump at virus power. The power and drop measured by the sign-off runs
+stand with the other measured figures.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views under build/.
-None of them comes from a signed-off layout yet.
+The Makefile builds the hand-off views under build/ from the final databases
+of the signed-off layouts.
 
 ==========  ==================================================================
 view        content
 ==========  ==================================================================
 GDS         the merged layout of the top and its six partitions
-LEF         the block's abstract, with its south-edge pins and obstructions
-Liberty     the block's timing model at each sign-off corner
+LEF         the top's abstract, with its south-edge pins and obstructions,
+            from its final database
+Liberty     the top's timing model at each sign-off corner (slow, typical,
+            fast), from its final database
 netlist     the final Verilog netlist of the top and the partition
 SPEF        the extracted parasitics of each level
 SDC         the constraints of each mode (``func`` and ``shift``)

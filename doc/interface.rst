@@ -58,8 +58,9 @@ Readout
 A beat transfers on a rising edge with ``rd_valid`` and ``rd_ready`` high.
 While ``rd_valid`` is high and ``rd_ready`` low, ``rd_valid``, ``rd_sop`` and
 ``rd_data`` hold. ``rd_valid`` is low from the first ``core_clk`` edge after
-``core_rst_n`` falls until at least one cycle after the reset ends. ``rd_ready`` may change in any cycle. A record cut short by
-a reset or a skip ends at the next ``rd_sop``.
+``core_rst_n`` falls until at least one cycle after the reset ends.
+``rd_ready`` may change in any cycle. A record cut short by a reset or a skip
+ends at the next ``rd_sop``.
 
 Register port
 ~~~~~~~~~~~~~
@@ -73,17 +74,24 @@ The port is a four-phase handshake in the ``reg_clk`` domain:
 3. The master lowers ``reg_req``; the block then lowers ``reg_ack``.
 
 Every address is acknowledged. Unmapped addresses read 0 and ignore writes.
-A request during a core reset is acknowledged only after the core leaves
-reset. A request is not acknowledged while ``reg_rst_n`` is low, and
-``reg_ack`` is low then.
+``reg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls
+until the reset ends.
+
+From the first ``reg_clk`` edge after ``core_rst_n`` falls until the core is
+out of reset, ``reg_ack`` is not raised. The request stays up, and the core
+performs the outstanding access after its reset and acknowledges it then (a
+read answers with the value after the reset). An acknowledge raised before
+``core_rst_n`` falls completes the access normally.
 
 Polarization flag
 ~~~~~~~~~~~~~~~~~
 
-``pol_flag`` is high from 13 cycles (at most 15) after the input register
-samples a position that raises an event until FLAG_WIDTH cycles after the last
-event. It is low from the first ``core_clk`` edge after ``core_rst_n`` falls
-until the reset ends.
+``pol_flag`` rises 13 cycles (at most 15) after the input register samples a
+position that raises an event. One event holds it high for max(FLAG_WIDTH, 1)
+cycles from its first high cycle, and a later event extends that to
+max(FLAG_WIDTH, 1) cycles from its own first high cycle. ``pol_flag`` is low
+from the first ``core_clk`` edge after ``core_rst_n`` falls until the reset
+ends.
 
 Registers
 ---------
@@ -97,7 +105,12 @@ address  name            access  reset       fields
 0x0000   ID              RO      0x484401xx  [31:16] 0x4844, [15:8] version 1,
                                              [7:0] BANDS
 0x0004   CTRL            RW      0           [0] enable, [1] hist_en,
-                                             [2] rank_en, [3] energy_en
+                                             [2] rank_en, [3] energy_en.
+                                             While energy_en is clear no
+                                             energy record is made, and
+                                             records made before wait in
+                                             their partition until it is
+                                             set again.
 0x0008   STATUS          mixed   0           [0] flag_sticky (W1C),
                                              [1] bist_busy (RO),
                                              [2] bist_done (RO),
@@ -107,8 +120,9 @@ address  name            access  reset       fields
 0x000C   FLAG_WIDTH      RW      16          [7:0] stretch in cycles
 0x0010   FLAG_POS        RO      0           [31] valid, [8:0] global position
                                              of the first event since the
-                                             sticky bit was cleared
-0x0014   BIST_CMD        WO      -           [0] start
+                                             sticky bit was cleared, 0 while
+                                             flag_sticky is clear
+0x0014   BIST_CMD        WO      -           [0] start, reads 0
 0x0018   BIST_FAIL0      RO      0           fail bits 31:0
 0x001C   BIST_FAIL1      RO      0           fail bits 63:32
 0x0020   BIST_FAIL2      RO      0           fail bits 95:64
@@ -116,7 +130,12 @@ address  name            access  reset       fields
 0x0028   HIST_OVERRUNS   RC      0           [15:0] saturating count
 0x002C   ENERGY_DROPS    RC      0           [15:0] saturating count
 0x0030   RANK_DROPS      RC      0           [15:0] saturating count
-0x0034   SNAP_COUNT      RO      0           [15:0] snapshots accepted
+0x0034   SNAP_COUNT      RO      0           [15:0] snapshot starts
+                                             (``snap_sop`` with
+                                             ``snap_valid``) taken in while
+                                             CTRL.enable is set, since the
+                                             core reset, modulo 2^16. An
+                                             enable does not clear it.
 0x0038   RANK_SNAP       RO      0           [15:0] snapshot count S of the
                                              ranking held for RANK1-RANK15
 0x0040   RANK0-RANK15    RO      0           [27:0] ranking entry i at
@@ -159,14 +178,21 @@ Requests that meet
 ==========================================  ====================================
 case                                        outcome
 ==========================================  ====================================
-register write during traffic               Takes effect in every partition
-                                            within 8 cycles of the acknowledge;
-                                            positions in flight may see either
+register write during traffic               Takes effect within 8 cycles of
+                                            the acknowledge, in the same cycle
+                                            in every partition, so an enable
+                                            starts all six on one snapshot.
+                                            Positions in flight may see either
                                             value (order free).
+FLAG_WIDTH written while the flag is high   Events collected after the
+                                            acknowledge use the new width. An
+                                            event in flight may use either.
 CTRL.enable set while BIST runs             Refused: enable stays clear and
-                                            STATUS.enable_refused is set.
+                                            STATUS.enable_refused is set. The
+                                            other CTRL bits are written.
 CTRL.enable set while the readout holds     Refused: enable stays clear and
-a pending or unfinished history record      STATUS.enable_refused is set.
+a pending or unfinished history record      STATUS.enable_refused is set. The
+                                            other CTRL bits are written.
                                             Clearing CTRL.enable lets the
                                             stream drain.
 CTRL.enable cleared in a snapshot and set   The snapshot is cut short and
@@ -193,12 +219,25 @@ a ranking record while one waits            The new ranking waits in the RANK
                                             cycles later. A ranking still
                                             waiting there when the next merge
                                             begins is dropped and counted in
-                                            RANK_DROPS, so the oldest and the
-                                            newest are sent.
-snapshot of 63 cycles, missing              No false event. Missing positions
-``snap_sop``, gaps in ``snap_valid``        prime in the next snapshot; local
-                                            indices restart at every
-                                            ``snap_sop``.
+                                            RANK_DROPS, so the rankings
+                                            already in the stream or the
+                                            record buffer and the newest are
+                                            sent.
+snapshot of 63 cycles, missing              Missing positions prime in the
+``snap_sop``, gaps in ``snap_valid``        next snapshot, and local indices
+                                            restart at every ``snap_sop``. A
+                                            snapshot without ``snap_sop`` is
+                                            dropped whole, and the next one
+                                            compares with the last accepted
+                                            snapshot. No false event is
+                                            raised, with one exception. After
+                                            a snapshot of 63 positions, which
+                                            the pins cannot tell from one
+                                            whose last position comes late,
+                                            the first position without
+                                            ``snap_sop`` is taken as its
+                                            position 63 and may raise a false
+                                            event.
 snapshot of 65 cycles                       The extra position is dropped.
 ==========================================  ====================================
 
@@ -217,7 +256,9 @@ reset                   effect
                         outstanding waits and is performed after the reset.
 ``reg_rst_n`` alone     The register port returns to idle and ``reg_ack``
                         falls. An access in flight may or may not have been
-                        performed (order free). Core state is untouched.
+                        performed (order free). The next request is performed
+                        once that access is finished and gets its own answer.
+                        Core state is untouched.
 both                    As both of the above.
 ======================  ======================================================
 

@@ -265,8 +265,18 @@ step an in-order read that meets the write meets it again at every later
 write, and reads only every second cycle. With it, a readout keeps nearly
 every cycle against the two words every three beats that a record needs, and
 a backlog drains at any lag. A pair that misses a position
-writes the word with the missing half as zero. The write of pair 31 completes
-the snapshot and pulses ``hist_done`` with ``hist_snap = S``.
+writes the word with the missing half as zero.
+
+A snapshot completes with the write of its pair 31, which pulses ``hist_done``
+with ``hist_snap = S``, if every pair of it was written. A snapshot cut short
+before pair 31 therefore never completes, and neither does one of which a pair
+went unwritten because CTRL.hist_en was clear. A snapshot of 63 positions
+completes at the next accepted ``snap_sop``, with the step word of index 63
+zero, and never completes if no ``snap_sop`` is accepted after it, unless a
+position without ``snap_sop`` follows it and is taken as its position 63
+(Hebden-DAS interface, section Requests that meet). Complete
+snapshots are sent as history records whatever CTRL.hist_en, which governs
+only the writing of step words.
 
 Pipeline
 --------
@@ -456,24 +466,28 @@ an energy record that finds both places full is dropped and counted
 (ENERGY_DROPS). The top holds one ranking record, and a ranking that finds it
 full waits as section Ranking describes (RANK_DROPS).
 
-History is sent in order of S. Snapshots that never completed (cut short)
-are passed over. When the newest complete snapshot is 56 or more ahead of
-the next one to send, the stream skips to the newest and counts one overrun
-(HIST_OVERRUNS). When the snapshot being sent falls 60 behind the newest
-complete one, the record is cut short, which the receiver sees as an
-``rd_sop`` before the record's length, and the skip follows. The top alone
-decides a skip. The words of a record cut short, and of a history record
-fetched before the skip, are still read from the partitions and dropped, so
-that all six lanes start on one snapshot.
+History is sent in order of S. Snapshots that never completed (section
+History) are passed over without an overrun. When the newest complete snapshot
+is 56 or more ahead of the next one to send, the stream skips to the newest
+and counts one overrun (HIST_OVERRUNS). When the snapshot being sent falls 60
+behind the newest complete one, the record is cut short, which the receiver
+sees as an ``rd_sop`` before the record's length, and the skip follows. The
+top alone decides a skip. The words of a record cut short, and of a history
+record fetched before the skip, are still read from the partitions and
+dropped, so that all six lanes start on one snapshot.
 
 Clearing CTRL.enable stops the intake at once. A snapshot in progress is then
 cut short, and the readout goes on sending the complete snapshots it holds.
 Setting CTRL.enable restarts every partition's snapshot count at 0, which
 would make unsent slots look newer than the new snapshots and let those
 overwrite them. A write that sets CTRL.enable while the readout holds a
-pending or unfinished history record is therefore refused (enable stays
-clear) and sets STATUS.enable_refused. Software waits for the stream to
-drain, or resets the core.
+pending or unfinished history record is therefore refused (enable stays clear)
+and sets STATUS.enable_refused. Software waits for the stream to drain, or
+resets the core. For the refusal of an enable or a BIST start, a history
+record counts as pending or unfinished until the readout has put its last beat
+on the beat bus, which is then at most 12 beats from the pins. Energy and
+ranking records made before an accepted enable are still sent with their own
+S. Software that must tell the runs apart drains the stream first.
 
 Ranking
 ~~~~~~~
@@ -567,51 +581,58 @@ stream reads it, so every word is of one ranking.
 Polarization flag
 ~~~~~~~~~~~~~~~~~
 
-The top ORs the six partitions' events. ``pol_flag`` is high from the cycle
-after a collection register holds an event until FLAG_WIDTH cycles after the
-last event (at least one cycle). The first event after the sticky status is
-cleared records its global position (lowest lane first within a cycle). A
-clear that meets a new event in the same cycle leaves the status set with the
-new position. The flag path never waits for the readout or the register port.
+The top ORs the six partitions' events and stretches them into ``pol_flag`` as
+the Hebden-DAS interface, section Polarization flag, states. The first event
+after the sticky status is cleared records its global position (lowest lane
+first within a cycle). A clear that meets a new event in the same cycle leaves
+the status set with the new position. The flag path never waits for the
+readout or the register port.
 
 Configuration
 -------------
 
 A register write is acknowledged when the top's register file holds it.
-Partition configuration is broadcast over a pipelined write bus (``cfg_``)
-and reaches every partition within 8 cycles of the acknowledge. Positions in
-flight during that window may use the old or the new value; the order is
-free.
+Partition configuration is broadcast over a pipelined write bus (``cfg_``) and
+reaches every partition within 8 cycles of the acknowledge, in the same cycle
+in every partition, so an enable starts all six on one snapshot. Positions in
+flight during that window may use the old or the new value; the order is free.
 
 Memory BIST
 -----------
 
-A write of BIST_CMD.start begins March C- (up w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; down r0) on all macros of all partitions at once, at
-speed, through the wrappers' test multiplexers. Each macro has one fail bit.
-The run ends when the 256-word banks finish. The fail bits are then shifted,
-one a cycle, from the registers beside each two partitions to the BIST
-control, and STATUS.bist_done is set 6 NF cycles (102 at BANDS = 7) after
-the banks finish, and STATUS.bist_busy stays set until then. BIST starts only while
-CTRL.enable is clear and the readout holds no pending or unfinished history
-record; any other start is refused and sets STATUS.bist_refused. A write that
-sets CTRL.enable while BIST runs is refused (enable stays clear) and sets
-STATUS.enable_refused, as is one while history is still unsent (section
-Arbitration and overrun). BIST leaves the memories' contents undefined; the
-first snapshot after BIST, reset or enable only primes, and each position's
-first energy record waits for its first full block.
+A write of BIST_CMD.start begins March C- (up w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; down r0) on all macros of all partitions at once, at speed,
+through the wrappers' test multiplexers, first on a background of zeros and
+then of ones. Each macro has one fail bit. The run ends when the 256-word
+banks finish, after one operation a cycle, 2 x 10 x 256 = 5,120 cycles. The
+fail bits are then shifted, one a cycle, from the registers beside each two
+partitions to the BIST control, in 6 NF cycles (102 at BANDS = 7).
+STATUS.bist_done is set, and STATUS.bist_busy cleared, at most 5,300 core
+cycles after the acknowledge of the BIST_CMD write at BANDS = 7. BIST starts
+only while CTRL.enable is clear and the readout holds no pending or unfinished
+history record; any other start is refused and sets STATUS.bist_refused. A
+write that sets CTRL.enable while BIST runs is refused (enable stays clear)
+and sets STATUS.enable_refused, as is one while history is still unsent
+(section Arbitration and overrun). BIST leaves the memories' contents
+undefined; the first snapshot after BIST, reset or enable only primes, and
+each position's first energy record waits for its first full block.
 
 Clocks, resets and test
 -----------------------
 
 ``core_clk`` (0.709 ns) and ``reg_clk`` (5 ns) are asynchronous. The only
 crossings are the register handshake (request level, acknowledge level, with
-address, data and read data held stable while they are qualified) and the two
-resets. Each reset is asserted asynchronously into its own two-stage
-synchronizer, released synchronously, and bypassed while ``test_mode`` is
-high. Everywhere else resets are synchronous, because no ASAP7 scan flop has
-an asynchronous reset. Datapath registers have no reset; valid bits and
-control do.
+address, data and read data held stable while they are qualified) and the
+resets. The register reset is synchronized in the ``reg_clk`` domain. The core
+reset is synchronized in the ``core_clk`` domain and also crosses into the
+``reg_clk`` domain, where it holds the register port, so the block has three
+reset synchronizers. In each, the reset is asserted asynchronously into a
+two-stage synchronizer, released synchronously, and bypassed while
+``test_mode`` is high. While the core reset is asserted in the ``reg_clk``
+domain, the register port takes no acknowledge, as the Hebden-DAS interface,
+section Register port, states. Everywhere else resets are synchronous, because
+no ASAP7 scan flop has an asynchronous reset. Datapath registers have no
+reset; valid bits and control do.
 
 The synchronized core reset goes straight to the readout and ``pol_flag`` pin
 registers, so that both pins are low from the first cycle of a reset. It
