@@ -580,6 +580,7 @@ package das_model_pkg;
     bit rank_enable;
     bit energy_enable;
     bit started;
+    bit history_whole;
     int index;
     int snapshot;
     int accepted_snapshots;
@@ -632,6 +633,7 @@ package das_model_pkg;
       rank_enable = 1'b0;
       energy_enable = 1'b0;
       started = 1'b0;
+      history_whole = 1'b0;
       index = 64;
       snapshot = 0;
       epoch++;
@@ -725,11 +727,12 @@ package das_model_pkg;
         end
 
         // 63 positions still complete the snapshot: pair 31 is written with its missing half zero
-        if (started && index == 62 && history_enable) begin
+        if (started && index == 62 && history_enable && history_whole) begin
           complete_history(sample_edge);
         end
         snapshot = started ? ((snapshot + 1) & 16'hFFFF) : 0;
         started = 1'b1;
+        history_whole = 1'b1;
         index = 0;
         accepted_snapshots++;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -744,6 +747,11 @@ package das_model_pkg;
       end
       if (!started || index > 63) begin
         return;
+      end
+
+      // a pair left unwritten with CTRL.hist_en clear keeps the snapshot from completing
+      if (index % 2 == 1 && !history_enable) begin
+        history_whole = 1'b0;
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
@@ -772,7 +780,7 @@ package das_model_pkg;
 
       if (index == 63) begin
         close_ranking(sample_edge);
-        if (history_enable) begin
+        if (history_enable && history_whole) begin
           complete_history(sample_edge);
         end
       end

@@ -86,6 +86,14 @@ module hebden_das_tb;
   localparam int SHORT_END = 41;
   // after the last list that closes under 22 cycles from the one before
   localparam int SHORT_RECOVERY = 100;
+  // core cycles from reg_req to the core reset, past the acknowledge of an
+  // access performed at once
+  localparam int CORE_SWEEP = 72;
+  // snapshots of 16 positions that hold a RANK0 read back, and the one in
+  // which the read is raised
+  localparam int HELD_BURST = 60;
+  localparam int HELD_READ_START = 42;
+  localparam int HISTORY_SWITCH = 43;
   // reg_clk cycles to the acknowledge: a RANK0 read may wait out the rest of
   // a burst, the recovery window and one merge before its stream
   localparam int SHORT_ACCESS_LIMIT = 64;
@@ -189,7 +197,12 @@ module hebden_das_tb;
   bit previous_ack;
   bit request_at_edge;
   realtime ack_rise_time;
+  realtime ack_rise_instant;
+  realtime core_fall_time;
   realtime core_release_time;
+  int sweep_early;
+  int sweep_in_reset;
+  bit sweep_running;
 
   // reporting and plusargs
 
@@ -334,14 +347,18 @@ module hebden_das_tb;
   endfunction
 
   // one snapshot of the tap field, with markers on its first and last cycles
+  // and spacing idle cycles after every valid one but the last
   function automatic void queue_snapshot(int length = 64, bit with_sop = 1'b1, int gap_percent = 0,
-                                         int first_marker = 0, int last_marker = 0);
+                                         int first_marker = 0, int last_marker = 0, int spacing = 0);
     for (int cycle = 0; cycle < length; cycle++) begin
       while (gap_percent > 0 && source.below(100) < gap_percent) begin
         queue_cycle(1'b0, 1'b0, '0, 0);
       end
       queue_cycle(1'b1, with_sop && cycle == 0, field.cycle_data(cycle, time_step),
                   cycle == 0 ? first_marker : (cycle == length - 1 ? last_marker : 0));
+      if (cycle < length - 1) begin
+        queue_idle(spacing);
+      end
     end
     time_step++;
   endfunction
@@ -558,6 +575,20 @@ module hebden_das_tb;
         end
       end
       previous_ack = reg_ack === 1'b1;
+    end
+  end
+
+  // reg_ack never rises from the fall of core_rst_n to its release
+  initial begin
+    ack_rise_instant = 0.0;
+    core_fall_time = 0.0;
+    sweep_running = 1'b0;
+    forever begin
+      @(posedge reg_ack);
+      ack_rise_instant = $realtime;
+      if (monitoring && !sweep_running && core_rst_n === 1'b0 && $realtime > core_fall_time) begin
+        fail($sformatf("reg_ack rose %0.3f ns after core_rst_n fell, during the core reset", $realtime - core_fall_time));
+      end
     end
   end
 
@@ -962,6 +993,7 @@ module hebden_das_tb;
       cuts_allowed++;
     end
     core_rst_n = 1'b0;
+    core_fall_time = $realtime;
     core_reset_edge = edge_count;
     model.reset();
     last_history = -1;
@@ -1372,6 +1404,7 @@ module hebden_das_tb;
       check_register(ADDRESS_STATUS, "start with history waiting");
       register_write(ADDRESS_STATUS, 32'h10);
       test_enable_refusal();
+      history_owed_without_hist_en();
     end
     else begin
       set_control(4'b0000);
@@ -1465,6 +1498,45 @@ module hebden_das_tb;
     last_history = -1;
     check_register(ADDRESS_CTRL, "enable after the drain");
     check_register(ADDRESS_STATUS, "enable after the drain");
+    set_control(4'b0010);
+  endtask
+
+  // complete snapshots are sent whatever CTRL.hist_en, so history owed when
+  // it is cleared drains and the enable is then accepted. the BIST start
+  // that follows this case must be accepted too.
+  task automatic history_owed_without_hist_en();
+    logic [31:0] status;
+    int owed;
+    int received;
+    drops_allowed = 1'b1;
+    set_control(4'b1111);
+    ready_mode = READY_NEVER;
+    for (int snapshot = 0; snapshot < 10; snapshot++) begin
+      queue_snapshot();
+    end
+    wait_queue_empty();
+    wait_core(80);
+    register_write(ADDRESS_CTRL, 32'hD);
+    register_write(ADDRESS_CTRL, 32'hC);
+    owed = model.history.num();
+    received = history_received;
+
+    // rd_ready high for up to 30 snapshot periods
+    ready_mode = READY_ALWAYS;
+    drain(30 * 64);
+    $display("history owed with CTRL.hist_en clear: %0d records sent of %0d", history_received - received, owed);
+    if (history_received - received != owed) begin
+      fail($sformatf("%0d of %0d complete snapshots owed when CTRL.hist_en was cleared were sent", history_received - received, owed));
+    end
+    register_write(ADDRESS_STATUS, 32'h20);
+    register_write(ADDRESS_CTRL, 32'hF);
+    expect_register(ADDRESS_CTRL, 32'hF, "CTRL written 0xF after the history owed without hist_en drained");
+    register_read(ADDRESS_STATUS, status);
+    if (status[STATUS_ENABLE_REFUSED]) begin
+      fail($sformatf("enable refused after the history owed without hist_en drained: STATUS %h", status));
+    end
+    register_write(ADDRESS_RANK_DROPS, 32'd0);
+    drops_allowed = 1'b0;
     set_control(4'b0010);
   endtask
 
@@ -1666,6 +1738,7 @@ module hebden_das_tb;
   endtask
 
   task automatic test_resets();
+    string sweep_kinds [2] = '{"read", "write"};
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
@@ -1758,6 +1831,13 @@ module hebden_das_tb;
     wait_queue_empty();
     drain(1000);
 
+    // a register reset abandons a read that waits for its remote answer
+    register_reset_over_rank_read(1'b1);
+    register_reset_over_rank_read(1'b0);
+    for (int offset = 0; offset < 8; offset++) begin
+      sweep_register_reset_remote(offset);
+    end
+
     // rd_valid and pol_flag low from the first edge of a reset, at any phase
     for (int trial = 0; trial < 4; trial++) begin
       reset_over_held_beat(trial);
@@ -1775,9 +1855,15 @@ module hebden_das_tb;
     wait_resets();
     check_register(ADDRESS_FLAG_WIDTH, "after both resets");
 
-    // resets swept across a register write
-    for (int offset = 0; offset < 64; offset++) begin
-      sweep_core_reset(offset);
+    // resets swept across a register write and a read
+    foreach (sweep_kinds[write]) begin
+      sweep_early = 0;
+      sweep_in_reset = 0;
+      for (int delay = 0; delay < CORE_SWEEP; delay++) begin
+        sweep_core_reset(delay, write == 1);
+      end
+      $display("core reset swept across a %s: reg_ack rose before the reset at %0d of %0d points and during it at %0d",
+               sweep_kinds[write], sweep_early, CORE_SWEEP, sweep_in_reset);
     end
     for (int offset = 0; offset < 8; offset++) begin
       sweep_register_reset(offset);
@@ -1811,22 +1897,81 @@ module hebden_das_tb;
     wait_core(20);
   endtask
 
-  task automatic sweep_core_reset(int offset);
-    logic [31:0] unused;
+  // the core reset falls delay + 1 core cycles after reg_req rises. an access
+  // acknowledged before the fall is complete and the reset then clears
+  // FLAG_WIDTH, and any other access is performed after the reset.
+  task automatic sweep_core_reset(int delay, bit write);
+    logic [31:0] written;
     logic [31:0] value;
+    logic [31:0] answer;
+    logic [31:0] expected;
+    realtime acknowledged;
     bit completed;
-    register_write(ADDRESS_FLAG_WIDTH, 32'h21);
-    start_core_reset(offset, 16);
-    register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h5A, unused, completed);
-    wait_resets();
+    bit early;
+    bit tie;
+    bit during;
+    string kind;
+    string timing;
+    string seen;
+    kind = "read";
+    seen = "the read returns";
+    if (write) begin
+      kind = "write";
+      seen = "FLAG_WIDTH then reads";
+    end
+    written = 32'h40 + 32'(delay);
+    if (!write) begin
+      register_write(ADDRESS_FLAG_WIDTH, written);
+    end
+    ack_rise_instant = 0.0;
+    sweep_running = 1'b1;
+    fork
+      register_access(write, ADDRESS_FLAG_WIDTH, written, answer, completed);
+      begin
+        @(posedge reg_req);
+        wait_core(delay);
+        core_reset(16);
+      end
+    join
+    sweep_running = 1'b0;
+    wait_core(4);
     if (!completed) begin
-      fail($sformatf("write swept by a core reset at %0d was not completed", offset));
+      fail($sformatf("%s of FLAG_WIDTH with the core reset %0d cycles after reg_req was not completed", kind, delay + 1));
+      return;
     end
-    register_read(ADDRESS_FLAG_WIDTH, value);
-    if (value != 32'h5A && value != 32'd16) begin
-      fail($sformatf("core reset %0d cycles into a write leaves FLAG_WIDTH %h", offset, value));
+    acknowledged = ack_rise_instant;
+    early = acknowledged < core_fall_time;
+    tie = acknowledged == core_fall_time;
+    during = !early && !tie && acknowledged < core_release_time;
+    if (early) begin
+      timing = $sformatf("reg_ack rose %0.1f core cycles before core_rst_n fell", (core_fall_time - acknowledged) / (core_high + core_low));
     end
-    model.flag_width = int'(value);
+    else begin
+      timing = $sformatf("reg_ack rose %0.1f core cycles after core_rst_n fell", (acknowledged - core_fall_time) / (core_high + core_low));
+    end
+    if (during) begin
+      timing = {timing, " while it was low"};
+    end
+    if (write) begin
+      register_read(ADDRESS_FLAG_WIDTH, value);
+      expected = early ? 32'd16 : written;
+    end
+    else begin
+      value = answer;
+      expected = early ? written : 32'd16;
+    end
+    // an edge of reg_clk that meets the fall may go either way
+    if (during || (value !== expected && !(tie && value === (write ? 32'd16 : written)))) begin
+      fail($sformatf("core reset %0d cycles after reg_req rose in a %s of FLAG_WIDTH, %s: %s %h, expected %h",
+                     delay + 1, kind, timing, seen, value, expected));
+    end
+    if (early) begin
+      sweep_early++;
+    end
+    if (during) begin
+      sweep_in_reset++;
+    end
+    model.flag_width = write ? int'(value) : 16;
   endtask
 
   task automatic sweep_register_reset(int offset);
@@ -1840,6 +1985,126 @@ module hebden_das_tb;
     register_read(ADDRESS_FLAG_WIDTH, value);
     if (value != 32'h5A && value != 32'h21) begin
       fail($sformatf("register reset %0d cycles into a write leaves FLAG_WIDTH %h", offset, value));
+    end
+    model.flag_width = int'(value);
+  endtask
+
+  // snapshots of 16 positions keep the ranking merge busy, so a read of RANK0
+  // waits for its stream. the first access after a register reset that
+  // abandons the read must be performed and answered on its own.
+  task automatic register_reset_over_rank_read(bit write_first);
+    logic [31:0] answer;
+    logic [31:0] value;
+    logic [31:0] drops;
+    bit completed;
+    bit held;
+    int first;
+    int start_edge;
+    string access;
+    register_write(ADDRESS_FLAG_WIDTH, 32'd5);
+    set_control(4'b1111);
+
+    // rankings from the last full snapshot before the burst to the first after it are undefined
+    first = model.started ? model.snapshot + 1 : 0;
+    undefined_first = first + 2;
+    undefined_last = first + 3 + HELD_BURST;
+    reached_marker = 0;
+    for (int snapshot = 0; snapshot < 3; snapshot++) begin
+      queue_snapshot();
+    end
+    for (int snapshot = 0; snapshot < HELD_BURST; snapshot++) begin
+      queue_snapshot(16, 1'b1, 0, snapshot == 4 ? HELD_READ_START : 0, 0);
+    end
+    queue_snapshot();
+    queue_snapshot();
+
+    // the reset falls eight reg_clk cycles after the request
+    wait_marker(HELD_READ_START);
+    held = 1'b0;
+    fork
+      register_access(1'b0, ADDRESS_RANK, '0, answer, completed);
+      begin
+        @(posedge reg_req);
+        repeat (7) begin
+          @(negedge reg_clk);
+        end
+        held = reg_ack !== 1'b1;
+        register_reset(4);
+      end
+    join
+    if (!held || completed) begin
+      fail("bench: the RANK0 read was answered before the register reset");
+    end
+
+    // first access, raised in the first cycle after the reset
+    start_edge = reg_edge_count;
+    if (write_first) begin
+      access = "write of FLAG_WIDTH = 0x55";
+      register_access(1'b1, ADDRESS_FLAG_WIDTH, 32'h55, answer, completed, 1'b1);
+      if (completed) begin
+        model.write_register(ADDRESS_FLAG_WIDTH, 32'h55);
+      end
+    end
+    else begin
+      access = "read of FLAG_WIDTH";
+      register_access(1'b0, ADDRESS_FLAG_WIDTH, '0, answer, completed, 1'b1);
+      if (completed && answer !== 32'd5) begin
+        fail($sformatf("the read of FLAG_WIDTH raised in the first cycle after a register reset that abandoned a RANK0 read returns %h, expected 00000005",
+                       answer));
+      end
+    end
+    if (!completed) begin
+      fail($sformatf("the %s raised in the first cycle after a register reset that abandoned a RANK0 read was not completed", access));
+    end
+    $display("%s after a register reset that abandoned a RANK0 read: %0d reg_clk cycles", access, reg_edge_count - start_edge);
+    register_read(ADDRESS_FLAG_WIDTH, value);
+    if (value !== 32'(model.flag_width)) begin
+      fail($sformatf("FLAG_WIDTH reads %h after the %s in the first cycle after a register reset that abandoned a RANK0 read, expected %h",
+                     value, access, model.flag_width));
+      model.flag_width = int'(value);
+    end
+
+    // the ranking of the second full snapshot after the burst
+    wait_queue_empty();
+    wait_core(RANKING_MARGIN + 20);
+    read_rank_set();
+    if (model.rank_held_snapshot != undefined_last + 1) begin
+      fail($sformatf("RANK set after the held read holds snapshot %0d, expected %0d", model.rank_held_snapshot, undefined_last + 1));
+    end
+    register_read(ADDRESS_RANK_DROPS, drops);
+    register_write(ADDRESS_RANK_DROPS, 32'd0);
+    pass_over_undefined_rankings();
+    drain(1500);
+    check_quiet_registers();
+    check_counters(0, 0, 0);
+    register_write(ADDRESS_FLAG_WIDTH, 32'd16);
+  endtask
+
+  // a register reset across a BIST_FAIL0 read, whose answer is also remote,
+  // then a write in the first cycle after it
+  task automatic sweep_register_reset_remote(int offset);
+    logic [31:0] answer;
+    logic [31:0] unused;
+    logic [31:0] expected;
+    logic [31:0] care;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit completed;
+    written = 32'h60 + 32'(offset);
+    start_register_reset(offset, 4);
+    register_access(1'b0, ADDRESS_BIST_FAIL, '0, answer, completed);
+    model.expected_register(ADDRESS_BIST_FAIL, expected, care);
+    if (completed && answer !== expected) begin
+      fail($sformatf("BIST_FAIL0 read across a register reset %0d cycles into it returns %h, expected %h", offset, answer, expected));
+    end
+    wait_resets();
+    register_access(1'b1, ADDRESS_FLAG_WIDTH, written, unused, completed, 1'b1);
+    if (!completed) begin
+      fail($sformatf("write in the first cycle after a register reset %0d cycles into a BIST_FAIL0 read was not completed", offset));
+    end
+    register_read(ADDRESS_FLAG_WIDTH, value);
+    if (value !== written) begin
+      fail($sformatf("register reset %0d cycles into a BIST_FAIL0 read: FLAG_WIDTH reads %h after the next write, expected %h", offset, value, written));
     end
     model.flag_width = int'(value);
   endtask
@@ -2427,7 +2692,49 @@ module hebden_das_tb;
     check_quiet_registers();
     check_counters(0, 0, 0);
     enable_cleared_in_snapshot();
+    history_enable_in_snapshot();
     short_snapshots();
+  endtask
+
+  // CTRL.hist_en set inside a snapshot with gaps, or cleared and set again,
+  // leaves pairs unwritten. the snapshot never completes and is passed over
+  // without an overrun, so the next history record is the next snapshot's.
+  task automatic history_enable_in_snapshot();
+    int cut;
+    int received;
+    string switched;
+    set_control(4'b0101);
+    queue_snapshot();
+    queue_snapshot();
+    for (int trial = 0; trial < 2; trial++) begin
+      reached_marker = 0;
+      queue_snapshot(64, 1'b1, 0, HISTORY_SWITCH, 0, 3 + 2 * trial);
+      queue_snapshot();
+      queue_snapshot();
+      wait_marker(HISTORY_SWITCH);
+      cut = model.snapshot;
+      received = history_received;
+      wait_core(40);
+      switched = "set";
+      if (trial == 1) begin
+        switched = "cleared and set";
+        register_write(ADDRESS_CTRL, 32'h5);
+      end
+      register_write(ADDRESS_CTRL, 32'h7);
+      if (model.snapshot != cut || model.index >= 62) begin
+        fail($sformatf("bench: CTRL.hist_en was switched after index %0d, not inside snapshot %0d", model.index, cut));
+      end
+      wait_queue_empty();
+      drain(1000);
+      $display("CTRL.hist_en %s in snapshot %0d: %0d history records after it, the last of snapshot %0d",
+               switched, cut, history_received - received, last_history);
+      if (history_received - received != 2 || last_history != cut + 2) begin
+        fail($sformatf("after CTRL.hist_en was switched in snapshot %0d, %0d history records arrived up to snapshot %0d, expected those of snapshots %0d and %0d",
+                       cut, history_received - received, last_history, cut + 1, cut + 2));
+      end
+    end
+    check_counters(0, 0, 0);
+    check_quiet_registers();
   endtask
 
   // CTRL.enable cleared in the middle of a snapshot and set again. The write
