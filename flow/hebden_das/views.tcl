@@ -21,7 +21,3 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/hebden_das.lef
   clip_obstructions $build/views/hebden_das.lef
 }
-
-# the insertion delay that the chip's clock tree balances
-puts "views: $corner, core_clk arrives at the registers [format %.1f [mean_clock_arrival core_clk]] ps\
-  after the pin on the mean, reg_clk [format %.1f [mean_clock_arrival reg_clk]] ps"
