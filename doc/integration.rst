@@ -36,19 +36,18 @@ test       ``scan_en``, ``test_mode``, ``scan_in[56:0]`` in,   shift     25% of 
            ``scan_out[56:0]`` out
 =========  ==================================================  ========  ==================
 
-Every budget counts from the mean clock arrival at the top's registers, not
-from the clock pin, and the registers on port paths lie within 30 ps of that
-mean (the Hebden-DAS specification, section Timing budget). The chip's clock tree must balance the block's insertion
-delay from the pin to that mean. The table gives it for the layout of commit
-4a853a4 at each sign-off corner, as the top's view build prints it (``make
-views-hebden_das``).
+Every budget counts from the mean clock arrival at the registers on port
+paths, not from the clock pin (the Hebden-DAS specification, section Timing
+budget). The chip's clock tree must balance the block's insertion delay from
+the pin to that mean. The table gives it for the layout of commit 4a853a4 at
+each sign-off corner, as the top's sign-off run at commit 14aed28 reports it.
 
 =============  ===========================  ===========================
 corner         ``core_clk`` insertion (ps)  ``reg_clk`` insertion (ps)
 =============  ===========================  ===========================
-slow (SS)      456                          52
-typical (TT)   350                          40
-fast (FF)      291                          33
+slow (SS)      484                          65
+typical (TT)   367                          48
+fast (FF)      302                          39
 =============  ===========================  ===========================
 
 The snapshot stream has no backpressure. The readout stream holds its beat
@@ -161,19 +160,20 @@ virus IR maps, and the run records.
 Scan
 ----
 
-Every flop is a scan flop except those of the reset synchronizers. The block
+Every flop is a scan flop except those of the synchronizers. The block
 has 57 chains, and no chain mixes ``core_clk`` and ``reg_clk``. The chains
 shift at 100 MHz with ``test_mode`` and ``scan_en`` high.
 
-============  ==========  ==========================================
-chains        clock       flops of
-============  ==========  ==========================================
-8p to 8p+7    core_clk    partition ``u_part<p>`` (p = 0 to 5)
-48 to 55      core_clk    top
-56            reg_clk     top
-============  ==========  ==========================================
+============  ==========  ==========================================  ============
+chains        clock       flops of                                    length
+============  ==========  ==========================================  ============
+8p to 8p+7    core_clk    partition ``u_part<p>`` (p = 0 to 5)        1,237, 1,238
+48 to 55      core_clk    top                                         1,695, 1,696
+56            reg_clk     top                                         66
+============  ==========  ==========================================  ============
 
 The partition chains run straight to the top's scan pins, so no lockup latch
-is needed. Chain lengths will be reported with the scan insertion run.
+is needed. The lengths are those of the layout of commit 4a853a4, as the
+placement stage of each level reports them.
 Memory BIST is started from the register port, not through scan, and the
 Hebden-DAS interface, section Registers, gives its command and fail bits.
