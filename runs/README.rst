@@ -49,6 +49,11 @@ hebden_das_store_channel     b174fbe  hebden_das     sign-off   +6.0     0      
                                                      (11)
 hebden_das_store_channel     de5ee56  hebden_das     sign-off   +5.2     0         +1.8 FF  251 (7)     0       (4)
 hebden_das_store_channel     de5ee56  das_partition  sign-off   +12.7    0         +7.5 FF  0           0       62.3%
+hebden_das_channel_foot      1a1e296  das_partition  sign-off   +15.7    0         +6.8 FF  0           0       62.5%
+hebden_das_channel_foot      e43eee1  hebden_das     droute     -89.7    -758      +2.6     712 (7)     652     (4)
+                                                     (12)
+hebden_das_channel_foot      4a853a4  hebden_das     droute     -66.6    -357      -2.1     228 (7)     0       (4)
+hebden_das_channel_foot      14aed28  hebden_das     sign-off   +9.6     0         +1.6 FF  228 (7)     0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
@@ -63,7 +68,9 @@ stopped after eleven passes. (9) Left after the hold pads; the ECO stage
 before them ended with 0. (10) The whole sign-off run failed one item of
 the clocks group: a port register 47.2 ps after the mean clock arrival.
 (11) The whole sign-off run failed the electrical group only: four loads of
-two beat wires over the slew limit (0.39 ns against 0.32 ns).
+two beat wires over the slew limit (0.39 ns against 0.32 ns). (12) Global-route
+timing; detailed routing was stopped in its ninth iteration, with the
+router's count after the eighth.
 
 The partition's route run was made on the RTL of the working tree at commit
 f7824ac, which already held the partition's reset register. Sign-off's own

@@ -145,6 +145,12 @@ number  place and change           why no test catches it
                                    at the pins.
 ======  =========================  =============================================================
 
+The whole sign-offs of the RTL of e43eee1 (the partition's at 1a1e296, the
+top's at 14aed28), with the bench of cbd7d67, drew the same survivors:
+partition 28, 98, 102 and 108 (29 of 30, 17 of 20), top 0, 6, 10 and 97
+(27 of 30, 19 of 20). The top's draw took two mutants of the changed
+register file (numbers 18 and 96), and the bench caught both.
+
 Survivors of the first run
 --------------------------
 
