@@ -18,8 +18,8 @@ clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
 # every level from its sources, then the whole sign-off, partition first, the
-# gate-level simulations of the final netlists and the project's own timing
-# and floorplan checks
+# gate-level simulations of the final netlists and the project's own timing,
+# floorplan and metal spacing checks
 signoff:
 	status=0; \
 	{ $(MAKE) gds-$(PARTITION) views-$(PARTITION) macro-views && \
@@ -27,7 +27,7 @@ signoff:
 	{ $(MAKE) gds-$(TOP) views-$(TOP) && \
 	  signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP); } || status=1; \
 	$(MAKE) -k gate-checks || status=1; \
-	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop || status=1; \
+	$(MAKE) -k flat-timing clock-skew utilization vt-share clock-drop metal-spacing || status=1; \
 	exit $$status
 
 # The memories' views for sign-off: the kit's, with their power taken out,
@@ -61,7 +61,7 @@ CI_JOBS := 3
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks THREADS=$(THREADS)
 
-ci-checks: ci-function ci-flow ci-early check-floorplan ci-equiv
+ci-checks: ci-function ci-flow ci-early check-floorplan ci-equiv metal-spacing
 
 # coverage and mutants from RTL freeze on
 ci-function: macro-views

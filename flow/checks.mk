@@ -52,3 +52,18 @@ vt-share-$(PARTITION): $(FINAL_$(PARTITION))/5_final.v scripts/vt_share.py
 
 vt-share-$(TOP): $(FINAL_$(PARTITION))/5_final.v $(FINAL_$(TOP))/5_final.v scripts/vt_share.py
 	python3 scripts/vt_share.py $(addprefix --lef ,$(VT_LEFS)) $(PARTITION)=$(word 1,$^) $(TOP)=$(word 2,$^)
+
+# Metal spacing of each level's whole GDS by the design rule manual's table
+# for M1 to M3 and the smallest spacing above, where sign-off's deck reads
+# some windows of a large die and drops gaps at short edges.
+SPACING_LAYERS_$(PARTITION) := M1,M2,M3,M4,M5,M6
+SPACING_LAYERS_$(TOP) := M1,M2,M3,M4,M5,M6,M7,M8,M9
+
+.PHONY: metal-spacing $(foreach level,$(LEVELS),metal-spacing-$(level))
+metal-spacing: $(foreach level,$(LEVELS),metal-spacing-$(level))
+
+define spacing_check
+metal-spacing-$(1): $$(FINAL_$(1))/5_final.gds scripts/metal_spacing.py
+	$$(call run_check,python3 scripts/metal_spacing.py $$< --layers $$(SPACING_LAYERS_$(1)) --threads $$(CHECK_THREADS),$(1),metal_spacing)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spacing_check,$(level))))
