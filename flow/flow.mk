@@ -4,7 +4,10 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
 TOP_VIEWS := $(BUILD)/$(TOP)/views/$(TOP).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
-KIT_SCRIPTS := flow/common/kit.tcl
+# The layout stages read the kit's technology LEF through a run-time copy
+# with the design rule manual's end-of-line spacing on M3.
+export TECH_LEF := $(BUILD)/kit/asap7_tech_1x_201209.lef
+KIT_SCRIPTS := flow/common/kit.tcl $(TECH_LEF)
 
 .PHONY: floorplan views views-$(PARTITION) views-$(TOP) pictures check-floorplan
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) picture-$(level) check-floorplan-$(level))
@@ -81,7 +84,11 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram_256x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-CORNER_SCRIPTS := flow/common/corners.tcl
+CORNER_SCRIPTS := flow/common/corners.tcl $(TECH_LEF)
+
+$(TECH_LEF): $(KIT)/lef/asap7_tech_1x_201209.lef flow/common/tech_rules.py
+	mkdir -p $(@D)
+	python3 flow/common/tech_rules.py $< $@
 
 .PHONY: route
 route: route-$(PARTITION) route-$(TOP)

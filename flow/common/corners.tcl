@@ -1,7 +1,9 @@
 set kit $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
+# the kit's technology with the manual's end-of-line spacing on M3,
+# written by flow/common/tech_rules.py
+read_lef $::env(TECH_LEF)
 foreach vt {R L SL} {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }

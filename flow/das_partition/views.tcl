@@ -21,4 +21,5 @@ write_timing_model -library_name das_partition_$corner $build/views/das_partitio
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/das_partition.lef
   clip_obstructions $build/views/das_partition.lef
+  add_overhangs $build/views/das_partition.lef [ord::get_db_block]
 }

@@ -20,4 +20,5 @@ write_timing_model -library_name hebden_das_$corner $build/views/hebden_das_$cor
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/hebden_das.lef
   clip_obstructions $build/views/hebden_das.lef
+  add_overhangs $build/views/hebden_das.lef [ord::get_db_block]
 }
