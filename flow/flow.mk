@@ -147,7 +147,7 @@ $(BUILD)/$(TOP)/4_eco.odb: $(BUILD)/$(TOP)/4_route.odb flow/$(TOP)/eco.tcl flow/
 # Setup sizing and hold pads on OpenRCX's extraction, in a stage of their
 # own after the repair. The final stage times the top on it too.
 RCX_ENV = OPENROAD=$(OPENROAD) RCX_LEFS="$(KIT_LEFS) $(BUILD)/$(PARTITION)/views/$(PARTITION).lef"
-$(BUILD)/$(TOP)/4_pads.odb: $(BUILD)/$(TOP)/4_eco.odb flow/$(TOP)/pads.tcl flow/$(TOP)/hold_pads.tcl flow/$(TOP)/extracted.tcl \
+$(BUILD)/$(TOP)/4_pads.odb: $(BUILD)/$(TOP)/4_eco.odb flow/$(TOP)/pads.tcl flow/$(TOP)/hold_pads.tcl flow/$(TOP)/chain_taps.tcl flow/$(TOP)/extracted.tcl \
     flow/$(TOP)/port_clocks.tcl flow/$(TOP)/beat_wires.tcl flow/$(TOP)/clock_report.tcl \
     flow/$(TOP)/eco_settings.tcl flow/common/rcx.tcl constraints/$(TOP).sdc $(CORNER_SCRIPTS) $(PARTITION_VIEWS)
 	$(RCX_ENV) LEVEL_DIR=$(BUILD)/$(TOP) THREADS=$(ROUTE_THREADS) $(PNR_SCRIPT_RUNNER) flow/$(TOP)/pads.tcl \

@@ -118,6 +118,8 @@ proc pad_route {} {
   return 0
 }
 
+source flow/hebden_das/chain_taps.tcl
+
 set pad_count 0
 set pad_routed 1
 set pad_route_ran 0
@@ -136,6 +138,9 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_aim -skip_placing_again
     set sized 1
+    if {[sta::worst_slack -max -scene slow] < 0} {
+      chain_taps 0
+    }
   }
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $pad_margin \
