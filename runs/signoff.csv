@@ -6,13 +6,13 @@ das_partition,core_area_um2,26969.2
 das_partition,die_area_um2,26969.2
 das_partition,excepted_endpoints,0
 das_partition,exceptions,4
-das_partition,hold_slack_ns,0.006766
+das_partition,hold_slack_ns,0.006731
 das_partition,period_ns,0.709
-das_partition,power_mw,69.4796
-das_partition,setup_slack_ns,0.015672
+das_partition,power_mw,69.4798
+das_partition,setup_slack_ns,0.01523
 das_partition,synth_cells,54093
 das_partition,timed_endpoints,42230
-das_partition,wire_length_um,370277
+das_partition,wire_length_um,370421
 hebden_das,bench_flag_latency_cycles,13
 hebden_das,bench_positions_per_cycle,6
 hebden_das,cell_area_um2,8188.1
