@@ -22,10 +22,10 @@ proc clip_obstructions {path} {
 }
 
 # The supply grid's shapes that stand beyond the outline are added to the
-# obstructions, clipped to the part outside it. The rails on the outline are
-# half outside, and the via stacks on them reach 17 nm out on M3 and 23 nm
-# on M5; with the obstructions clipped to the outline alone the level above
-# laid its wires 14 nm from them. The pins lie inside the outline.
+# obstructions, clipped to the part outside it, so that the level above
+# keeps its spacing to them. The rails on the outline are half outside, and
+# the via stacks on them reach 17 nm out on M3 and 23 nm on M5. The pins lie
+# inside the outline.
 proc add_overhangs {path block} {
   set die [$block getDieArea]
   set x1 [$die xMax]

@@ -6,17 +6,16 @@ between an edge of 36 nm or less and a longer edge facing it (tip to side,
 M1.S.2, which holds for M2 and M3 too), and 31 nm between two such edges
 where one is under 24 nm (M1.S.4 and S.5). The technology LEF gives M3 an
 end-of-line rule only for ends under 25 nm with a parallel edge beside
-them, and 18 nm otherwise, so the router left line ends 20 nm from the side
-of a grid via's pad, and wires 21 nm from the 34 nm ends of such pads. The
+them, and 18 nm otherwise, which lets a router leave a line end 18 nm from
+the side of a grid via's pad, or a wire 18 nm from a pad's 34 nm end. The
 copy adds to the end-of-line rule of M3 one without the parallel-edge
 condition, for every end under 37 nm: 25 nm in front of it and 31 nm to
 another such end (the manual's 27 nm between two ends of 24 to 36 nm is
 taken at 31). Nothing else changes.
 
-M2 keeps the kit's rule: with the same rule added there, the router found
-no access to the D and SI pins of 362 scan flops (SDFHx2 and SDFHx3), whose
-M2 pads then stood too close, and the layouts of both levels measure clean
-on M2 by the manual's table as they are.
+M2 keeps the kit's rule: with the same rule there, the D and SI pins of
+the scan flops SDFHx2 and SDFHx3 have no access point for the router, and
+the layouts of both levels measure clean on M2 by the manual's table.
 """
 import argparse
 import re

@@ -3,15 +3,15 @@
 # called in a round whose setup sizing left ends short, inside that round's
 # incremental global route, with the extracted wires read.
 #
-# The routed repair spreads a wide fanout, such as the one from rd_ready
+# The routed repair may spread a wide fanout, such as the one from rd_ready
 # into u_readout.u_output.head_held, over a chain of buffers in series, each
 # driving a few registers and the next buffer. The registers on the last
-# buffer wait for every buffer before it; where they miss by a picosecond or
-# two, sizing found no step worth its cost. A buffer does not change the
-# value, so an input moved one buffer up the chain gets the same signal one
-# buffer's delay sooner, and the earlier buffer drives one load more. A
-# buffer left without loads is removed. Hold is judged afterwards by the pad
-# rounds, which pad any end that the move leaves short.
+# buffer wait for every buffer before it, and where they miss by a
+# picosecond or two, sizing may find no step worth its cost. A buffer does
+# not change the value, so an input moved one buffer up the chain gets the
+# same signal one buffer's delay sooner, and the earlier buffer drives one
+# load more. A buffer left without loads is removed. Hold is judged
+# afterwards by the pad rounds, which pad any end that the move leaves short.
 proc chain_buffer {inst} {
   set cell [get_lib_cells -of_objects $inst]
   return [expr {[get_property $cell is_buffer] && [llength [get_pins -of_objects $inst -filter "direction==input"]] == 1}]
