@@ -11,7 +11,9 @@ port sits.
 The delivered layout is signed off. The sign-off runs of the partition and of
 the top each end in SIGNOFF PASS. The measured area, timing, clock and IR drop
 figures stand in the overview "Hebden-DAS", section Targets and results, and
-in the run records under runs/.
+in the run records under runs/. Sign-off's design rule check reads some
+windows of the die; the project's own check measures the metal spacing of
+the whole GDS by the kit's design rule manual and finds no gap below it.
 
 Instance
 --------
@@ -39,15 +41,15 @@ test       ``scan_en``, ``test_mode``, ``scan_in[56:0]`` in,   shift     25% of 
 Every budget counts from the mean clock arrival at the registers on port
 paths, not from the clock pin (the Hebden-DAS specification, section Timing
 budget). The chip's clock tree must balance the block's insertion delay from
-the pin to that mean. The table gives it for the layout of commit 4a853a4 at
-each sign-off corner, as the top's sign-off run at commit 14aed28 reports it.
+the pin to that mean. The table gives it for the layout of commit 2950f19 at
+each sign-off corner, as the top's sign-off run on that layout reports it.
 
 =============  ===========================  ===========================
 corner         ``core_clk`` insertion (ps)  ``reg_clk`` insertion (ps)
 =============  ===========================  ===========================
-slow (SS)      484                          65
-typical (TT)   367                          48
-fast (FF)      302                          39
+slow (SS)      509                          57
+typical (TT)   389                          42
+fast (FF)      320                          33
 =============  ===========================  ===========================
 
 The snapshot stream has no backpressure. The readout stream holds its beat
@@ -173,7 +175,8 @@ chains        clock       flops of                                    length
 ============  ==========  ==========================================  ============
 
 The partition chains run straight to the top's scan pins, so no lockup latch
-is needed. The lengths are those of the layout of commit 4a853a4, as the
-placement stage of each level reports them.
+is needed. The lengths are those of the layouts of commits 7c0e6d4
+(partition) and 2950f19 (top), as the placement stage of each level reports
+them.
 Memory BIST is started from the register port, not through scan, and the
 Hebden-DAS interface, section Registers, gives its command and fail bits.

@@ -54,6 +54,9 @@ hebden_das_channel_foot      e43eee1  hebden_das     droute     -89.7    -758   
                                                      (12)
 hebden_das_channel_foot      4a853a4  hebden_das     droute     -66.6    -357      -2.1     228 (7)     0       (4)
 hebden_das_channel_foot      14aed28  hebden_das     sign-off   +9.6     0         +1.6 FF  228 (7)     0       (4)
+metal_spacing                7c0e6d4  das_partition  sign-off   +15.2    0         +6.7 FF  0           0       62.5%
+metal_spacing                7c0e6d4  hebden_das     GDS        -1.0     -3.4      +3.2 FF  171 (7)     0       (4)
+metal_spacing                2950f19  hebden_das     sign-off   +3.4     0         +3.7 FF  171 (7)     0       (4)
 ===========================  =======  =============  =========  =======  ========  =======  ==========  ======  =====
 
 (1) The synthesis estimate of the layout, at BANDS = 10. (2) Cell area 8,184
