@@ -137,3 +137,7 @@ flat timing (setup +3.1 ps, hold +3.7 ps across the hierarchy), clock skew
 (19.4% with six partitions), scan shift, reset and netlist bench checks
 passed. The floorplan check reads 42.3% cell density under the snapshot
 span, which stays listed as pending.
+
+Sign-off's drc alone with ``--seed 1``, the draw of windows that covers
+(109.521, 11.856), also read 387 of the top's 1,932 windows and passed on
+the layout of 2950f19.
